@@ -13,5 +13,10 @@ set detailed_route_iterations 64
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavor has its own implant, and the filler placer fills a gap
+# only with a filler of its neighbours' flavor (DPL-0050 otherwise).
+set filler_cells {}
+foreach flavor {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set empty_gds_cells {fakeram.*}
