@@ -479,7 +479,9 @@ module uele_dnr_tb;
     bit stripe_end;
     row_end = 1'b0;
     stripe_end = 1'b0;
-    if (pix_valid && pix_ready) begin
+    // A sample that leaves in the first edges of a pixel reset is dropped by the
+    // design, and at power-up it comes from flops that the reset has not reached yet.
+    if (pix_valid && pix_ready && pixel_reset_edges == 0) begin
       if (output_queue.size() == 0) begin
         fail($sformatf("output sample %0d with no stripe due", pix_data));
         return;

@@ -20,9 +20,10 @@ set core_height_step 2.16
 set site_width 0.054
 set edge_strip 20.0
 # Each 256x256 pair puts about 1,040 macro pins and its half of the bus into its
-# channel. At 15 um global route overflowed 11,399 times, mostly in the middle
-# channels, and at 30 um 5,255 times (run record "Pin channel width").
-set pin_channel 30.0
+# channel. On the netlist of c902b02 global route overflowed 1,805 times at 30 um
+# and 931 times at 40 um on the same die (run records "Unit timing fixes" and
+# "Pin channel width").
+set pin_channel 40.0
 set macro_halo 2.0
 set macro_orientations {R0 MY}
 set tap_cell TAPCELL_ASAP7_75t_L
