@@ -87,8 +87,8 @@ if {$step eq "global"} {
   read_db $out/6_1_global_route.odb
 
   # DETAILED ROUTE
-  detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-    -droute_end_iter $detailed_route_iterations -output_drc $out/reports/6_2_route_drc.rpt -verbose 1
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -droute_end_iter $detailed_route_iterations -output_drc $out/reports/6_2_route_drc.rpt -verbose 1
   set markers 0
   if {[file exists $out/reports/6_2_route_drc.rpt]} {
     set file [open $out/reports/6_2_route_drc.rpt]

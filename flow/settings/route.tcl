@@ -7,8 +7,6 @@ set routing_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.3 M6 0.3 M7 0.25}
 set congestion_iterations 10
 
 # DETAILED ROUTE
-set bottom_routing_layer M2
-set top_routing_layer M7
 set detailed_route_iterations 64
 
 # FILL
