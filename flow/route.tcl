@@ -85,6 +85,7 @@ if {$step eq "global"} {
   save_stage 6_1_global_route
 } else {
   read_db $out/6_1_global_route.odb
+  set_thread_count $detailed_route_threads
 
   # DETAILED ROUTE
   set_routing_layers -signal $signal_layers -clock $clock_layers

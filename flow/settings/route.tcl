@@ -1,13 +1,16 @@
 # GLOBAL ROUTE
 # M2 loses most to cell pin access, and M5 and M6 carry the grid's straps over
-# the cells and the macro rows.
-set routing_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.3 M6 0.3 M7 0.25}
-# Each extra iteration takes about two minutes at 250,000 cells, and ten tell
-# whether a placement routes.
-set congestion_iterations 10
+# the cells and the macro rows. With 0.25 on M4 and 0.3 on M6 the horizontal
+# layers overflowed 931 times over the macro rows west of the middle pair; with
+# these values the router cleared every overflow in 12 extra iterations.
+set routing_adjustments {M2 0.45 M3 0.3 M4 0.15 M5 0.3 M6 0.1 M7 0.25}
+# Each extra iteration takes about a minute and a half at 250,000 cells.
+set congestion_iterations 30
 
 # DETAILED ROUTE
 set detailed_route_iterations 64
+# Detailed routing is most of the run time; it is pinned like the other stages.
+set detailed_route_threads 10
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
