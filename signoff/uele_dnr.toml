@@ -1,4 +1,4 @@
-include = ["signoff/uele_dnr.limits.toml", "signoff/sources.toml"]
+include = ["signoff/uele_dnr.limits.toml", "signoff/sources$feed.toml"]
 design = "design.json"
 patience = 3
 
@@ -56,3 +56,8 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/faults/stuck_bit.patch"
 fails = "bench:run/test=bist"
+
+# VARIANTS
+# -D feed=_single takes one feed point a bump instead of every strap under its pad.
+[vars]
+feed = ""
