@@ -101,7 +101,8 @@ Coarse engine storage
 ~~~~~~~~~~~~~~~~~~~~~
 
 The coarse engine stores values at the widths of the Precision table below. At
-W = 512 it uses every word of the upper halves of the 256x256 and of
+W = 512 it uses 381 of the 384 words in the upper halves of ``u_sram_delay_3`` to
+``u_sram_delay_5``, and every word of the other upper halves and of
 ``u_sram_coarse_0``.
 
 .. list-table::
@@ -125,9 +126,14 @@ W = 512 it uses every word of the upper halves of the 256x256 and of
      - low 16 bits in the upper half of ``u_sram_delay_2``, bit 16 in
        ``u_sram_coarse_1`` words 208 to 239
    * - S rows (LL2)
-     - nine rows of 256 values
-     - 36,864
+     - four rows of 256 values, for level 3
+     - 16,384
      - upper halves of ``u_sram_delay_3`` to ``u_sram_delay_5``, 16 values a word
+   * - S bins
+     - eleven rows of 256 six-bit bins of S, for the side information and the
+       level-2 requests
+     - 16,896
+     - upper halves of ``u_sram_delay_3`` to ``u_sram_delay_5``, 40 bins a word
    * - level-2 records
      - five rows of 128 positions: a and b of the three bands, then m2, then m2' in place
      - 61,440
@@ -141,11 +147,17 @@ W = 512 it uses every word of the upper halves of the 256x256 and of
      - about 2,100
      - flops
 
-Row lifetimes set the slot counts. S row i is written near current row 2i + 4 and
-freed after the late pass has used it near row 2i + 21, which needs nine slots. A
-level-2 record row n lives from about current row 4n + 4 to 4n + 23, which needs five.
-The level-2 parents of level-1 block row i are ready about five rows before the late
-pass needs them.
+Row lifetimes set the slot counts. Only level 3 reads whole S values. It reads S
+rows 4k to 4k + 3 while the early pass delivers lowpass rows 8k + 8 and 8k + 9,
+before S row 4k + 4 is written, so S row n sits in slot n mod 4 and the engine holds
+its input while level 3 has not read S row n - 4. The side information and the
+level-2 requests use only the bin of S, which the engine computes as the shrinkage
+does and writes beside the S row. Bins row i is freed after the late pass has used
+it near current row 2i + 21. With H = D the late pass of a stripe waits at its start
+for reference row 4, so it runs up to ten S rows behind the engine, and bins row n
+sits in slot n mod 11. A level-2 record row n lives from about current row 4n + 4 to
+4n + 23, which needs five. The level-2 parents of level-1 block row i are ready
+about five rows before the late pass needs them.
 
 The coarse engine's requests to the upper halves of the 256x256 and to the two
 256x64 are chosen in a slot cycle and granted in the following cycle, and their read
@@ -498,10 +510,12 @@ flop. Macro read data is captured in the cycle it returns, whatever the stall.
      - six complex coefficients, four LL values (current only), block position
    * - side information
      - ``u_engine`` to ``u_shrink``
-     - per level-1 block in walk order: S[i][j] and the six parents m2'
+     - per level-1 block in walk order: the smallest signal level of the bin of
+       S[i][j] and the six parents m2'
    * - coarse requests
      - ``u_engine`` to ``u_shrink``
-     - magnitude, parent, S, level, tag
+     - magnitude, parent, S (level 3) or the smallest signal level of its bin
+       (level 2), level, tag
    * - coarse results
      - ``u_shrink`` to ``u_engine``
      - shrunk magnitude, tag (always accepted)
@@ -557,7 +571,11 @@ saves the inverter.
   ``u_sram_delay_5``, so at most one of them returns in a cycle. Each of the three
   readers takes its records from the read words through its own one-hot select,
   registered before the data returns. The c and d values of an odd level-2 row
-  wait for a and b in 16 bits, the range of the level-2 band values.
+  wait for a and b in 16 bits, the range of the level-2 band values. In odd level-2
+  rows the record reads take every other slot cycle, so the side information's walk
+  holds one more unit read ahead in a buffer. It also starts the next block row as
+  soon as it has handed over the last unit of a row, so the late pass finds the side
+  information of a new block row without a gap.
 - Coarse engine control. The engine registers its reset again, one copy per group
   of control registers, so it leaves reset one cycle after its reset input. The
   shrunk results from ``u_shrink`` are registered at the engine's edge, with their
@@ -705,5 +723,9 @@ Known weaknesses
 - A stripe of illegal height is completed with copies of its last sample. Heights
   above 4,088 rows, whose completed height does not fit the 12-bit row count, were
   not tested.
-- With stripes of 16 rows (H = D), the coarse engine's slots hold the next stripe's
-  input at every boundary (run record "Workload rate at stripe boundaries").
+- With stripes of 16 rows (H = D) the late pass sets the rate, and the engine holds
+  its input to match it, mostly for a free level-2 record slot, since five slots are
+  just enough. A block row takes about 1,030 cycles instead of 1,024, most of the
+  difference at its start, where the sample delay's buffers wait for the new row's
+  first chunk because the last chunk of a 512-sample row holds one sample and a
+  bank. The workload run stays within 4,400 cycles per 4,350 samples.

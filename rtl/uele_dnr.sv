@@ -529,7 +529,9 @@ module uele_dnr #(
   logic [63:0]  coarse1_read_data;
   logic         engine_busy;
 
-  uele_engine_l23 u_engine (
+  uele_engine_l23 #(
+    .GRAIN_BINS (GRAIN_BINS)
+  ) u_engine (
     .clk                 (clk_pix),
     .reset               (unit_reset_replica[6]),
     .test_mode           (test_mode),

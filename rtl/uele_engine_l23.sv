@@ -1,5 +1,7 @@
 // Shared coarse engine: levels 2 and 3 of the current stream's lowpass.
-module uele_engine_l23 (
+module uele_engine_l23 #(
+  parameter int GRAIN_BINS = 16
+) (
   input  logic          clk,
   input  logic          reset,
   input  logic          test_mode,
@@ -67,21 +69,22 @@ module uele_engine_l23 (
   // Macro numbers in request masks: 0 to 5 are the upper halves of the delay
   // macros, 6 is coarse 0, 7 is coarse 1.
   localparam int MACROS = 8;
-  localparam int CLIENTS = 14;
+  localparam int CLIENTS = 15;
   localparam int CLIENT_STATE_WRITE = 0;
   localparam int CLIENT_PENDING_WRITE = 1;
   localparam int CLIENT_S_WRITE = 2;
-  localparam int CLIENT_Z_WRITE = 3;
-  localparam int CLIENT_RECORD_READ = 4;
-  localparam int CLIENT_M3_WRITE = 5;
-  localparam int CLIENT_M2_WRITE = 6;
-  localparam int CLIENT_FETCH = 7;
-  localparam int CLIENT_SIDE_GROUP = 8;
-  localparam int CLIENT_SIDE_SIGNAL = 9;
-  localparam int CLIENT_FETCH_3 = 10;
-  localparam int CLIENT_REQUEST_GROUP = 11;
-  localparam int CLIENT_REQUEST_SIGNAL = 12;
-  localparam int CLIENT_PARENT_READ = 13;
+  localparam int CLIENT_BINS_WRITE = 3;
+  localparam int CLIENT_Z_WRITE = 4;
+  localparam int CLIENT_RECORD_READ = 5;
+  localparam int CLIENT_M3_WRITE = 6;
+  localparam int CLIENT_M2_WRITE = 7;
+  localparam int CLIENT_FETCH = 8;
+  localparam int CLIENT_SIDE_GROUP = 9;
+  localparam int CLIENT_SIDE_SIGNAL = 10;
+  localparam int CLIENT_FETCH_3 = 11;
+  localparam int CLIENT_REQUEST_GROUP = 12;
+  localparam int CLIENT_REQUEST_SIGNAL = 13;
+  localparam int CLIENT_PARENT_READ = 14;
 
   // Coarse 1: m3' rows of even and odd level-3 rows, then bit 16 of the
   // level-3 vertical states.
@@ -92,19 +95,72 @@ module uele_engine_l23 (
   localparam int RECORDS_3 = 8;
   localparam int RECORD_INDEX = $clog2(RECORDS_3);
 
-  // S row slot s, word w: word index 16 s + w over macros 3 to 5 from address 80
-  function automatic logic [9:0] s_location(input logic [3:0] slot, input logic [3:0] word_index);
-    logic [7:0] index;
-    logic [7:0] third;
-    index = {slot, 4'd0} + {4'd0, word_index};
-    third = 8'((16'(index) * 16'd171) >> 9);
-    return {2'(index - 8'(third * 8'd3)), 8'd80 + third};
+  // S rows and signal bins
+  // Level 3 reads four whole S rows, and S row n sits in row slot n mod 4. The
+  // side information and the level-2 requests need only the bin of each S
+  // value, which waits longer, so bins row n sits in bins slot n mod 11. Word
+  // index i of both is in macro 3 + i mod 3 at address 80 + i / 3: S row slot
+  // s holds indices 16 s to 16 s + 15, bins slot b indices 64 + 7 b to
+  // 64 + 7 b + 6, 40 bins of 6 bits a word.
+  localparam int S_SLOTS = 4;
+  localparam int BINS_SLOTS = 11;
+
+  function automatic logic [9:0] word_location(input int index);
+    return {2'(index % 3), 8'(80 + index / 3)};
+  endfunction
+
+  function automatic logic [9:0] s_location(input logic [1:0] slot);
+    logic [9:0] location;
+    case (slot)
+      2'd0:    location = word_location(0);
+      2'd1:    location = word_location(16);
+      2'd2:    location = word_location(32);
+      default: location = word_location(48);
+    endcase
+    return location;
+  endfunction
+
+  function automatic logic [9:0] bins_location(input logic [3:0] slot);
+    logic [9:0] location;
+    case (slot)
+      4'd0:    location = word_location(64);
+      4'd1:    location = word_location(71);
+      4'd2:    location = word_location(78);
+      4'd3:    location = word_location(85);
+      4'd4:    location = word_location(92);
+      4'd5:    location = word_location(99);
+      4'd6:    location = word_location(106);
+      4'd7:    location = word_location(113);
+      4'd8:    location = word_location(120);
+      4'd9:    location = word_location(127);
+      default: location = word_location(134);
+    endcase
+    return location;
   endfunction
 
   function automatic logic [3:0] slot_add(input logic [3:0] slot, input logic [3:0] offset);
     logic [4:0] sum;
     sum = {1'b0, slot} + {1'b0, offset};
-    return (sum >= 5'd9) ? 4'(sum - 5'd9) : sum[3:0];
+    return (sum >= 5'(BINS_SLOTS)) ? 4'(sum - 5'(BINS_SLOTS)) : sum[3:0];
+  endfunction
+
+  // The bin of the shrinkage, and the smallest signal level of a bin, which
+  // the shrinkage maps to the same bin again
+  function automatic logic [5:0] signal_bin(input logic [15:0] value);
+    if (value[15])
+      return 6'd0;
+    else if (value[14])
+      return 6'(GRAIN_BINS - 1);
+    else
+      return 6'((21'(value[13:0]) * 21'(GRAIN_BINS)) >> 14);
+  endfunction
+
+  function automatic logic [13:0] bin_signal(input logic [5:0] bin);
+    logic [13:0] value;
+    value = '0;
+    for (int b = 1; b < GRAIN_BINS; b++)
+      value = value | ((bin == 6'(b)) ? 14'((b * 16384 + GRAIN_BINS - 1) / GRAIN_BINS) : 14'd0);
+    return value;
   endfunction
 
   function automatic logic [2:0] zslot_next(input logic [2:0] slot);
@@ -184,6 +240,7 @@ module uele_engine_l23 (
   logic [11:0] shrunk_rows_written;      // z2 rows with m2' in the macros
   logic [11:0] request_rows_done;        // z2 rows whose level-2 requests left
   logic [11:0] side_rows_done;           // S rows whose side information left
+  logic [11:0] level3_row;               // level-3 rows fetched
 
   // ==========================================================================
   // STRIPE QUEUE
@@ -207,7 +264,7 @@ module uele_engine_l23 (
   logic        input_expect_first;
   logic [11:0] input_next_row;
   logic [8:0]  input_next_column;
-  logic [3:0]  input_sslot;             // S slot of the next level-2 row
+  logic [3:0]  input_sslot;             // bins slot of the next level-2 row
   logic [2:0]  input_zslot;             // z2 slot of the next level-2 coefficient row
   logic [11:0] input_level2_row;        // stream number of the next level-2 row
   logic        input_chroma;
@@ -344,10 +401,12 @@ module uele_engine_l23 (
   end
 
   // Ready from a flop, computed for the sample that follows
-  // The slot test holds back a row of level-2 work until the S row slot and the
-  // z2 slot it writes have been read out by the side information.
+  // The slot test holds back a row of level-2 work until the bins slot and the
+  // z2 slot it writes have been read out by the side information, and the S
+  // row slot it writes has been read by level 3.
   logic [11:0] level2_ahead;
   logic [11:0] coefficient_ahead;
+  logic [11:0] level3_ahead;
   logic        ready_next;
   logic        next_completes_group;
   logic [11:0] next_row;
@@ -371,8 +430,10 @@ module uele_engine_l23 (
     end
     level2_ahead = next_level2_row - side_rows_done;
     coefficient_ahead = 12'(next_level2_row[11:1]) - 12'(side_rows_done[11:1]);
+    level3_ahead = next_level2_row - 12'({level3_row, 2'b00});
     slot_free = !next_row[1] ||
-                ((level2_ahead < 12'd9) && (next_row[0] || coefficient_ahead < 12'd5));
+                ((level2_ahead < 12'(BINS_SLOTS)) && (level3_ahead < 12'(S_SLOTS)) &&
+                 (next_row[0] || coefficient_ahead < 12'd5));
     next_completes_group = next_column[1:0] == 2'd3;
     next_first = next_row == 12'd0 && next_column == 9'd0;
     stripe_count_next = stripe_count + (stripe_push ? 3'd1 : 3'd0) - (stripe_pop ? 3'd1 : 3'd0);
@@ -400,9 +461,7 @@ module uele_engine_l23 (
   // S columns with the two trees interleaved. It starts only when the level-2
   // requests have read the m3' row two rows back, whose buffer it overwrites.
   logic        level3_active;
-  logic [11:0] level3_row;
   logic [1:0]  level3_entry;
-  logic [3:0]  level3_sslot;           // S slot of row 4k
   logic [5:0]  level3_group;
   logic        level3_tree;
   logic [6:0]  level3_groups;
@@ -434,11 +493,12 @@ module uele_engine_l23 (
 
   // S word locations of the four rows at the current group
   // They are kept in registers, stepped with the group, so that the macro
-  // choice does not wait for the slot arithmetic.
+  // choice does not wait for the slot arithmetic. Rows 4k to 4k + 3 are in
+  // row slots 0 to 3.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (level3_start)
-        level3_location[k] <= s_location(slot_add(level3_sslot, 4'(k)), 4'd0);
+        level3_location[k] <= s_location(2'(k));
       else if (client_grant[CLIENT_FETCH_3] && level3_tree && level3_group[1:0] == 2'd3) begin
         if (level3_location[k][9:8] == 2'd2)
           level3_location[k] <= {2'd0, level3_location[k][7:0] + 8'd1};
@@ -453,7 +513,6 @@ module uele_engine_l23 (
       level3_active <= 1'b0;
       level3_row <= 12'd0;
       level3_entry <= 2'd0;
-      level3_sslot <= 4'd0;
       level3_reserved <= '0;
     end else begin
       level3_reserved <= level3_reserved + (client_grant[CLIENT_FETCH_3] ? (RECORD_INDEX+1)'(level3_records) : '0) -
@@ -474,7 +533,6 @@ module uele_engine_l23 (
           if (level3_last_group) begin
             level3_active <= 1'b0;
             level3_row <= level3_row + 12'd1;
-            level3_sslot <= slot_add(level3_sslot, 4'd4);
             if (level3_last_row)
               level3_entry <= level3_entry + 2'd1;
           end
@@ -1102,8 +1160,9 @@ module uele_engine_l23 (
   // The step and chroma fields are read only from the next tag
   /* verilator lint_off UNUSEDSIGNAL */
   step_tag_t           out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The slot field is read only from the output tag
   step_tag_t           next_out;
+  /* verilator lint_on UNUSEDSIGNAL */
   // Carry-mode state port is not used in local mode
   /* verilator lint_off UNUSEDSIGNAL */
   logic [67:0]         horizontal_states;
@@ -1177,7 +1236,6 @@ module uele_engine_l23 (
 
   always_ff @(posedge clk) begin
     s_first <= next_out.step == 7'd0 && !next_out.htree && !next_out.component;
-    s_base <= s_location(next_out.sslot, 4'd0);
     record_position <= record_position_next;
   end
 
@@ -1185,6 +1243,8 @@ module uele_engine_l23 (
   // LEVEL-2 OUTPUTS
   // ==========================================================================
   // S rows
+  // S values of a row leave at most every other cycle, so the row slot counted
+  // at a row's last value is in s_base before the next row's first value.
   logic         s_request;
   logic [1:0]   s_macro;
   logic [1:0]   s_grant_macro;
@@ -1192,7 +1252,18 @@ module uele_engine_l23 (
   logic [255:0] s_word;
   logic         s_row_done;
   logic         s_empty;
+  logic [1:0]   s_slot;
 
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_S])
+      s_slot <= 2'd0;
+    else if (s_in_valid && out.last)
+      s_slot <= s_slot + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    s_base <= s_location(s_slot);
+  end
 
   uele_engine_pack #(
     .UNIT (16), .RECORD (16), .WORD (256), .PACK (320), .MACROS (3), .USER (1)
@@ -1217,6 +1288,62 @@ module uele_engine_l23 (
     .row_user        (),
     .empty           (s_empty)
   );
+
+  // Signal bins, one cycle behind the S values
+  // The pack holds eight bins beyond a word, which leaves at least 16 cycles
+  // for the word's grant.
+  logic         bins_in_valid;
+  logic [5:0]   bins_in_record;
+  logic         bins_in_first;
+  logic         bins_in_last;
+  logic [9:0]   bins_base;
+  logic         bins_request;
+  logic [1:0]   bins_macro;
+  logic [1:0]   bins_grant_macro;
+  logic [7:0]   bins_address;
+  logic [239:0] bins_word;
+  logic         bins_empty;
+
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_S])
+      bins_in_valid <= 1'b0;
+    else
+      bins_in_valid <= s_in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    bins_in_record <= signal_bin(horizontal_low[15:0]);
+    bins_in_first <= s_first;
+    bins_in_last <= out.last;
+    bins_base <= bins_location(out.sslot);
+  end
+
+  // Bins rows end with their S rows, which are counted, so those outputs stay open
+  /* verilator lint_off PINCONNECTEMPTY */
+  uele_engine_pack #(
+    .UNIT (6), .RECORD (6), .WORD (240), .PACK (288), .MACROS (3), .USER (1)
+  ) u_bins_pack (
+    .clk             (clk),
+    .reset           (reset_replica[RESET_S]),
+    .in_valid        (bins_in_valid),
+    .in_valid_next   (s_in_valid),
+    .in_record       (bins_in_record),
+    .in_first        (bins_in_first),
+    .in_last         (bins_in_last),
+    .in_macro        (bins_base[9:8]),
+    .in_address      (bins_base[7:0]),
+    .in_user         (1'b0),
+    .request         (bins_request),
+    .request_macro   (bins_macro),
+    .grant_macro     (bins_grant_macro),
+    .request_address (bins_address),
+    .word            (bins_word),
+    .grant           (client_grant[CLIENT_BINS_WRITE]),
+    .row_done        (),
+    .row_user        (),
+    .empty           (bins_empty)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Tree values of a z2 position: band 0 from VL high, bands 1 and 2 from VH
   logic [15:0] collect_complement [2][3][2]; // component, band, tree
@@ -1677,7 +1804,7 @@ module uele_engine_l23 (
   logic [11:0]  request_row;
   logic [1:0]   request_entry;
   logic [2:0]   request_zslot;
-  logic [3:0]   request_sslot;            // S slot of row 2z
+  logic [3:0]   request_sslot;            // bins slot of row 2z
   logic [6:0]   request_units;
   logic         request_chroma;
   logic         request_first_row;
@@ -1693,7 +1820,7 @@ module uele_engine_l23 (
   logic         request_unit_valid;
   logic [191:0] request_unit_records;
   logic         request_pair_return;
-  logic [63:0]  request_unit_signal;
+  logic [23:0]  request_unit_signal;
   logic         request_unit_take;
   logic         request_walk_busy;
 
@@ -1707,7 +1834,7 @@ module uele_engine_l23 (
   logic         request_loaded;
   logic [191:0] request_records;
   logic [191:0] request_records_complement;
-  logic [31:0]  request_signal;
+  logic [11:0]  request_signal;
   logic [6:0]   request_unit;
   logic         request_half;
   logic [2:0]   request_orientation;
@@ -1734,7 +1861,7 @@ module uele_engine_l23 (
     .reset          (reset_replica[RESET_REQUEST_READ]),
     .start          (request_start),
     .start_units    (7'(stripe_width[request_entry] >> 3)),
-    .start_location (s_location(request_sslot, 4'd0)),
+    .start_location (bins_location(request_sslot)),
     .group_request  (request_walk_group),
     .signal_request (request_walk_signal),
     .word           (request_walk_word),
@@ -1825,8 +1952,8 @@ module uele_engine_l23 (
   always_ff @(posedge clk) begin
     if (request_unit_take) begin
       request_records_complement <= ~request_unit_records;
-      request_signal <= request_chroma ? request_unit_signal[31:0] :
-                                         {request_unit_signal[47:32], request_unit_signal[15:0]};
+      request_signal <= request_chroma ? request_unit_signal[11:0] :
+                                         {request_unit_signal[17:12], request_unit_signal[5:0]};
     end
     if (parent_take)
       request_parent_complement[request_parent_index] <= ~parent_record[101:0];
@@ -1902,7 +2029,7 @@ module uele_engine_l23 (
     end else if (request_emit) begin
       coarse_magnitude_complement <= ~{2'b00, request_value};
       coarse_parent_complement <= ~{1'b0, request_parent_value};
-      coarse_signal_complement <= ~20'(signed'(request_signal[16*request_half +: 16]));
+      coarse_signal_complement <= ~20'(bin_signal(request_signal[6*request_half +: 6]));
       coarse_level <= 1'b0;
       coarse_stripe_start <= request_first_row && request_unit == 7'd0 && !request_half && request_orientation_select[0];
       coarse_tag_complement <= ~{1'b0, request_unit_last && request_half, request_orientation,
@@ -2078,20 +2205,33 @@ module uele_engine_l23 (
   // ==========================================================================
   // SIDE INFORMATION
   // ==========================================================================
-  // Block row b reads S row b and m2' row b >> 1 once that is written. A unit
-  // is blocks 4u to 4u + 3 of the walk order; they use records 2u and 2u + 1.
+  // Block row b reads bins row b and m2' row b >> 1 once that is written. A
+  // unit is blocks 4u to 4u + 3 of the walk order; they use records 2u and
+  // 2u + 1. The walk starts the next row once it has handed over the last unit
+  // of a row, while that unit is still sent, so rows follow without a gap. The
+  // row's fields wait in the next-row registers until the sending takes it.
   logic         side_active;
-  logic [11:0]  side_row;
+  logic [11:0]  side_row;                 // next row to walk
   logic [1:0]   side_entry;
   logic [3:0]   side_sslot;
   logic [2:0]   side_zslot;
+  logic [2:0]   side_walk_zslot;          // z2 slot of the row being walked
+  logic         side_next_valid;
+  logic [6:0]   side_next_units;
+  logic         side_next_chroma;
+  logic [3:0]   side_next_stripe_number;
+  logic [10:0]  side_next_local;
+  logic         side_next_last_row;
   logic [6:0]   side_units;
   logic         side_chroma;
   logic [3:0]   side_stripe_number;
   logic [10:0]  side_local;
   logic         side_last_row;
   logic [11:0]  side_local_next;
+  logic         side_last_row_next;
   logic         side_start;
+  logic         side_started;
+  logic         side_take_row;
 
   logic         side_walk_group;
   logic         side_walk_signal;
@@ -2101,15 +2241,15 @@ module uele_engine_l23 (
   logic         side_unit_valid;
   logic [191:0] side_unit_records;
   logic         side_pair_return;
-  logic [63:0]  side_unit_signal;
+  logic [23:0]  side_unit_signal;
   logic         side_unit_take;
   logic         side_walk_busy;
 
   logic         side_loaded;
   logic [191:0] side_records;
-  logic [63:0]  side_signals;
+  logic [23:0]  side_signals;
   logic [191:0] side_records_complement;
-  logic [63:0]  side_signals_complement;
+  logic [23:0]  side_signals_complement;
   logic [6:0]   side_unit;
   logic         side_unit_last;
   logic [1:0]   side_block;
@@ -2119,7 +2259,9 @@ module uele_engine_l23 (
   logic [95:0]  side_record;
 
   assign side_local_next = side_row - stripe_base[side_entry];
-  assign side_start = !side_active && shrunk_rows_written != {1'b0, side_row[11:1]} && !side_walk_busy;
+  assign side_last_row_next = stripe_complete[side_entry] && side_local_next + 12'd1 == stripe_rows[side_entry];
+  assign side_start = !side_next_valid && shrunk_rows_written != {1'b0, side_row[11:1]} && !side_walk_busy;
+  assign side_take_row = side_next_valid && (!side_active || side_row_end);
   assign side_unit_take = side_active && !side_loaded && side_unit_valid;
   assign side_emit = side_loaded && (!side_valid || side_ready);
   assign side_row_end = side_emit && side_block == 2'd3 && side_unit_last;
@@ -2129,12 +2271,12 @@ module uele_engine_l23 (
   assign side_signals = ~side_signals_complement;
   assign side_record = (side_chroma ? side_block[0] : side_block[1]) ? side_records[191:96] : side_records[95:0];
 
-  uele_engine_walk u_side_walk (
+  uele_engine_walk #(.AHEAD (1'b1)) u_side_walk (
     .clk            (clk),
     .reset          (reset_replica[RESET_SIDE_READ]),
     .start          (side_start),
     .start_units    (7'(stripe_width[side_entry] >> 3)),
-    .start_location (s_location(side_sslot, 4'd0)),
+    .start_location (bins_location(side_sslot)),
     .group_request  (side_walk_group),
     .signal_request (side_walk_signal),
     .word           (side_walk_word),
@@ -2152,8 +2294,21 @@ module uele_engine_l23 (
   );
 
   always_ff @(posedge clk) begin
+    if (side_start) begin
+      side_walk_zslot <= side_zslot;
+      side_next_units <= 7'(stripe_width[side_entry] >> 3);
+      side_next_chroma <= stripe_chroma[side_entry];
+      side_next_stripe_number <= stripe_number[side_entry];
+      side_next_local <= side_local_next[10:0];
+      side_next_last_row <= side_last_row_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_replica[RESET_SIDE]) begin
       side_active <= 1'b0;
+      side_next_valid <= 1'b0;
+      side_started <= 1'b0;
       side_row <= 12'd0;
       side_entry <= 2'd0;
       side_sslot <= 4'd0;
@@ -2162,16 +2317,18 @@ module uele_engine_l23 (
       side_rows_done <= 12'd0;
       side_valid <= 1'b0;
     end else begin
+      // The entry moves on a cycle after the start, from the registered last-row
+      // flag, and no start can follow that soon.
+      side_started <= side_start;
       if (side_start) begin
-        side_active <= 1'b1;
-        side_units <= 7'(stripe_width[side_entry] >> 3);
-        side_chroma <= stripe_chroma[side_entry];
-        side_stripe_number <= stripe_number[side_entry];
-        side_local <= side_local_next[10:0];
-        side_last_row <= stripe_complete[side_entry] && side_local_next + 12'd1 == stripe_rows[side_entry];
-        side_unit <= 7'd0;
-        side_unit_last <= stripe_width[side_entry][9:3] == 7'd1;
+        side_next_valid <= 1'b1;
+        side_row <= side_row + 12'd1;
+        side_sslot <= slot_add(side_sslot, 4'd1);
+        if (side_row[0])
+          side_zslot <= zslot_next(side_zslot);
       end
+      if (side_started && side_next_last_row)
+        side_entry <= side_entry + 2'd1;
       if (side_unit_take) begin
         side_loaded <= 1'b1;
         side_block <= 2'd0;
@@ -2188,16 +2345,29 @@ module uele_engine_l23 (
         side_valid <= 1'b1;
       else if (side_ready)
         side_valid <= 1'b0;
-      if (side_row_end) begin
-        side_active <= 1'b0;
-        side_row <= side_row + 12'd1;
-        side_sslot <= slot_add(side_sslot, 4'd1);
-        if (side_row[0])
-          side_zslot <= zslot_next(side_zslot);
-        side_rows_done <= side_rows_done + 12'd1;
-        if (side_last_row)
-          side_entry <= side_entry + 2'd1;
+      // A row taken at the end of the previous one overrides its unit count
+      if (side_take_row) begin
+        side_next_valid <= 1'b0;
+        side_units <= side_next_units;
+        side_chroma <= side_next_chroma;
+        side_stripe_number <= side_next_stripe_number;
+        side_local <= side_next_local;
+        side_last_row <= side_next_last_row;
+        side_unit <= 7'd0;
+        side_unit_last <= side_next_units == 7'd1;
       end
+      if (side_row_end)
+        side_rows_done <= side_rows_done + 12'd1;
+      if (side_take_row)
+        side_active <= 1'b1;
+      else if (side_row_end)
+        side_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_replica[RESET_SIDE]) begin
+      assert (!(side_start && side_started));
     end
   end
 
@@ -2215,7 +2385,7 @@ module uele_engine_l23 (
       side_signals_complement <= ~side_unit_signal;
     end
     if (side_emit) begin
-      side_signal_complement <= ~20'(signed'(side_signals[16*side_block +: 16]));
+      side_signal_complement <= ~20'(bin_signal(side_signals[6*side_block +: 6]));
       for (int o = 0; o < 6; o++)
         side_parent_complement[18*o +: 18] <= ~{2'b00, side_record[16*o +: 16]};
       side_block_row_complement <= ~side_local;
@@ -2254,6 +2424,8 @@ module uele_engine_l23 (
     client_mask[CLIENT_PENDING_WRITE] = 8'b0100_0000;
     client_request[CLIENT_S_WRITE] = s_request;
     client_mask[CLIENT_S_WRITE] = {2'b00, 6'(6'b001000 << s_macro)};
+    client_request[CLIENT_BINS_WRITE] = bins_request;
+    client_mask[CLIENT_BINS_WRITE] = {2'b00, 6'(6'b001000 << bins_macro)};
     client_request[CLIENT_Z_WRITE] = z_request;
     client_mask[CLIENT_Z_WRITE] = {2'b00, 6'(6'b001000 << z_macro)};
     client_request[CLIENT_RECORD_READ] = record_read_request;
@@ -2295,7 +2467,7 @@ module uele_engine_l23 (
   // Registered requests for the slot cycle
   // Write data matters only with a write enable, so macros 0 to 2 always see
   // the retired states and macros 3 to 5 the word of their last writer.
-  logic [1:0]  write_source [3];      // macros 3 to 5: 0 S, 1 z2, 2 m2'
+  logic [1:0]  write_source [3];      // macros 3 to 5: 0 S, 1 z2, 2 m2', 3 bins
   logic [63:0] coarse0_write_complement;
   logic       coarse1_source;       // 0 bit-16 states, 1 m3' word
 
@@ -2334,6 +2506,10 @@ module uele_engine_l23 (
       if (client_grant[CLIENT_S_WRITE]) begin
         engine_ce[3 + int'(s_grant_macro)] <= 1'b1;
         engine_we[3 + int'(s_grant_macro)] <= 1'b1;
+      end
+      if (client_grant[CLIENT_BINS_WRITE]) begin
+        engine_ce[3 + int'(bins_grant_macro)] <= 1'b1;
+        engine_we[3 + int'(bins_grant_macro)] <= 1'b1;
       end
       if (client_grant[CLIENT_Z_WRITE]) begin
         engine_ce[3 + int'(z_grant_macro)] <= 1'b1;
@@ -2389,6 +2565,10 @@ module uele_engine_l23 (
       engine_address[7*(3 + int'(s_grant_macro)) +: 7] <= s_address[6:0];
       write_source[s_grant_macro] <= 2'd0;
     end
+    if (client_grant[CLIENT_BINS_WRITE]) begin
+      engine_address[7*(3 + int'(bins_grant_macro)) +: 7] <= bins_address[6:0];
+      write_source[bins_grant_macro] <= 2'd3;
+    end
     if (client_grant[CLIENT_Z_WRITE]) begin
       engine_address[7*(3 + int'(z_grant_macro)) +: 7] <= z_address[6:0];
       write_source[z_grant_macro] <= 2'd1;
@@ -2411,7 +2591,7 @@ module uele_engine_l23 (
     end
     if (client_grant[CLIENT_SIDE_GROUP]) begin
       for (int m = 3; m < 6; m++)
-        engine_address[7*m +: 7] <= {side_zslot, side_walk_word};
+        engine_address[7*m +: 7] <= {side_walk_zslot, side_walk_word};
     end
     if (client_grant[CLIENT_SIDE_SIGNAL])
       engine_address[7*(3 + int'(side_signal_location[9:8])) +: 7] <= side_signal_location[6:0];
@@ -2440,7 +2620,8 @@ module uele_engine_l23 (
       case (write_source[m])
         2'd0:    engine_write_data[256*(m + 3) +: 256] = s_word;
         2'd1:    engine_write_data[256*(m + 3) +: 256] = z_word;
-        default: engine_write_data[256*(m + 3) +: 256] = m2_word;
+        2'd2:    engine_write_data[256*(m + 3) +: 256] = m2_word;
+        default: engine_write_data[256*(m + 3) +: 256] = {16'd0, bins_word};
       endcase
     end
     coarse1_write_data = coarse1_source ? m3_word : bits_write_word;
@@ -2448,6 +2629,6 @@ module uele_engine_l23 (
 
   assign busy = stripe_count != 3'd0 || !input_expect_first || job_count != 2'd0 || fetch_busy || fetch_return ||
                 step_active || info_head != info_tail || retire_wait != 3'd0 || queue_count != 5'd0 || cd_count != 3'd0 ||
-                !s_empty || !z_empty || !m3_empty || !m2_empty;
+                !s_empty || !bins_empty || !z_empty || !m3_empty || !m2_empty;
 
 endmodule
