@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench early check-floorplan flow reset-check reset-check-demo signoff
+.PHONY: ci test lint model cases bench coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
 
-ci: lint model bench flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
+ci: lint model bench coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
 
 test: ci
 
@@ -30,6 +30,9 @@ lint:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+coverage-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j 4 --out build/signoff/coverage_mutants
 
 # FLOW
 include flow/flow.mk
