@@ -943,9 +943,13 @@ module uele_engine_l23 #(
     end
   end
 
+  // Constant slices, as for the macro addresses below
   always_comb begin
     bits_write_word = bits_collect[retire_tree];
-    bits_write_word[16*retire_group[1:0] +: 16] = retire_bits;
+    for (int k = 0; k < 4; k++) begin
+      if (retire_group[1:0] == 2'(k))
+        bits_write_word[16*k +: 16] = retire_bits;
+    end
   end
 
   logic              state_write_request;
@@ -2545,6 +2549,8 @@ module uele_engine_l23 #(
     end
   end
 
+  // Each macro's address is written through a constant slice. Yosys writes a slice at
+  // a variable offset as a read that starts below bit 0, which Verilator gets wrong.
   always_ff @(posedge clk) begin
     if (client_grant[CLIENT_STATE_WRITE]) begin
       if (retire_level) begin
@@ -2554,7 +2560,10 @@ module uele_engine_l23 #(
           coarse1_source <= 1'b0;
         end
       end else begin
-        engine_address[7*retire_group[0] +: 7] <= {retire_tree, retire_group[6:1]};
+        for (int m = 0; m < 2; m++) begin
+          if (retire_group[0] == 1'(m))
+            engine_address[7*m +: 7] <= {retire_tree, retire_group[6:1]};
+        end
       end
     end
     if (client_grant[CLIENT_PENDING_WRITE]) begin
@@ -2562,15 +2571,24 @@ module uele_engine_l23 #(
       coarse0_write_complement <= ~pending_data;
     end
     if (client_grant[CLIENT_S_WRITE]) begin
-      engine_address[7*(3 + int'(s_grant_macro)) +: 7] <= s_address[6:0];
+      for (int m = 3; m < 6; m++) begin
+        if (s_grant_macro == 2'(m - 3))
+          engine_address[7*m +: 7] <= s_address[6:0];
+      end
       write_source[s_grant_macro] <= 2'd0;
     end
     if (client_grant[CLIENT_BINS_WRITE]) begin
-      engine_address[7*(3 + int'(bins_grant_macro)) +: 7] <= bins_address[6:0];
+      for (int m = 3; m < 6; m++) begin
+        if (bins_grant_macro == 2'(m - 3))
+          engine_address[7*m +: 7] <= bins_address[6:0];
+      end
       write_source[bins_grant_macro] <= 2'd3;
     end
     if (client_grant[CLIENT_Z_WRITE]) begin
-      engine_address[7*(3 + int'(z_grant_macro)) +: 7] <= z_address[6:0];
+      for (int m = 3; m < 6; m++) begin
+        if (z_grant_macro == 2'(m - 3))
+          engine_address[7*m +: 7] <= z_address[6:0];
+      end
       write_source[z_grant_macro] <= 2'd1;
     end
     if (client_grant[CLIENT_RECORD_READ]) begin
@@ -2582,23 +2600,39 @@ module uele_engine_l23 #(
       coarse1_source <= 1'b1;
     end
     if (client_grant[CLIENT_M2_WRITE]) begin
-      engine_address[7*(3 + int'(m2_grant_macro)) +: 7] <= m2_address[6:0];
+      for (int m = 3; m < 6; m++) begin
+        if (m2_grant_macro == 2'(m - 3))
+          engine_address[7*m +: 7] <= m2_address[6:0];
+      end
       write_source[m2_grant_macro] <= 2'd2;
     end
     if (client_grant[CLIENT_FETCH]) begin
-      engine_address[7*job_group[job_head][0] +: 7] <= {job_tree[job_head], job_group[job_head][6:1]};
+      for (int m = 0; m < 2; m++) begin
+        if (job_group[job_head][0] == 1'(m))
+          engine_address[7*m +: 7] <= {job_tree[job_head], job_group[job_head][6:1]};
+      end
       coarse0_address <= {job_tree[job_head], job_group[job_head]};
     end
     if (client_grant[CLIENT_SIDE_GROUP]) begin
       for (int m = 3; m < 6; m++)
         engine_address[7*m +: 7] <= {side_walk_zslot, side_walk_word};
     end
-    if (client_grant[CLIENT_SIDE_SIGNAL])
-      engine_address[7*(3 + int'(side_signal_location[9:8])) +: 7] <= side_signal_location[6:0];
+    if (client_grant[CLIENT_SIDE_SIGNAL]) begin
+      for (int m = 3; m < 6; m++) begin
+        if (side_signal_location[9:8] == 2'(m - 3))
+          engine_address[7*m +: 7] <= side_signal_location[6:0];
+      end
+    end
     if (client_grant[CLIENT_FETCH_3]) begin
       engine_address[14 +: 7] <= {level3_tree, level3_group};
-      engine_address[7*(3 + int'(level3_q_location[9:8])) +: 7] <= level3_q_location[6:0];
-      engine_address[7*(3 + int'(level3_p_location[9:8])) +: 7] <= level3_p_location[6:0];
+      for (int m = 3; m < 6; m++) begin
+        if (level3_q_location[9:8] == 2'(m - 3))
+          engine_address[7*m +: 7] <= level3_q_location[6:0];
+      end
+      for (int m = 3; m < 6; m++) begin
+        if (level3_p_location[9:8] == 2'(m - 3))
+          engine_address[7*m +: 7] <= level3_p_location[6:0];
+      end
       if (level3_group[1:0] == 2'd0)
         coarse1_address <= BITS_BASE + {3'd0, level3_tree, level3_group[5:2]};
     end
@@ -2606,8 +2640,12 @@ module uele_engine_l23 #(
       for (int m = 3; m < 6; m++)
         engine_address[7*m +: 7] <= {request_zslot, request_walk_word};
     end
-    if (client_grant[CLIENT_REQUEST_SIGNAL])
-      engine_address[7*(3 + int'(request_signal_location[9:8])) +: 7] <= request_signal_location[6:0];
+    if (client_grant[CLIENT_REQUEST_SIGNAL]) begin
+      for (int m = 3; m < 6; m++) begin
+        if (request_signal_location[9:8] == 2'(m - 3))
+          engine_address[7*m +: 7] <= request_signal_location[6:0];
+      end
+    end
     if (client_grant[CLIENT_PARENT_READ])
       coarse1_address <= parent_address;
   end
