@@ -51,10 +51,12 @@ macro and the edge.
 
 All fakeram pins lie on the west edge of the macro on M4. The macros therefore form
 three facing pairs in each row: the west macro of a pair is mirrored (MY) and the
-east one is not (R0), so that both pin edges face a vertical pin channel of 30 um.
+east one is not (R0), so that both pin edges face a vertical pin channel of 40 um.
 The channel holds the pair's request registers and takes every data net of both
-macros out to the logic, which M1 to M4 cannot do over a macro. At 15 um the global
-route overflowed twice as often (run record "Pin channel width").
+macros out to the logic, which M1 to M4 cannot do over a macro. Narrower channels
+overflowed in global route: 11,399 times at 15 um and 5,255 at 30 um on one netlist,
+and 1,805 at 30 um against 931 at 40 um on a later one (run record "Pin channel
+width").
 No macro is rotated. A strip of 20 um is left for cells along the west and east
 core edges, and the rest of the width is shared equally by the two gaps between
 pairs, where the back edges face each other.
@@ -439,6 +441,16 @@ early leaves with BUFx4 chains toward the 95th percentile of the leaves' arrival
 It then sources the constraints again with the tree marked as built, and writes the
 insertion and skew at the registers, macros, port registers and clock gates to
 ``reports/5_2_cts_clock_tree.txt`` (run record "Unit timing fixes").
+
+Global routing uses M2 to M7 with layer adjustments of 0.45, 0.3, 0.15, 0.3, 0.1
+and 0.25 and up to 30 extra iterations, and the stage stops on any overflow. It
+repairs setup and hold with global-route parasitics only within the stage's limits
+(84 ps and 50 ps), since repair further from closure runs for hours. Detailed
+routing runs at ten threads. The final stage places fillers of each threshold
+flavor, writes the database, DEF and netlist, and streams the GDS with KLayout
+from a copy of the platform's technology file with absolute LEF paths. The fakeram
+macros have no layout in the platform and stay empty cells in the GDS (run record
+"First route").
 
 ``scripts/check_floorplan.py`` holds the placed database to the plan: utilization
 and aspect at the floorplan, macro halos, orientations and edges, pin sides from the
