@@ -5,7 +5,7 @@ SCAN_BROKEN_CHAIN ?= 7
 export FLOW_SCAN_FROM := $(SCAN_FROM)
 export FLOW_PYTHON
 
-.PHONY: scan cts global-route route final scan-shift scan-shift-fault
+.PHONY: scan cts global-route route final picture scan-shift scan-shift-fault
 
 LATE_CTS_SETTINGS := $(FLOW_DIR)/settings/cts.tcl
 LATE_ROUTE_SETTINGS := $(FLOW_DIR)/settings/route.tcl
@@ -49,6 +49,13 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_DIR)/finish.tcl $(LATE
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
 
 final: $(FLOW_OUT)/6_final.gds
+
+# LAYOUT PICTURE
+# runs/layout.png is a copy of this picture.
+$(FLOW_OUT)/reports/6_final.png: $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/gds_picture.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_picture.py $< $@
+
+picture: $(FLOW_OUT)/reports/6_final.png
 
 # SCAN SHIFT SIMULATION
 SCAN_SHIFT_INPUTS := scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/clock_gate_model.v $(SCAN_NETLIST)
