@@ -55,3 +55,100 @@ buffers instead of 5,270, but setup after the tree fell to -274.4 ps (TNS -75.8 
 against -158.3 ps, and hold was -84.4 ps against -95.0 ps. The worst paths now run
 from each unit's ``advance`` register to its many gate clones, whose enable nets the
 cloning had multiplied. We kept the flow's tree.
+
+Sign-off run
+------------
+
+We ran ``signoff run signoff/uele_dnr.toml -j 10`` on the final database in a
+checkout of commit 0a0e814, whose RTL is that of c902b02, so that the RTL, the
+netlist and the layout agree. Beside it, in the same checkout, ``--only
+drc,lvs,routing,placement,macros -j 4`` and ``--only power,ir -j 3`` ran with their
+own output folders to use idle cores. None of the three had finished when the
+session's time ran out; the checks below had. The run has no ``../shared/lock``
+beside it, so ``lock`` reads N/A there; it passes in the project's own checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - design, structure, equiv, grid, placement
+     - pass
+     - the final netlist is proved equal to the synthesized one
+   * - size
+     - open
+     - 168,646 cells against 150,000
+   * - bench, coverage, mutants
+     - open, error, error
+     - the RTL of c902b02 fails the workload's rate (4,866); the mutants error is
+       the one of record "Mutants on the RTL as Yosys reads it"
+   * - gatesim
+     - fail, 22 of 24
+     - every run passes on the synthesized and the final netlist from three random
+       starts and from all ones, BIST included, except the workload's rate
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+
+Timing had finished for five of the nine mode and corner pairs. Setup passes in all
+five. Hold fails in all of them, at the write data registers of
+``u_sram_delay_4`` first, whose clock arrives late beside the former congestion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Endpoints failing hold
+     - Hold TNS (ns)
+   * - func FF
+     - +136.0
+     - -131.0
+     - 17,593
+     - -340.0
+   * - bist FF
+     - +136.0
+     - -131.0
+     - 17,593
+     - -340.0
+   * - shift SS
+     - +770.5
+     - -167.6
+     - 10,565
+     - -302.7
+   * - shift TT
+     - +978.9
+     - -144.4
+     - 13,538
+     - -305.6
+   * - shift FF
+     - +1,100.0
+     - -131.0
+     - 17,592
+     - -340.0
+
+DRC had checked 4 of its 219 windows, with 1,418 to 1,897 markers each. Most are
+via enclosure rules (``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``V4.M5.AUX.2``,
+``V6.M7.AUX.2``) on via layers V4 to V7, then ``M4.S.5`` and ``M5.S.5``. The power
+grid's via stacks use those layers at every strap crossing, and its connections
+between M4 and M5, M5 and M6, and M7 and M8 take the default cut arrays. We have
+not yet checked which shapes the markers fall on.
+
+The project's own scan shift simulation passed on the final netlist
+(``6_final.v``) in Icarus: every one of the 32 chains shifted its pattern to
+``scan_out`` with no error.
+
+Next
+----
+
+- Hold. The tree's skew (116.4 ps at SS after the tree) and the late clock of
+  ``u_sram_delay_4`` leave about 17,600 hold misses at FF; hold repair needs the
+  tree fixed first, then a repair stage with enough buffers.
+- The clock gates' enable paths. A trial at the resizer stage that timed the gates'
+  clock pins 120 ps early, where the tree puts them, failed four enable paths by
+  up to 81.8 ps, so the resizer can mend them before the tree if the flow models it.
+- The DRC markers, read on the layout to find whether the grid's vias or the
+  signal routing cause them.
+- Setup at SS, LVS, routing, power and IR of this layout were still running.

@@ -2,8 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, and no run has reached detailed
-routing.
+Runs 009, 012 and 013 reached global routing, and run 014 reached the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +203,33 @@ boundaries", the sign-off command's early checks in "Early constraint checks", a
 the flat cell counts of each step in "Unit area reduction". The resizer stage of run
 004 B had not finished its first iteration after 25 minutes; record "Bounded
 placement repair" gives the cause.
+   * - 014
+     - c902b02
+     - global route, 40 um pin channels, new adjustments
+     - -217.6
+     - -78.9
+     - -160.6
+     - 0
+     -
+     - 65,082
+     - First route
+   * - 014
+     - c902b02
+     - detailed route, fill and GDS
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     - First route
+   * - 014
+     - c902b02
+     - sign-off, func at FF, extracted
+     - +136.0
+     -
+     - -131.0
+     -
+     - 1,418 to 1,897 a window in 4 of 219 windows
+     -
+     - First route

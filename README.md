@@ -8,11 +8,11 @@ stripe at one sample per cycle of a 1.188 GHz pixel clock. It also carries the
 chip's 512-bit read-return bus from east to west in three cycles. The block is
 placed flat in ASAP7 with twelve SRAM macros.
 
-![Placed design](runs/layout.png)
+![Routed design](runs/layout.png)
 
-The picture is the placed and repaired database of commit c902b02 after the resizer
-stage, with the macro rows north and south and the fenced bus stages in green (run
-record "Unit timing fixes"). It is not routed.
+The picture shows the M2 to M7 shapes of the routed GDS of the netlist of commit
+c902b02 on the 40 um floorplan, with the macro rows north and south (run record
+"First route").
 
 ## Targets and results
 
@@ -21,39 +21,48 @@ not run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the model | every bench run bit-exact | 11 of 12 runs pass; the workload run matches the model on every sample and fails only on its rate | bench, c902b02 |
-| Throughput, `line_cycles` | at most 4,400 | 4,866 (five 512 x 16 stripes) | workload run, c902b02 |
-| Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | workload run, c902b02 |
-| BIST on every macro | all pass in simulation | all 12 pass on RTL; netlist not run | bist run, c902b02 |
-| Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, c902b02 |
-| Size | about 50,000 cells (sign-off allows 150,000) | 168,646 cells, flat synthesis | Unit timing fixes, c902b02 |
+| Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | bench, 9066586 |
+| Throughput, `line_cycles` | at most 4,400 | 4,385 (five 512 x 16 stripes) | Profile bins in the coarse engine, 9066586 |
+| Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | workload run, 9066586 |
+| Coverage | 90% of lines and branches | pass (3 of 3 items of the sign-off command's check) | Profile bins in the coarse engine, 9066586 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%) and 16 of 20 (80%) | Mutants on the RTL as Yosys reads it, 2044ee3 |
+| BIST on every macro | all pass in simulation | all 12 pass on RTL and on the synthesized netlist of c902b02 from three random starts and from all ones | gatesim, c902b02 |
+| Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
+| Size | about 50,000 cells (sign-off allows 150,000) | 172,442 cells, flat synthesis | Profile bins in the coarse engine, 9066586 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
-| Outline | about 1.4:1 at 52% | core 379.19 x 272.16 um (1.39) at 52%, die 383.51 x 276.48 um | Unit timing fixes, c902b02 |
-| Placed setup at SS, 842 ps | worst slack -42 ps or better | -23.0 ps after the resizer stage (TNS -2.0 ns, 182 endpoints), -301.8 ps after placement with electrical repair; hold +13.3 ps with ideal clocks | Unit timing fixes, c902b02 |
+| Outline | about 1.4:1 at 52% | core 382.81 x 272.16 um (1.41) at 52%, die 387.13 x 276.48 um (107,032 um2); the routed layout of c902b02 has a die of 383.51 x 276.48 um | CI run, 2044ee3 |
+| Placed setup at SS, 842 ps | worst slack -42 ps or better | -35.4 ps after the resizer stage with 40 um pin channels (-23.0 ps with 30 um); hold +13.4 ps with ideal clocks | Pin channel width, c902b02 |
 | SLVT share | at most 32% of cells | 1.6% after the resizer stage | Unit timing fixes, c902b02 |
-| Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, c902b02 |
-| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the stitched netlist (47,733 flops, chain 0 with 244 `clk_ring` flops); the cut-chain failure was shown on the trial netlist of fefec8e | Unit timing fixes, c902b02 |
-| Clock tree at SS | balanced tree | `clk_pix` registers 556.5 to 720.0 ps of insertion, 163.5 ps of skew; port registers within 42.5 ps; setup -227.6 ps and hold -87.0 ps after the tree | Unit timing fixes, c902b02 |
-| Global route | no overflow | overflow 1,805 (M6 971, M4 676); setup -345.4 ps and hold -199.8 ps before repair | Unit timing fixes, c902b02 |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | - | |
-| Static IR drop at peak workload | 2.4% per rail | - | |
-| DRC, LVS, antennas, routing | clean | - | |
+| Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, c55e907 |
+| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist (47,733 flops, chain 0 with 244 `clk_ring` flops) | First route, c902b02 |
+| Clock tree at SS | balanced tree | `clk_pix` registers 591.6 to 708.0 ps of insertion, 116.4 ps of skew; port registers within 29.5 ps; setup -158.3 ps and hold -95.0 ps after the tree | Pin channel width, c902b02 |
+| Global route | no overflow | no overflow; setup -217.6 ps and hold -160.6 ps with its parasitics | First route, c902b02 |
+| Detailed route | no violation | 0 router violations | First route, c902b02 |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | hold fails in every mode: -131.0 ps at FF in func (17,593 endpoints), -167.6 ps at SS in shift; setup passes where measured (func and bist at FF, shift at every corner); func and bist at SS not finished | First route, c902b02 |
+| Static IR drop at peak workload | 2.4% per rail | not finished | First route, c902b02 |
+| DRC, LVS, antennas, routing | clean | 0 router violations; DRC 1,418 to 1,897 markers in each of the first 4 of 219 windows; LVS and the routing check not finished; the kit has no antenna rules | First route, c902b02 |
+| Gate-level bench | every run on the synthesized and final netlists | all runs, BIST included, from three random starts and all ones, except the workload rate of the old RTL | First route, c902b02 |
 
 ## Tests
 
 The test command is `make ci`. `.ci/run` installs what it needs and runs it. It
 lints the RTL, runs the model's checks, runs the sign-off command's `lock`,
-`design` and `bench` checks, takes the design through synthesis, floorplan, power
-grid and placement with electrical repair, runs the sign-off command's early checks
-on the placed database, holds the placed design to the floorplan targets with
-`scripts/check_floorplan.py`, and runs the four-state reset check. Each of the
-project's own checks also runs once on a bad input that it must reject.
-A run of `.ci/run` on a clean clone with an empty `HOME` passed in 59 minutes on
-commit c902b02 (run record "Unit timing fixes").
+`design`, `bench`, `coverage` and `mutants` checks, takes the design through
+synthesis, floorplan, power grid and placement with electrical repair, runs the
+sign-off command's early checks on the placed database, holds the placed design to
+the floorplan targets with `scripts/check_floorplan.py`, and runs the four-state
+reset check. Each of the project's own checks also runs once on a bad input that it
+must reject. A run of `.ci/run` on a clean clone with an empty `HOME` passed in 76
+minutes on commit c55e907, while detailed routing shared the machine, and in 82
+minutes on commit 2044ee3, the first with coverage and mutants, while the sign-off
+run shared it. The aim of 20 minutes is missed; synthesis and placement of 172,000
+cells take most of the time.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
-global and detailed routing, fill and GDS), runs the project's own checks and then
-the whole sign-off run. It runs outside CI and has not yet run to the end.
+global and detailed routing, fill and GDS), runs the project's own checks, the
+whole sign-off run and the single-feed drop analysis. It runs outside CI. Its
+stages ran to the GDS in the run record "First route", on the netlist of commit
+c902b02, and the sign-off run of that record is described there.
 
 The project needs the machine's `signoff` command. It is the project's sign-off.
 Only its `SIGNOFF PASS` counts as signed off, and the project writes no check of
@@ -81,34 +90,37 @@ sign-off run.
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. RTL freeze is not declared: hold on the routed layout
+and the clock gates' enable paths still call for changes to the clock tree stage
+and perhaps the RTL, and the RTL of commit 2044ee3 has not been placed past the
+first placement stage (setup -433.1 ps there in its CI run, against -332.6 ps for
+c902b02 on the same floorplan).
 
 Closed:
 - The specification, the interface and the review table, with the requirements
   conflict of the nested inverse stated with its figures.
-- The bit-exact model and its checks, the full RTL of every unit, the bench and its
-  cases, and eleven of its twelve runs.
-- Constraints by mode, the flow through synthesis, floorplan, power grid, placement
-  and the resizer stage, and CI.
-- Placed timing at SS within 5% of the period: -23.0 ps after the resizer stage on
-  commit c902b02, from -934.6 ps on d95446d. Timing-driven placement with gain-based
-  repair (run record "Placement repair strategies") and the RTL changes of every
-  unit (run record "Unit timing fixes") made the difference.
-- The four-state reset check, the scan stitching and the scan shift simulation.
+- The bit-exact model and its checks, the full RTL of every unit, and the bench with
+  all twelve runs passing, the workload at 4,385 cycles per 4,350 samples.
+- Coverage by the sign-off command's check, in CI.
+- Constraints by mode, the flow from synthesis to the GDS, and CI.
+- Placed timing at SS within 5% of the period after the resizer stage on commit
+  c902b02.
+- A first full pass of the netlist of c902b02: global route without overflow,
+  detailed routing to no violations, fill, the GDS, the scan shift on the final
+  netlist, and the sign-off checks listed in the run record "First route".
 
 Open, each in `signoff/pending` or the run records:
-- The workload rate at stripe boundaries (4,866 against 4,400).
-- The size, 168,646 cells against the sign-off limit of 150,000 and the plan's
-  50,000, which also sets the outline.
-- The clock tree. Skew at the registers is 163.5 ps and at the port registers
-  42.5 ps, and the clock gates sit on an earlier branch than the registers that
-  drive their enables, which costs about 250 ps of setup. Hold is -87.0 ps.
-- The global route overflow of 1,805, over and beside the west macros of the
-  middle pairs and in the central channel between them. Pin channels of 40 um gave
-  931 on the same netlist (run record "Pin channel width") and are not yet taken.
-- Detailed routing, fill, the GDS and the full sign-off run in every mode.
-- The sign-off command's coverage check reports an error while the workload run
-  fails. A configuration without that run measured 99.6% of lines and 99.7% of
-  branches with the bench of commit 66e3aeb on the RTL of commit 9394382, with four
-  proposed exclusions that are not yet in the configuration.
-- Mutants do not run in CI, because the bench does not pass whole.
+- Hold on the routed layout in every mode, from the clock tree's skew and the late
+  clock of one 256x256 wrapper.
+- DRC markers in the first windows of the routed layout, mostly via enclosure rules.
+- The sign-off run of the routed layout did not finish: setup at SS, LVS, the
+  routing check, power and IR are not measured.
+- Mutants: 25 of 30 caught over all modules against 85%, and five survivors that
+  need better tests. The mutants check first needed the RTL workaround of run record
+  "Mutants on the RTL as Yosys reads it", for a Verilator defect on Yosys's output.
+- The size, 172,508 cells against the sign-off limit of 150,000 and the plan's
+  50,000.
+- The clock gates sit on an earlier branch than the registers that drive their
+  enables, which costs up to about 250 ps of setup after the tree.
+- The die of commit 2044ee3 is 387.13 x 276.48 um (core 382.81 x 272.16 um, 1.41, at
+  52%), from its CI run; the routed layout is of the earlier die, 383.51 x 276.48 um.
