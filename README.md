@@ -31,7 +31,7 @@ not run yet.
 | Size | about 50,000 cells (sign-off allows 150,000) | 172,442 cells, flat synthesis | Profile bins in the coarse engine, 9066586 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 382.81 x 272.16 um (1.41) at 52%, die 387.13 x 276.48 um (107,032 um2); the routed layout of c902b02 has a die of 383.51 x 276.48 um | CI run, 2044ee3 |
-| Placed setup at SS, 842 ps | worst slack -42 ps or better | -35.4 ps after the resizer stage with 40 um pin channels (-23.0 ps with 30 um); hold +13.4 ps with ideal clocks | Pin channel width, c902b02 |
+| Placed setup at SS, 842 ps | worst slack -42 ps or better | -22.7 ps after the resizer stage (TNS -2.2 ns, 268 endpoints); hold +13.5 ps with ideal clocks | Placement of the profile-bins RTL, 2044ee3 |
 | SLVT share | at most 32% of cells | 1.6% after the resizer stage | Unit timing fixes, c902b02 |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, c55e907 |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist (47,733 flops, chain 0 with 244 `clk_ring` flops) | First route, c902b02 |
@@ -92,9 +92,8 @@ sign-off run.
 
 The design is not signed off. RTL freeze is not declared: hold on the routed layout
 and the clock gates' enable paths still call for changes to the clock tree stage
-and perhaps the RTL, and the RTL of commit 2044ee3 has not been placed past the
-first placement stage (setup -433.1 ps there in its CI run, against -332.6 ps for
-c902b02 on the same floorplan).
+and perhaps the RTL. The RTL of commit 2044ee3 is placed within 5% of the period
+after the resizer stage (-22.7 ps), and its later stages have not run.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -104,7 +103,7 @@ Closed:
 - Coverage by the sign-off command's check, in CI.
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
 - Placed timing at SS within 5% of the period after the resizer stage on commit
-  c902b02.
+  2044ee3.
 - A first full pass of the netlist of c902b02: global route without overflow,
   detailed routing to no violations, fill, the GDS, the scan shift on the final
   netlist, and the sign-off checks listed in the run record "First route".
@@ -113,8 +112,10 @@ Open, each in `signoff/pending` or the run records:
 - Hold on the routed layout in every mode, from the clock tree's skew and the late
   clock of one 256x256 wrapper.
 - DRC markers in the first windows of the routed layout, mostly via enclosure rules.
-- The sign-off run of the routed layout did not finish: setup at SS, LVS, the
-  routing check, power and IR are not measured.
+- The sign-off run of the routed layout did not finish: setup at SS, LVS and the
+  routing check are not measured. Power and IR report an error there, because they
+  need the workload run to pass on the final netlist, which only a layout of the
+  current RTL can give.
 - Mutants: 25 of 30 caught over all modules against 85%, and five survivors that
   need better tests. The mutants check first needed the RTL workaround of run record
   "Mutants on the RTL as Yosys reads it", for a Verilator defect on Yosys's output.
