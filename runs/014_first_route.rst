@@ -151,4 +151,6 @@ Next
   up to 81.8 ps, so the resizer can mend them before the tree if the flow models it.
 - The DRC markers, read on the layout to find whether the grid's vias or the
   signal routing cause them.
-- Setup at SS, LVS, routing, power and IR of this layout were still running.
+- Setup at SS, LVS and the routing check of this layout were still running. Power
+  and IR reported an error, since the workload run of this RTL fails its rate on the
+  final netlist (record "Placement of the profile-bins RTL").

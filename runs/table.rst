@@ -233,3 +233,13 @@ placement repair" gives the cause.
      - 1,418 to 1,897 a window in 4 of 219 windows
      -
      - First route
+   * - 017
+     - 2044ee3
+     - resizer stage
+     - -22.7
+     - -2.2
+     - 13.5
+     -
+     -
+     - 63,441
+     - Placement of the profile-bins RTL
