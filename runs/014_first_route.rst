@@ -91,8 +91,9 @@ beside it, so ``lock`` reads N/A there; it passes in the project's own checkout.
      - N/A
      - the kit has no antenna rules
 
-Timing had finished for five of the nine mode and corner pairs. Setup passes in all
-five. Hold fails in all of them, at the write data registers of
+Timing had finished for seven of the nine mode and corner pairs. In func and bist at
+SS setup fails by -221.2 ps (1,586 endpoints, TNS -61.6 ns), first at a clock gate
+enable driven by ``u_engine.cd_return_pipe[2]_reg``; setup passes in the other five. Hold fails in all of them, at the write data registers of
 ``u_sram_delay_4`` first, whose clock arrives late beside the former congestion.
 
 .. list-table::
@@ -103,6 +104,16 @@ five. Hold fails in all of them, at the write data registers of
      - Hold WNS (ps)
      - Endpoints failing hold
      - Hold TNS (ns)
+   * - func SS
+     - -221.2
+     - -167.6
+     - 10,566
+     - -302.7
+   * - bist SS
+     - -221.2
+     - -167.6
+     - 10,566
+     - -302.7
    * - func FF
      - +136.0
      - -131.0
@@ -151,6 +162,6 @@ Next
   up to 81.8 ps, so the resizer can mend them before the tree if the flow models it.
 - The DRC markers, read on the layout to find whether the grid's vias or the
   signal routing cause them.
-- Setup at SS, LVS and the routing check of this layout were still running. Power
+- Setup at TT, LVS and the routing check of this layout were still running. Power
   and IR reported an error, since the workload run of this RTL fails its rate on the
   final netlist (record "Placement of the profile-bins RTL").

@@ -38,7 +38,7 @@ not run yet.
 | Clock tree at SS | balanced tree | `clk_pix` registers 591.6 to 708.0 ps of insertion, 116.4 ps of skew; port registers within 29.5 ps; setup -158.3 ps and hold -95.0 ps after the tree | Pin channel width, c902b02 |
 | Global route | no overflow | no overflow; setup -217.6 ps and hold -160.6 ps with its parasitics | First route, c902b02 |
 | Detailed route | no violation | 0 router violations | First route, c902b02 |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | hold fails in every mode: -131.0 ps at FF in func (17,593 endpoints), -167.6 ps at SS in shift; setup passes where measured (func and bist at FF, shift at every corner); func and bist at SS not finished | First route, c902b02 |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | setup -221.2 ps at SS in func and bist (1,586 endpoints), passing at FF and in shift; hold fails in every mode, -131.0 ps at FF in func (17,593 endpoints), -167.6 ps at SS | First route, c902b02 |
 | Static IR drop at peak workload | 2.4% per rail | not finished | First route, c902b02 |
 | DRC, LVS, antennas, routing | clean | 0 router violations; DRC 1,418 to 1,897 markers in each of the first 4 of 219 windows; LVS and the routing check not finished; the kit has no antenna rules | First route, c902b02 |
 | Gate-level bench | every run on the synthesized and final netlists | all runs, BIST included, from three random starts and all ones, except the workload rate of the old RTL | First route, c902b02 |
@@ -112,8 +112,9 @@ Open, each in `signoff/pending` or the run records:
 - Hold on the routed layout in every mode, from the clock tree's skew and the late
   clock of one 256x256 wrapper.
 - DRC markers in the first windows of the routed layout, mostly via enclosure rules.
-- The sign-off run of the routed layout did not finish: setup at SS, LVS and the
-  routing check are not measured. Power and IR report an error there, because they
+- Setup at SS on the routed layout, -221.2 ps, mostly at clock gate enables.
+- The sign-off run of the routed layout did not finish: LVS and the routing check
+  are not measured. Power and IR report an error there, because they
   need the workload run to pass on the final netlist, which only a layout of the
   current RTL can give.
 - Mutants: 25 of 30 caught over all modules against 85%, and five survivors that
