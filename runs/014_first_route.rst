@@ -145,7 +145,10 @@ via enclosure rules (``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``V4.M5.AUX.2``,
 ``V6.M7.AUX.2``) on via layers V4 to V7, then ``M4.S.5`` and ``M5.S.5``. The power
 grid's via stacks use those layers at every strap crossing, and its connections
 between M4 and M5, M5 and M6, and M7 and M8 take the default cut arrays. We have
-not yet checked which shapes the markers fall on.
+not yet checked which shapes the markers fall on. All six rules are among those that
+the command's ASAP7 deck counts as stock markers (``signoff help decks``, section
+ASAP7) and does not judge, so these windows show no judged violation; the other
+windows and any other rule are not measured.
 
 The project's own scan shift simulation passed on the final netlist
 (``6_final.v``) in Icarus: every one of the 32 chains shifted its pattern to
@@ -160,8 +163,7 @@ Next
 - The clock gates' enable paths. A trial at the resizer stage that timed the gates'
   clock pins 120 ps early, where the tree puts them, failed four enable paths by
   up to 81.8 ps, so the resizer can mend them before the tree if the flow models it.
-- The DRC markers, read on the layout to find whether the grid's vias or the
-  signal routing cause them.
+- DRC over all windows, to find any rule beyond the stock ones.
 - Setup at TT, LVS and the routing check of this layout were still running. Power
   and IR reported an error, since the workload run of this RTL fails its rate on the
   final netlist (record "Placement of the profile-bins RTL").

@@ -40,7 +40,7 @@ not run yet.
 | Detailed route | no violation | 0 router violations | First route, c902b02 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | setup -221.2 ps at SS in func and bist (1,586 endpoints), passing at FF and in shift; hold fails in every mode, -131.0 ps at FF in func (17,593 endpoints), -167.6 ps at SS | First route, c902b02 |
 | Static IR drop at peak workload | 2.4% per rail | not finished | First route, c902b02 |
-| DRC, LVS, antennas, routing | clean | 0 router violations; DRC 1,418 to 1,897 markers in each of the first 4 of 219 windows; LVS and the routing check not finished; the kit has no antenna rules | First route, c902b02 |
+| DRC, LVS, antennas, routing | clean | 0 router violations; DRC not finished, 1,418 to 1,897 markers in each of the first 4 of 219 windows, mostly in rules the command counts as stock and does not judge; LVS and the routing check not finished; the kit has no antenna rules | First route, c902b02 |
 | Gate-level bench | every run on the synthesized and final netlists | all runs, BIST included, from three random starts and all ones, except the workload rate of the old RTL | First route, c902b02 |
 
 ## Tests
@@ -111,7 +111,7 @@ Closed:
 Open, each in `signoff/pending` or the run records:
 - Hold on the routed layout in every mode, from the clock tree's skew and the late
   clock of one 256x256 wrapper.
-- DRC markers in the first windows of the routed layout, mostly via enclosure rules.
+- DRC on the routed layout is not measured in full. The markers in its first windows lie mostly in via enclosure and M4 and M5 spacing rules that the command counts as stock markers and does not judge.
 - Setup at SS on the routed layout, -221.2 ps, mostly at clock gate enables.
 - The sign-off run of the routed layout did not finish: LVS and the routing check
   are not measured. Power and IR report an error there, because they
