@@ -8,6 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_REPAIR_TNS ?= 100
 DESIGN_FILES ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+# The list is expanded once, as make would otherwise run the script again for every shell it starts.
+DESIGN_FILES := $(DESIGN_FILES)
 
 export FLOW_DIR CONSTRAINTS_DIR FLOW_OUT FLOW_HOME DESIGN_FILES PLACE_TIMING_DRIVEN PLACE_REPAIR_TNS
 
@@ -21,7 +23,7 @@ export FLOW_DIR CONSTRAINTS_DIR FLOW_OUT FLOW_HOME DESIGN_FILES PLACE_TIMING_DRI
 # the settings do, so that a stage reruns on a new value and on nothing else.
 define settings_stamp
 $(shell mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports $(FLOW_OUT)/lib; \
-  echo '$(2)' > $(1).new; cmp -s $(1).new $(1) || mv $(1).new $(1); rm -f $(1).new)
+  echo '$(2)' | cmp -s - $(1) || echo '$(2)' > $(1))
 endef
 FLOW_LIST := $(FLOW_OUT)/design_files.txt
 FLOW_PLACE_STAMP := $(FLOW_OUT)/place_settings.txt
@@ -29,6 +31,20 @@ $(call settings_stamp,$(FLOW_LIST),$(DESIGN_FILES))
 FLOW_RESIZE_STAMP := $(FLOW_OUT)/resize_settings.txt
 $(call settings_stamp,$(FLOW_PLACE_STAMP),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
 $(call settings_stamp,$(FLOW_RESIZE_STAMP),PLACE_REPAIR_TNS=$(PLACE_REPAIR_TNS))
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its source files' sums, rewritten only when a sum
+# changes, so that a checkout that only touches a file reruns nothing. Databases
+# are not summed because each is written only by its own stage.
+# A new stamp is dated 1970, so a folder built before its stamps existed counts as
+# built from the present sources. A dry run on a folder that must not be written
+# can keep its stamps elsewhere through FLOW_STAMPS.
+FLOW_STAMPS ?= $(FLOW_OUT)/stamps
+define content_stamp
+$(shell mkdir -p $(FLOW_STAMPS); stamp=$(FLOW_STAMPS)/$(1).sha256; sums="$$(sha256sum $(2) 2>/dev/null)"; \
+  test -e $$stamp || { echo "$$sums" > $$stamp; touch -d @0 $$stamp; }; \
+  echo "$$sums" | cmp -s - $$stamp || echo "$$sums" > $$stamp)
+endef
 
 FLOW_SETTINGS := $(FLOW_DIR)/settings/platform.tcl
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_SETTINGS)
@@ -46,16 +62,21 @@ done
 endef
 
 # MACRO VIEWS
-$(FLOW_OUT)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(FLOW_DIR)/strip_liberty.py
-	$(FLOW_PYTHON) $(FLOW_DIR)/strip_liberty.py $< $@
+FLOW_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+$(foreach macro,$(FLOW_MACROS),$(call content_stamp,$(macro).lib,$(FLOW_NLDM)/$(macro).lib $(FLOW_DIR)/strip_liberty.py))
+
+$(FLOW_OUT)/lib/%.lib: $(FLOW_STAMPS)/%.lib.sha256 | $(FLOW_NLDM)/%.lib $(FLOW_DIR)/strip_liberty.py
+	$(FLOW_PYTHON) $(FLOW_DIR)/strip_liberty.py $(FLOW_NLDM)/$*.lib $@
 
 # SYNTHESIS
-SYNTH_INPUTS := $(DESIGN_FILES) $(FLOW_LIST) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_SETTINGS) $(FLOW_DIR)/settings/synth.tcl $(FLOW_MACRO_LIBS)
+SYNTH_INPUTS := $(DESIGN_FILES) $(FLOW_LIST) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_SETTINGS) $(FLOW_DIR)/settings/synth.tcl
+$(call content_stamp,1_synth,$(SYNTH_INPUTS))
+$(call content_stamp,cells_by_unit,$(SYNTH_INPUTS) $(FLOW_DIR)/cells_by_unit.py)
 
-$(FLOW_OUT)/1_synth.v: $(SYNTH_INPUTS)
+$(FLOW_OUT)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha256 $(FLOW_MACRO_LIBS) | $(SYNTH_INPUTS)
 	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(FLOW_OUT)/logs/1_synth.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/1_synth.log; false)
 
-$(FLOW_OUT)/cells_by_unit.txt: $(SYNTH_INPUTS) $(FLOW_DIR)/cells_by_unit.py
+$(FLOW_OUT)/cells_by_unit.txt: $(FLOW_STAMPS)/cells_by_unit.sha256 $(FLOW_MACRO_LIBS) | $(SYNTH_INPUTS) $(FLOW_DIR)/cells_by_unit.py
 	SYNTH_COUNT=1 $(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(FLOW_OUT)/logs/1_synth_units.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/1_synth_units.log; false)
 	$(FLOW_PYTHON) $(FLOW_DIR)/cells_by_unit.py $(FLOW_OUT)/reports/synth_units.json $(FLOW_OUT)/lib $@
 
@@ -64,15 +85,20 @@ synth: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/cells_by_unit.txt
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl \
   $(FLOW_DIR)/bus_regions.tcl $(FLOW_DIR)/layout_picture.py
+FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/check_mode.tcl $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,2_floorplan,$(FLOORPLAN_INPUTS))
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/check_mode.tcl $(FLOW_LIBRARY) $(FLOW_SDC)
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v $(FLOW_STAMPS)/2_floorplan.sha256 | $(FLOORPLAN_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/floorplan.tcl > $(FLOW_OUT)/logs/2_floorplan.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/2_floorplan.log; false)
 	$(call check_modes,2_floorplan)
 
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 
 # POWER GRID
-$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/settings/pdn.tcl $(FLOW_LIBRARY)
+PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/settings/pdn.tcl $(FLOW_LIBRARY)
+$(call content_stamp,3_pdn,$(PDN_INPUTS))
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb $(FLOW_STAMPS)/3_pdn.sha256 | $(PDN_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/pdn.tcl > $(FLOW_OUT)/logs/3_pdn.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/3_pdn.log; false)
 
 pdn: $(FLOW_OUT)/3_pdn.odb
@@ -82,16 +108,22 @@ sources: $(FLOW_OUT)/3_pdn.odb $(FLOW_DIR)/bump_sources.py
 	$(FLOW_PYTHON) $(FLOW_DIR)/bump_sources.py $(FLOW_OUT)/reports/top_straps.txt signoff/sources.toml
 
 # PLACEMENT
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/check_mode.tcl \
-  $(FLOW_PLACE_STAMP) $(FLOW_LIBRARY) $(FLOW_SDC)
+PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_PLACE_STAMP) \
+  $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,4_place,$(PLACE_INPUTS))
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb $(FLOW_STAMPS)/4_place.sha256 | $(PLACE_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/4_place.log; false)
 	$(call check_modes,4_place)
 
 place: $(FLOW_OUT)/4_place.odb
 
 # TIMING REPAIR
-$(FLOW_OUT)/5_resize.odb: $(FLOW_OUT)/4_place.odb $(FLOW_DIR)/resize.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/check_mode.tcl \
-  $(FLOW_RESIZE_STAMP) $(FLOW_LIBRARY) $(FLOW_SDC)
+RESIZE_INPUTS := $(FLOW_DIR)/resize.tcl $(FLOW_DIR)/settings/place.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_RESIZE_STAMP) \
+  $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,5_resize,$(RESIZE_INPUTS))
+
+$(FLOW_OUT)/5_resize.odb: $(FLOW_OUT)/4_place.odb $(FLOW_STAMPS)/5_resize.sha256 | $(RESIZE_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/resize.tcl > $(FLOW_OUT)/logs/5_resize.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/5_resize.log; false)
 	$(call check_modes,5_resize)
 

@@ -11,8 +11,10 @@ LATE_CTS_SETTINGS := $(FLOW_DIR)/settings/cts.tcl
 LATE_ROUTE_SETTINGS := $(FLOW_DIR)/settings/route.tcl
 
 # SCAN STITCH
-$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/$(SCAN_FROM).odb $(FLOW_DIR)/scan_stitch.tcl $(LATE_CTS_SETTINGS) $(FLOW_DIR)/check_mode.tcl \
-  $(FLOW_LIBRARY) $(FLOW_SDC)
+SCAN_INPUTS := $(FLOW_DIR)/scan_stitch.tcl $(LATE_CTS_SETTINGS) $(FLOW_DIR)/check_mode.tcl $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,5_1_scan,$(SCAN_INPUTS))
+
+$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/$(SCAN_FROM).odb $(FLOW_STAMPS)/5_1_scan.sha256 | $(SCAN_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/scan_stitch.tcl > $(FLOW_OUT)/logs/5_1_scan.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/5_1_scan.log; false)
 	$(call check_modes,5_1_scan)
 
@@ -21,29 +23,39 @@ $(FLOW_OUT)/5_1_scan.v: $(FLOW_OUT)/5_1_scan.odb ;
 scan: $(FLOW_OUT)/5_1_scan.odb
 
 # CLOCK TREE
-$(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clone_clock_gates.tcl $(FLOW_DIR)/trim_clock_skew.tcl \
-  scripts/clock_report.tcl $(LATE_CTS_SETTINGS) $(FLOW_DIR)/check_mode.tcl $(FLOW_LIBRARY) $(FLOW_SDC)
+CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clone_clock_gates.tcl $(FLOW_DIR)/trim_clock_skew.tcl scripts/clock_report.tcl \
+  $(LATE_CTS_SETTINGS) $(FLOW_DIR)/check_mode.tcl $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,5_2_cts,$(CTS_INPUTS))
+
+$(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_STAMPS)/5_2_cts.sha256 | $(CTS_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/logs/5_2_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/5_2_cts.log; false)
 	$(call check_modes,5_2_cts)
 
 cts: $(FLOW_OUT)/5_2_cts.odb
 
 # ROUTING
-$(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/5_2_cts.odb $(FLOW_DIR)/route.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) \
-  $(FLOW_LIBRARY) $(FLOW_SDC)
+GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
+ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
+$(call content_stamp,6_1_global_route,$(GLOBAL_ROUTE_INPUTS))
+$(call content_stamp,6_2_route,$(ROUTE_INPUTS))
+
+$(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/5_2_cts.odb $(FLOW_STAMPS)/6_1_global_route.sha256 | $(GLOBAL_ROUTE_INPUTS)
 	FLOW_ROUTE_STEP=global $(FLOW_OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/logs/6_1_global_route.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/6_1_global_route.log; false)
 
 global-route: $(FLOW_OUT)/6_1_global_route.odb
 
-$(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_DIR)/route.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
+$(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_route.sha256 | $(ROUTE_INPUTS)
 	FLOW_ROUTE_STEP=detailed $(FLOW_OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/logs/6_2_route.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/6_2_route.log; false)
 
 route: $(FLOW_OUT)/6_2_route.odb
 
 # FILL AND FINAL VIEWS
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
+FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
+$(call content_stamp,6_final,$(FINAL_INPUTS))
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_final.log; false)
 
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
@@ -52,7 +64,9 @@ final: $(FLOW_OUT)/6_final.gds
 
 # LAYOUT PICTURE
 # runs/layout.png is a copy of this picture.
-$(FLOW_OUT)/reports/6_final.png: $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/gds_picture.py
+$(call content_stamp,6_final.png,$(FLOW_DIR)/gds_picture.py)
+
+$(FLOW_OUT)/reports/6_final.png: $(FLOW_OUT)/6_final.gds $(FLOW_STAMPS)/6_final.png.sha256 | $(FLOW_DIR)/gds_picture.py
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_picture.py $< $@
 
 picture: $(FLOW_OUT)/reports/6_final.png
