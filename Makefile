@@ -3,7 +3,7 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
 
 ci: lint model bench coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
 
@@ -30,6 +30,19 @@ lint:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The counter wrap run sends 16,544 rows and takes about a minute, more than the
+# sign-off bench allows beside its twelve runs, so it is built and run here.
+WRAP_WORK := build/bench_wrap
+
+bench-wrap:
+	mkdir -p $(WRAP_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module uele_dnr_tb --Mdir $(WRAP_WORK)/obj -o bench tests/scan/clock_gate_model.v \
+	  $$($(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	  > $(WRAP_WORK)/build.log
+	$(WRAP_WORK)/obj/bench +test=wrap > $(WRAP_WORK)/run.log; status=$$?; cat $(WRAP_WORK)/run.log; \
+	  test $$status -eq 0 && grep -qx "BENCH PASS" $(WRAP_WORK)/run.log && ! grep -q "BENCH FAIL" $(WRAP_WORK)/run.log
 
 coverage-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j 4 --out build/signoff/coverage_mutants

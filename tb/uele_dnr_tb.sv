@@ -12,6 +12,11 @@ module uele_dnr_tb;
   localparam int LINE_SAMPLES = 4350;
   localparam int LINE_CYCLES_LIMIT = 4400;
   localparam int RECORD_WORDS = 9;
+  localparam int WRAP_ROWS = 8192;
+  localparam int WRAP_GAP_ROWS = 400;
+  // With rows counted right the input waits at most about 80 cycles in the wrap run's
+  // stripes of 64 samples. A wrong z2 distance at a wrap holds it about 1,100.
+  localparam int WRAP_STALL_LIMIT = 512;
   localparam logic [31:0] IDENT_VALUE = 32'h55454C45;
 
   // REGISTER ADDRESSES
@@ -227,6 +232,11 @@ module uele_dnr_tb;
   longint           output_cycle_start;
   longint           output_cycle_end;
   bit               failed;
+
+  // COUNTER WRAP STATE
+  int               wrap_width;
+  int               wrap_stall [3];
+  int               wrap_stall_row [3];
 
   // BUS STATE
   logic [527:0]     bus_history [8];
@@ -1282,6 +1292,72 @@ module uele_dnr_tb;
     finish_checks();
   endtask
 
+  // TEST COUNTER WRAP
+  // The coarse engine counts rows across stripes in 12 bits. Its level-2 row counts
+  // wrap every 8,192 current rows and its level-3 counts every 16,384. Stripes of 72
+  // and 160 rows in turn end a stripe at row 8,192 and put row 16,384 in the middle
+  // of one, and one more stripe follows. Within 400 rows of each wrap the current
+  // input has gaps, so that the side information catches up with the level-2 work
+  // there.
+  task automatic watch_wrap();
+    int row;
+    int lap;
+    forever begin
+      @(posedge clk_pix);
+      row = current_accepted / wrap_width;
+      lap = row / WRAP_ROWS;
+      current_gap_percent = (row % WRAP_ROWS >= WRAP_ROWS - WRAP_GAP_ROWS
+                             || (lap > 0 && row % WRAP_ROWS < WRAP_GAP_ROWS)) ? 50 : 0;
+      if (lap < 3 && current_stall > wrap_stall[lap]) begin
+        wrap_stall[lap] = current_stall;
+        wrap_stall_row[lap] = row;
+      end
+      if (current_stall > WRAP_STALL_LIMIT) begin
+        fail($sformatf("current input stalled for %0d cycles at current row %0d", current_stall, row));
+      end
+    end
+  endtask
+
+  task automatic test_wrap();
+    int rows;
+    int samples;
+    int record;
+    int last_stripe;
+    load_cases("wrap");
+    power_up();
+    load_profile(0);
+    commit_profile();
+    wrap_width = record_width[0];
+    wrap_stall = '{0, 0, 0};
+    wrap_stall_row = '{0, 0, 0};
+    rows = 0;
+    samples = 0;
+    last_stripe = -1;
+    for (int stripe = 0; last_stripe < 0 || stripe <= last_stripe; stripe++) begin
+      record = stripe % record_count;
+      if (record_width[record] != wrap_width) begin
+        fail("wrap cases differ in width");
+      end
+      void'(start_instance(record, stripe, 1'b1));
+      rows = rows + record_height[record];
+      samples = samples + samples_of(record);
+      if (last_stripe < 0 && rows > 2 * WRAP_ROWS) begin
+        last_stripe = stripe + 1;
+      end
+    end
+    $display("wrap: %0d stripes, %0d rows of %0d samples", last_stripe + 1, rows, wrap_width);
+    cycle_limit = cycle + 2 * longint'(samples) + 100000;
+    fork
+      watch_wrap();
+    join_none
+    wait_drained(2 * samples, "stripes across the row count wraps");
+    for (int lap = 0; lap < 3; lap++) begin
+      $display("wrap: current rows %0d to %0d, longest current stall %0d cycles (at row %0d)", lap * WRAP_ROWS,
+               lap * WRAP_ROWS + WRAP_ROWS - 1, wrap_stall[lap], wrap_stall_row[lap]);
+    end
+    finish_checks();
+  endtask
+
   // BIST SELECT AT A STRIPE'S END
   // Select requests go in back to back from the last quarter of the stripe's output,
   // after a delay that moves them against its samples, until its pix_eos has left.
@@ -1840,6 +1916,7 @@ module uele_dnr_tb;
       "framing": test_framing();
       "stall_idle": test_stall_idle();
       "odd_height": test_odd_height();
+      "wrap": test_wrap();
       default: fail("unknown +test name");
     endcase
     pass();

@@ -345,8 +345,23 @@ def stall_idle(grain_bins):
     return cases
 
 
+def wrap(grain_bins):
+    # Stripes of 72 and 160 rows in turn, which the bench repeats past the rows at
+    # which the coarse engine's 12-bit row counts wrap. Every bin is set, so a stale
+    # parent or bin changes the output.
+    rng = np.random.default_rng(1313)
+    cases = CaseSet("wrap", grain_bins)
+    blocks = [cases.block(*stripe_pair(rng, rows, 64, 600, 500)) for rows in (72, 160)]
+    profile = full_profile(rng, grain_bins, 120, 255)
+    cases.profiles.append(profile_writes(profile))
+    for number, block in enumerate(blocks):
+        cases.expect(block, profile)
+        cases.stripe(block, number)
+    return cases
+
+
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, profile_commit, bist, narrow_wide,
-         framing, stall_idle, odd_height]
+         framing, stall_idle, odd_height, wrap]
 
 
 def main():
