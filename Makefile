@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
 .PHONY: ci test lint model cases bench bench-wrap coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
 
-ci: lint model bench coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
+ci: lint model bench bench-wrap coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
 
 test: ci
 

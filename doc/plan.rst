@@ -728,11 +728,10 @@ Known weaknesses
 - A stripe of illegal height is completed with copies of its last sample. Heights
   above 4,088 rows, whose completed height does not fit the 12-bit row count, were
   not tested.
-- The coarse engine's 12-bit row counts across stripes wrap, and three of its tests
-  compare half counts in the wrong width. Where current row 8,192 of the stream lies
-  inside a stripe the input stops there for good. Where a stripe ends there the
-  input waits about a thousand cycles and the next stripe's output is wrong. The
-  level-2 requests start too early from row 16,384 (run record "Counter wrap").
+- Stripes taller than the workload's run below the rate. On a copy of the bench,
+  stripes of 512 x 64 took 4,474 to 4,566 cycles per 4,350 samples across two
+  stripe boundaries, against 4,385 for the workload's 512 x 16 (run record "Counter
+  wrap"). The cause is not yet known.
 - With stripes of 16 rows (H = D) the late pass sets the rate, and the engine holds
   its input to match it, mostly for a free level-2 record slot, since five slots are
   just enough. A block row takes about 1,030 cycles instead of 1,024, most of the

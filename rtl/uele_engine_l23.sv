@@ -448,7 +448,7 @@ module uele_engine_l23 #(
   always_comb begin
     for (int k = 0; k < 2; k++)
       rows_free[k] = (12'(side_lead + 12'(k)) < 12'(BINS_SLOTS)) && (12'(level3_row_lead + 12'(k)) < 12'(S_SLOTS));
-    coefficient_ahead = 12'(input_level2_row[11:1]) - 12'(side_rows_done[11:1]);
+    coefficient_ahead = 12'(11'(input_level2_row[11:1] - side_rows_done[11:1]));
     coefficients_free = coefficient_ahead < 12'd5;
   end
 
@@ -1894,7 +1894,7 @@ module uele_engine_l23 #(
 
   assign request_local = 12'({request_row, 1'b0}) - stripe_base[request_entry];
   assign request_start = !request_active && coefficient_rows_written != request_row &&
-                         level3_rows_written != {1'b0, request_row[11:1]} && parent_idle && !request_walk_busy;
+                         level3_rows_written[10:0] != request_row[11:1] && parent_idle && !request_walk_busy;
   assign request_unit_take = request_active && !request_loaded && request_unit_valid;
   assign parent_take = request_parent_need != 2'd0 && parent_valid;
   assign request_ready = request_loaded && request_parent_need == 2'd0;
@@ -2304,7 +2304,7 @@ module uele_engine_l23 #(
 
   assign side_local_next = side_row - stripe_base[side_entry];
   assign side_last_row_next = stripe_complete[side_entry] && side_local_next + 12'd1 == stripe_rows[side_entry];
-  assign side_start = !side_next_valid && shrunk_rows_written != {1'b0, side_row[11:1]} && !side_walk_busy;
+  assign side_start = !side_next_valid && shrunk_rows_written[10:0] != side_row[11:1] && !side_walk_busy;
   assign side_take_row = side_next_valid && (!side_active || side_row_end);
   assign side_unit_take = side_active && !side_loaded && side_unit_valid;
   assign side_emit = side_loaded && (!side_valid || side_ready);

@@ -104,3 +104,13 @@ count trails it and every z2 and level-3 count is below 2,048, and under those
 conditions a Yosys SAT proof shows each new test equal to the old one. Without them
 the solver finds the case ``input_level2_row[11:1]`` = 0 and ``side_rows_done[11:1]``
 = 2,047 at once.
+
+Fix in the RTL
+--------------
+
+The three tests now take the half counts in 11 bits. On that RTL, ``make bench-wrap``
+passes with a longest input wait of 81 cycles in the first two blocks of 8,192 rows
+and 2 cycles in the third, over 143 output stripes and 1,284,276 pixel cycles, and
+``make bench`` passes 16 of 16 items with ``line_cycles`` 4,385 and
+``bench_cycles`` 60,963, as before. ``make lint`` is clean of errors. The fix changes
+the netlist, so every layout figure up to this record is of the RTL of 48355bc.

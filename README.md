@@ -28,7 +28,7 @@ not run yet.
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%) and 18 of 20 (90%), pass | Lowpass ready path, 48355bc; the check passes in the CI run of 5583586 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL and on the synthesized netlist of c902b02 from three random starts and from all ones | gatesim, c902b02 |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
-| Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | fails: the input waits over 512 cycles at current row 8,196, and stops there for good when that row lies inside a stripe | wrap run (`make bench-wrap`), RTL of 48355bc |
+| Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
 | Size | about 50,000 cells (sign-off allows 150,000) | 172,705 cells, flat synthesis | Lowpass ready path, 48355bc |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 382.97 x 272.16 um (1.41) at 52%, die 387.29 x 276.48 um (107,078 um2); the routed layout of c902b02 has a die of 383.51 x 276.48 um | Lowpass ready path, 48355bc |
@@ -55,7 +55,7 @@ the floorplan targets with `scripts/check_floorplan.py`, and runs the four-state
 reset check. Each of the project's own checks also runs once on a bad input that it
 must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 rows
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
-runs. It runs outside CI. A run of `.ci/run` on a clean clone with an empty `HOME`
+runs, and CI runs it too. A run of `.ci/run` on a clean clone with an empty `HOME`
 passed in 40 minutes on commit b446f38 and in 39 minutes on commit 5583586, while
 flow runs shared the machine. The aim of 20 minutes is missed. The mutants check
 takes 11 minutes of it, and synthesis and placement of 172,000 cells most of the
@@ -128,10 +128,11 @@ Open, each in `signoff/pending` or the run records:
 - LVS, the routing check, power and IR on a routed layout of the current RTL.
 - The size, 172,705 cells against the sign-off limit of 150,000 and the plan's
   50,000.
-- The coarse engine's row counts across stripes. At current row 8,192 the z2
-  distance test holds the input, for good when that row lies inside a stripe. The
-  side information and the level-2 requests also compare half counts in the wrong
-  width, which makes the output wrong after row 8,192 where a stripe ends there,
-  and from row 16,384 (run record "Counter wrap").
+- Stripes taller than the workload's. On a copy of the bench, stripes of 512 x 64
+  took 4,474 to 4,566 cycles per 4,350 samples across two stripe boundaries, over
+  the 4,400 of the specification, against 4,385 for the workload's 512 x 16 (run
+  record "Counter wrap"). The cause is not yet known.
+- Every layout figure above is of the RTL of 48355bc or earlier, before the fix of
+  the row count tests (run record "Counter wrap").
 - The die of commit 48355bc is 387.29 x 276.48 um (core 382.97 x 272.16 um, 1.41, at
   52%); the routed layout is of the earlier die, 383.51 x 276.48 um.
