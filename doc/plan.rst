@@ -728,10 +728,12 @@ Known weaknesses
 - A stripe of illegal height is completed with copies of its last sample. Heights
   above 4,088 rows, whose completed height does not fit the 12-bit row count, were
   not tested.
-- Stripes taller than the workload's run below the rate. On a copy of the bench,
-  stripes of 512 x 64 took 4,474 to 4,566 cycles per 4,350 samples across two
-  stripe boundaries, against 4,385 for the workload's 512 x 16 (run record "Counter
-  wrap"). The cause is not yet known.
+- Stripes taller than the workload's run below the rate. The level-2 requests now
+  read the macros ahead of the side signal read and the level-3 fetch, and on a copy
+  of the bench stripes of 512 x 64 to 512 x 2,160 take 4,415 to 4,425 cycles per
+  4,350 samples, against 4,505 to 4,519 before. The rest is the late pass's wait of
+  about 15.5 cycles at each block row change, and stripes 256 wide take up to 4,492
+  (run record "Tall stripe rate").
 - With stripes of 16 rows (H = D) the late pass sets the rate, and the engine holds
   its input to match it, mostly for a free level-2 record slot, since five slots are
   just enough. A block row takes about 1,030 cycles instead of 1,024, most of the

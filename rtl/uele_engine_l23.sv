@@ -79,11 +79,15 @@ module uele_engine_l23 #(
   localparam int CLIENT_M3_WRITE = 6;
   localparam int CLIENT_M2_WRITE = 7;
   localparam int CLIENT_FETCH = 8;
+  // The level-2 requests keep the coarse requests going, and with them the rate of
+  // stripes taller than 16 rows. Their group read needs macros 3 to 5 at once, so
+  // it comes before the side signal read, and both request reads come before the
+  // level-3 fetch.
   localparam int CLIENT_SIDE_GROUP = 9;
-  localparam int CLIENT_SIDE_SIGNAL = 10;
-  localparam int CLIENT_FETCH_3 = 11;
-  localparam int CLIENT_REQUEST_GROUP = 12;
-  localparam int CLIENT_REQUEST_SIGNAL = 13;
+  localparam int CLIENT_REQUEST_GROUP = 10;
+  localparam int CLIENT_SIDE_SIGNAL = 11;
+  localparam int CLIENT_REQUEST_SIGNAL = 12;
+  localparam int CLIENT_FETCH_3 = 13;
   localparam int CLIENT_PARENT_READ = 14;
 
   // Coarse 1: m3' rows of even and odd level-3 rows, then bit 16 of the

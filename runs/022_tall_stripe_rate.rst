@@ -191,3 +191,14 @@ Not done
 - The candidate was neither synthesized with the ASAP7 flow nor timed.
 - The wait of the late pass at block row changes was counted but its cause was not
   examined.
+
+Change in the RTL
+-----------------
+
+The candidate order is now in ``uele_engine_l23``. On that RTL ``make bench`` passes
+16 of 16 items with ``line_cycles`` 4,386 and ``bench_cycles`` 60,975, and ``make
+bench-wrap`` passes with longest input waits of 83, 85 and 2 cycles over 1,285,773
+pixel cycles, the figures of the copy above. The rates of the table's candidate
+column were measured on that copy and not again. Stripes of 512 x 64 and taller
+stay at 4,415 to 4,425 and stripes 256 wide at up to 4,492, above the 4,400 of the
+specification.

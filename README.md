@@ -23,6 +23,7 @@ not run yet.
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, 5583586 (RTL of 48355bc) |
 | Throughput, `line_cycles` | at most 4,400 | 4,385 (five 512 x 16 stripes) | CI run, 5583586 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | 4,415 to 4,425 at 512 x 64 to 512 x 2,160, up to 4,492 at 256 wide, on a copy of the bench | Tall stripe rate |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, 5583586 |
 | Coverage | 90% of lines and branches | pass (3 of 3 items of the sign-off command's check) | CI run, 5583586 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%) and 18 of 20 (90%), pass | Lowpass ready path, 48355bc; the check passes in the CI run of 5583586 |
@@ -128,10 +129,12 @@ Open, each in `signoff/pending` or the run records:
 - LVS, the routing check, power and IR on a routed layout of the current RTL.
 - The size, 172,705 cells against the sign-off limit of 150,000 and the plan's
   50,000.
-- Stripes taller than the workload's. On a copy of the bench, stripes of 512 x 64
-  took 4,474 to 4,566 cycles per 4,350 samples across two stripe boundaries, over
-  the 4,400 of the specification, against 4,385 for the workload's 512 x 16 (run
-  record "Counter wrap"). The cause is not yet known.
+- Stripes taller than the workload's miss the rate. On a copy of the bench, stripes
+  of 512 x 64 to 512 x 2,160 take 4,415 to 4,425 cycles per 4,350 samples across
+  two stripe boundaries and stripes 256 wide up to 4,492, against 4,400 in the
+  specification and 4,386 for the workload's 512 x 16. The late pass waits about
+  15.5 cycles at each block row change inside ``uele_fwd_l1``, whose cause is not
+  known, and the bench measures only 512 x 16 (run record "Tall stripe rate").
 - Every layout figure above is of the RTL of 48355bc or earlier, before the fix of
   the row count tests (run record "Counter wrap").
 - The die of commit 48355bc is 387.29 x 276.48 um (core 382.97 x 272.16 um, 1.41, at
