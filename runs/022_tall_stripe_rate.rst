@@ -202,3 +202,42 @@ pixel cycles, the figures of the copy above. The rates of the table's candidate
 column were measured on that copy and not again. Stripes of 512 x 64 and taller
 stay at 4,415 to 4,425 and stripes 256 wide at up to 4,492, above the 4,400 of the
 specification.
+
+Rate run in the bench
+---------------------
+
+The bench now has a run ``rate``, which ``make bench-rate`` runs with the bench that
+``make bench-wrap`` builds. ``tests/gen_cases.py`` writes its cases from the model,
+three scenes of 512 x 64 at the workload's grain and profile sent as five stripes,
+and the bench checks every output sample. The run takes the windows from the middle
+of stripe 1 to the middle of stripe 3 and from stripe 2 to stripe 4, on the input and
+on the output, prints the worst and fails when it is over 4,400. With
+``RATE_CASES=workload`` the same run takes the workload's five stripes of 512 x 16.
+The sample arrays of the bench hold 131,072 samples instead of 32,768. On the RTL of
+cf33019 we measured the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Stripes 1 to 3
+     - Stripes 2 to 4
+     - Result
+     - Simulation
+   * - rate, 512 x 64
+     - 4,414
+     - 4,412
+     - BENCH FAIL
+     - 5.0 s
+   * - workload, 512 x 16
+     - 4,386
+     - 4,390
+     - BENCH PASS
+     - 1.7 s
+
+Figures are cycles per 4,350 samples, and both runs were bit-exact. The first window
+of the 512 x 16 stripes gives the workload's ``line_cycles``. On the same tree
+``make bench`` passes 16 of 16 items with ``line_cycles`` 4,386 and ``bench_cycles``
+60,975, and ``make bench-wrap`` passes with longest input waits of 83, 85 and 2 cycles
+over 1,285,773 pixel cycles. The monitors of the copy, which read the RTL's own
+signals, were not taken into the bench.

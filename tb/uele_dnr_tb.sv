@@ -5,7 +5,7 @@ module uele_dnr_tb;
   localparam int DELAY_ROWS = 16;
   localparam logic [3:0] NODE_ID = 4'd5;
   localparam logic [3:0] OTHER_NODE = 4'd3;
-  localparam int SAMPLE_LIMIT = 32768;
+  localparam int SAMPLE_LIMIT = 131072;              // three stripes of 512 x 64 in the rate run
   localparam int RECORD_LIMIT = 16;
   localparam int INSTANCE_LIMIT = 256;
   localparam int PROFILE_LIMIT = 1024;
@@ -233,6 +233,14 @@ module uele_dnr_tb;
   longint           output_cycle_end;
   bit               failed;
 
+  // RATE STATE
+  int               rate_marks [RECORD_LIMIT];
+  int               rate_mark_count;
+  int               rate_current_next;
+  int               rate_output_next;
+  longint           rate_current_cycle [RECORD_LIMIT];
+  longint           rate_output_cycle [RECORD_LIMIT];
+
   // COUNTER WRAP STATE
   int               wrap_width;
   int               wrap_stall [3];
@@ -355,6 +363,10 @@ module uele_dnr_tb;
       end
       if (current_accepted == mark_end) begin
         current_cycle_end = cycle;
+      end
+      if (rate_current_next < rate_mark_count && current_accepted == rate_marks[rate_current_next]) begin
+        rate_current_cycle[rate_current_next] = cycle;
+        rate_current_next = rate_current_next + 1;
       end
       if (current_index == samples_of(record)) begin
         current_done[current_instance] = 1'b1;
@@ -533,6 +545,10 @@ module uele_dnr_tb;
       end
       if (output_accepted == mark_end) begin
         output_cycle_end = cycle;
+      end
+      if (rate_output_next < rate_mark_count && output_accepted == rate_marks[rate_output_next]) begin
+        rate_output_cycle[rate_output_next] = cycle;
+        rate_output_next = rate_output_next + 1;
       end
       if (output_index == total) begin
         stripe_end = 1'b1;
@@ -1358,6 +1374,68 @@ module uele_dnr_tb;
     finish_checks();
   endtask
 
+  // TEST RATE
+  // The workload's grain on stripes taller than its own, 512 x 64 unless +rate_cases
+  // names another case set. Each window runs from the middle of stripe k to the
+  // middle of stripe k + 2 for k from 1, so it crosses two stripe boundaries on the
+  // input and on the output, and the worst window is held to the limit.
+  task automatic test_rate();
+    string cases;
+    int samples;
+    int window_samples;
+    longint current_cycles;
+    longint output_cycles;
+    longint longest;
+    int line_cycles;
+    int worst;
+    int worst_first;
+    if (!$value$plusargs("rate_cases=%s", cases)) begin
+      cases = "rate";
+    end
+    load_cases(cases);
+    if (record_count < 4) begin
+      fail($sformatf("%s holds %0d stripes, the rate window needs 4", cases, record_count));
+    end
+    power_up();
+    load_profile(0);
+    commit_profile();
+    samples = 0;
+    for (int stripe = 0; stripe < record_count; stripe++) begin
+      rate_marks[stripe] = samples + samples_of(stripe) / 2;
+      samples = samples + samples_of(stripe);
+      void'(start_instance(stripe, record_number[stripe], 1'b1));
+    end
+    rate_mark_count = record_count;
+    $display("rate: %0d stripes of %0d x %0d from the %s cases", record_count, record_width[0], record_height[0],
+             cases);
+    cycle_limit = cycle + 2 * longint'(samples) + 100000;
+    wait_drained(2 * samples, "rate stripes");
+    if (rate_current_next < rate_mark_count || rate_output_next < rate_mark_count) begin
+      fail("rate window not reached");
+    end
+    worst = 0;
+    worst_first = 0;
+    for (int first = 1; first + 2 < record_count; first++) begin
+      window_samples = rate_marks[first + 2] - rate_marks[first];
+      current_cycles = rate_current_cycle[first + 2] - rate_current_cycle[first];
+      output_cycles = rate_output_cycle[first + 2] - rate_output_cycle[first];
+      longest = current_cycles > output_cycles ? current_cycles : output_cycles;
+      line_cycles = int'((longest * LINE_SAMPLES + window_samples - 1) / window_samples);
+      $display("rate: stripes %0d to %0d, %0d samples in %0d cycles accepted, %0d cycles delivered, %0d per %0d",
+               first, first + 2, window_samples, current_cycles, output_cycles, line_cycles, LINE_SAMPLES);
+      if (line_cycles > worst) begin
+        worst = line_cycles;
+        worst_first = first;
+      end
+    end
+    $display("rate: worst %0d cycles per 4,350 samples, stripes %0d to %0d, limit %0d", worst, worst_first,
+             worst_first + 2, LINE_CYCLES_LIMIT);
+    finish_checks();
+    if (worst > LINE_CYCLES_LIMIT) begin
+      fail($sformatf("%0d cycles per %0d samples, over %0d", worst, LINE_SAMPLES, LINE_CYCLES_LIMIT));
+    end
+  endtask
+
   // BIST SELECT AT A STRIPE'S END
   // Select requests go in back to back from the last quarter of the stripe's output,
   // after a delay that moves them against its samples, until its pix_eos has left.
@@ -1855,6 +1933,9 @@ module uele_dnr_tb;
     output_accepted = 0;
     mark_start = -1;
     mark_end = -1;
+    rate_mark_count = 0;
+    rate_current_next = 0;
+    rate_output_next = 0;
     current_cycle_start = 0;
     current_cycle_end = 0;
     output_cycle_start = 0;
@@ -1917,6 +1998,7 @@ module uele_dnr_tb;
       "stall_idle": test_stall_idle();
       "odd_height": test_odd_height();
       "wrap": test_wrap();
+      "rate": test_rate();
       default: fail("unknown +test name");
     endcase
     pass();

@@ -360,8 +360,23 @@ def wrap(grain_bins):
     return cases
 
 
+def rate(grain_bins):
+    # The workload's grain and profile on stripes of 512 x 64, three scenes in turn
+    rng = np.random.default_rng(1414)
+    cases = CaseSet("rate", grain_bins)
+    blocks = [cases.block(*stripe_pair(rng, 64, 512, 700, 600)) for _ in range(3)]
+    profile = full_profile(rng, grain_bins, 160, 255)
+    profile[:, ::5] = 255
+    cases.profiles.append(profile_writes(profile))
+    for block in blocks:
+        cases.expect(block, profile)
+    for number in range(5):
+        cases.stripe(blocks[number % 3], number)
+    return cases
+
+
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, profile_commit, bist, narrow_wide,
-         framing, stall_idle, odd_height, wrap]
+         framing, stall_idle, odd_height, wrap, rate]
 
 
 def main():

@@ -23,7 +23,7 @@ not run yet.
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, 5583586 (RTL of 48355bc) |
 | Throughput, `line_cycles` | at most 4,400 | 4,385 (five 512 x 16 stripes) | CI run, 5583586 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | 4,415 to 4,425 at 512 x 64 to 512 x 2,160, up to 4,492 at 256 wide, on a copy of the bench | Tall stripe rate |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | fail, 4,414 at five stripes of 512 x 64; on a copy of the bench 4,415 to 4,425 at 512 x 64 to 512 x 2,160 and up to 4,492 at 256 wide | rate run (`make bench-rate`), Tall stripe rate |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, 5583586 |
 | Coverage | 90% of lines and branches | pass (3 of 3 items of the sign-off command's check) | CI run, 5583586 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%) and 18 of 20 (90%), pass | Lowpass ready path, 48355bc; the check passes in the CI run of 5583586 |
@@ -56,11 +56,13 @@ the floorplan targets with `scripts/check_floorplan.py`, and runs the four-state
 reset check. Each of the project's own checks also runs once on a bad input that it
 must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 rows
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
-runs, and CI runs it too. A run of `.ci/run` on a clean clone with an empty `HOME`
-passed in 40 minutes on commit b446f38 and in 39 minutes on commit 5583586, while
-flow runs shared the machine. The aim of 20 minutes is missed. The mutants check
-takes 11 minutes of it, and synthesis and placement of 172,000 cells most of the
-rest.
+runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
+stripes of 512 x 64 in about 5 s of simulation and fails with 4,414 cycles per
+4,350 samples against 4,400, so CI does not run it. A run of `.ci/run` on a clean
+clone with an empty `HOME` passed in 40 minutes on commit b446f38 and in 39 minutes
+on commit 5583586, while flow runs shared the machine. The aim of 20 minutes is
+missed. The mutants check takes 11 minutes of it, and synthesis and placement of
+172,000 cells most of the rest.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
 global and detailed routing, fill and GDS), runs the project's own checks, the
