@@ -47,10 +47,9 @@ if {$step eq "global"} {
   }
 
   # NO TIMING REPAIR
-  # Repair with global-route parasitics did not finish its first iteration in
-  # 20 minutes at 305,000 instances, for hold (2,337 endpoints) or setup (1,614).
-  # The clock tree stage repairs with placement parasitics instead, and the last
-  # misses are left to an ECO on the routed database.
+  # The route repair stage (make route-repair) repairs from the saved guides, in a
+  # session of its own. Its second global route still overflows, so detailed
+  # routing starts from this stage's database.
   connect_supplies
   check_supplies
 
