@@ -47,6 +47,36 @@ name = "fakeram_256x64"
 lib = { typical = "build/uele_dnr/lib/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.v"]
 
+# CROSSINGS
+# The ring's register access crosses by a toggle handshake. Each side holds its
+# request or answer until the other side has taken it on the synchronized toggle.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge_toggle_reg", "u_ring.pixel_clear_seen_reg", "u_ring.pixel_clearing_reg", "u_ring.request_toggle_reg", "u_ring.ring_clear_seen_reg", "u_ring.ring_clearing_reg"]
+reason = "handshake toggles and reset clear flags of the ring crossing, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring.u_reset_sync.first_stage_reg", "u_ring.u_reset_sync.second_stage_reg"]
+reason = "ring reset, asserted at the pin and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_reset_pix.first_stage_reg", "u_reset_pix.second_stage_reg"]
+reason = "pixel reset, asserted at the pin and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.acknowledge_status[*]_reg", "u_ring.acknowledge_data[*]_reg"]
+reason = "answer held in the pixel domain, taken by the ring domain on the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write_complement_reg", "u_ring.request_data_complement[*]_reg", "u_ring.request_address_complement[*]_reg"]
+reason = "request held in the ring domain, taken by the pixel domain on the synchronized request toggle"
+
 # POWER
 [power]
 workload = "test=workload"
