@@ -33,13 +33,16 @@ def liberty_files(corner):
 
 # Cell models come from the Liberty functions, because the platform's Verilog
 # cells use UDP tables that Verilator cannot read. The clock gate has no
-# function there and gets the project's model for every threshold.
-def cell_models(work, corner):
+# function there and gets the project's model for every gate cell that the
+# netlist uses, since the clock tree stage swaps the gates to ICGx4.
+def cell_models(work, corner, netlist):
     reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty_files(corner))
     env = dict(os.environ, TMPDIR="/tmp")
     run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr cells.v"], work / "cells.log", cwd=work, env=env)
     gate = (ROOT / "tests/scan/clock_gate_model.v").read_text()
-    copies = [gate.replace("_ASAP7_75t_R", f"_ASAP7_75t_{threshold}") for threshold in THRESHOLDS]
+    names = set(re.findall(r"\bICG\w*_ASAP7_75t_\w+", Path(netlist).read_text()))
+    names |= {f"ICGx1_ASAP7_75t_{threshold}" for threshold in THRESHOLDS}
+    copies = [gate.replace("ICGx1_ASAP7_75t_R", name) for name in sorted(names)]
     (work / "clock_gates.v").write_text("\n".join(copies))
     return [work / "cells.v", work / "clock_gates.v"]
 
@@ -91,7 +94,7 @@ def main():
         listing = Path(arguments.chains).with_name("scan_chain_flops.txt")
         netlist = break_chain(netlist, listing, arguments.break_chain, work / "broken.v")
 
-    sources = [netlist, *cell_models(work, arguments.liberty_corner)]
+    sources = [netlist, *cell_models(work, arguments.liberty_corner, netlist)]
     sources += sorted((ROOT / "tb/models").glob("*.v"))
     sources.append(ROOT / "tests/scan/scan_shift_tb.sv")
     if arguments.simulator == "verilator":
