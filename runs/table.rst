@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, and run 014 reached the GDS.
+Runs 009, 012 and 013 reached global routing, and runs 014 and 023 reached the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +323,23 @@ placement repair" gives the cause.
      -
      - 68,199
      - Lowpass ready path
+   * - 023
+     - 48355bc
+     - route repair, second global route
+     - -207.5
+     - -2.2
+     - +4.6
+     - 60
+     -
+     -
+     - Routed layout of the lowpass ready RTL
+   * - 023
+     - 48355bc
+     - detailed route, fill, GDS; sign-off timing at SS, extracted
+     - -380.1
+     - -31.0
+     - -78.0
+     - 0
+     -
+     -
+     - Routed layout of the lowpass ready RTL
