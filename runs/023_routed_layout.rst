@@ -151,10 +151,12 @@ The gate-level bench did not run on this layout.
 Timing
 ------
 
-The first timing run ended in error on every item, since its ``shift`` SS session was
-killed for memory. The other eight sessions had written their reports, and their
-slack tables give these figures. The failing endpoints are those with negative slack
-in each session's table.
+The first timing run ended in error on every item, since one of its sessions, which
+the command names as ``shift`` SS, was killed for memory. A second run with two
+jobs gave the same figures as the first run's session reports, in the table below:
+slack open (48 of 63 items), corners pass (14 of 14), parasitics pass (3 of 3) and
+electrical fail (1 of 19). The clocks, sdc, constrained and exceptions checks of
+that run had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +196,8 @@ The worst setup paths run from ``u_sram_delay_3``'s read data to
 ``u_store.u_current_buffers.bank``, as at global route. They fail at FF too, since
 the wire is most of the path. The worst hold paths lie between neighbouring
 registers of ``u_engine.u_vertical``.
+
+Electrical fails at every mode and corner. At SS 2,515 pins exceed Liberty's slew
+limit, the worst the SE pins of ``u_fwd_ref.u_gate.u_cell`` and its clones at 3.04
+ns against 0.32 ns, and 31 outputs exceed the capacitance limit, the worst
+``_187044_/Y`` at 48.4 fF against 23.0 fF. We have not yet examined the cause.

@@ -41,7 +41,8 @@ not run yet.
 | Global route | no overflow | no overflow after 20 extra iterations; setup -271.3 ps and hold -87.0 ps with its parasitics, from long detoured wires and skew the tree stage did not estimate | Lowpass ready path, 48355bc with the flow of 5583586 |
 | Route repair | no overflow after repair at global route | setup -207.5 ps and hold +4.6 ps with global-route parasitics, then 60 overflows after 30 extra iterations | Routed layout of the lowpass ready RTL, 48355bc |
 | Detailed route | no violation | 0 router violations, 1 hour 39 minutes | Routed layout of the lowpass ready RTL, 48355bc |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | setup -221.2 ps at SS in func and bist (1,586 endpoints), passing at FF and in shift; hold fails in every mode, -131.0 ps at FF in func (17,593 endpoints), -167.6 ps at SS | First route, c902b02 |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 48 of 63 items: setup -380.1 ps at SS in func and bist (983 of 101,965 endpoints), -294.5 ps at TT and -245.8 ps at FF, passing in shift; hold -78.0 ps at SS, -86.8 ps at TT and -92.1 ps at FF in every mode (1,265 endpoints at FF) | Routed layout of the lowpass ready RTL, 48355bc |
+| Slew and capacitance, extracted | Liberty's limits | fail, 1 of 19 items: 2,515 pins over the slew limit at SS, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gates; 31 pins over the capacitance limit, worst 48.4 fF | Routed layout of the lowpass ready RTL, 48355bc |
 | Static IR drop at peak workload | 2.4% per rail | 2.02% (14.1 mV) with 16 um bump pads, pass; 2.87% on VDD with one feed point a bump, the bound | Routed layout of the lowpass ready RTL, 48355bc |
 | Power at peak workload | reported | 189.2 mW, macros 29.4 mW | Routed layout of the lowpass ready RTL, 48355bc |
 | DRC, LVS, antennas, routing | clean | DRC pass, 0 violations on 219 of the die's 1,092 windows, 187,846 markers in 17 rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing check pass, 6 of 6 items | Routed layout of the lowpass ready RTL, 48355bc |
@@ -131,6 +132,12 @@ Open, each in `signoff/pending` or the run records:
   hold -78.0 ps at SS and -92.1 ps at FF in every mode. The route repair stage mends
   setup to -207.5 ps and hold at global route, but its second global route
   overflows, and the read data wires detour near the macros' pin edges.
+- Slew and capacitance: 2,515 pins exceed Liberty's slew limit at SS, worst 3.04 ns
+  at the SE pins of ``u_fwd_ref``'s clock gates, and 31 outputs exceed the
+  capacitance limit. The cause is not yet examined.
+- The clocks, sdc, constrained and exceptions checks on this layout had not ended
+  when this was written; the clock pin slew at TT (limit 60 ps) is therefore still
+  unmeasured.
 - The rtl check: 9,875 of 47,672 registers differ from the RTL, and 901 registers
   of the final netlist have no name that matches the RTL. The cause is not yet
   examined.
