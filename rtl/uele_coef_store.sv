@@ -238,6 +238,7 @@ module uele_coef_store (
   logic [9:0]   current_queue_word_end [2];      // columns up to the word's end
   logic         current_queue_row_end [2];
   logic         current_queue_head;
+  logic [3:0]   current_queue_head_replica;   // current_queue_head, one copy per 63 data bits
   logic         current_queue_tail;
   logic [1:0]   current_queue_count;
   logic [1:0]   current_queue_count_next;
@@ -298,6 +299,7 @@ module uele_coef_store (
   always_ff @(posedge clk) begin
     if (reset_replica[1]) begin
       current_queue_head <= 1'b0;
+      current_queue_head_replica <= 4'd0;
       current_queue_tail <= 1'b0;
       current_queue_count <= 2'd0;
       current_written <= 9'd0;
@@ -306,6 +308,7 @@ module uele_coef_store (
         current_queue_tail <= ~current_queue_tail;
       if (current_write_issue) begin
         current_queue_head <= ~current_queue_head;
+        current_queue_head_replica <= ~current_queue_head_replica;
         if (current_queue_row_end[current_queue_head])
           current_written <= current_queue_global[current_queue_head] + 9'd1;
       end
@@ -1544,7 +1547,7 @@ module uele_coef_store (
   always_comb begin
     for (int k = 0; k < 4; k++)
       own_write_data[63*k +: 63] = own_write_replica[k] ? reference_queue_data[63*k +: 63]
-                                                        : current_queue_data[current_queue_head][63*k +: 63];
+                                                        : current_queue_data[current_queue_head_replica[k]][63*k +: 63];
   end
 
   // Engine requests in its own cycles, on addresses 128 to 255. Copy 2m of the slot selects the

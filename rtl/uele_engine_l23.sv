@@ -2533,7 +2533,11 @@ module uele_engine_l23 #(
   // Registered requests for the slot cycle
   // Write data matters only with a write enable, so macros 0 to 2 always see
   // the retired states and macros 3 to 5 the word of their last writer.
-  logic [1:0]  write_source [3];      // macros 3 to 5: 0 S, 1 z2, 2 m2', 3 bins
+  // One copy of the source per 64 data bits, copy 4m + q for bits 64q to
+  // 64q + 63 of macro 3 + m: 0 S, 1 z2, 2 m2', 3 bins. The copies are packed,
+  // since synthesis turns an unpacked array into a memory and merges its words.
+  logic [23:0] write_source_replica;
+  logic [255:0] bins_padded;
   logic [63:0] coarse0_write_complement;
   logic       coarse1_source;       // 0 bit-16 states, 1 m3' word
 
@@ -2637,21 +2641,30 @@ module uele_engine_l23 #(
         if (s_grant_macro == 2'(m - 3))
           engine_address[7*m +: 7] <= s_address[6:0];
       end
-      write_source[s_grant_macro] <= 2'd0;
+      for (int k = 0; k < 12; k++) begin
+        if (s_grant_macro == 2'(k / 4))
+          write_source_replica[2*k +: 2] <= 2'd0;
+      end
     end
     if (client_grant[CLIENT_BINS_WRITE]) begin
       for (int m = 3; m < 6; m++) begin
         if (bins_grant_macro == 2'(m - 3))
           engine_address[7*m +: 7] <= bins_address[6:0];
       end
-      write_source[bins_grant_macro] <= 2'd3;
+      for (int k = 0; k < 12; k++) begin
+        if (bins_grant_macro == 2'(k / 4))
+          write_source_replica[2*k +: 2] <= 2'd3;
+      end
     end
     if (client_grant[CLIENT_Z_WRITE]) begin
       for (int m = 3; m < 6; m++) begin
         if (z_grant_macro == 2'(m - 3))
           engine_address[7*m +: 7] <= z_address[6:0];
       end
-      write_source[z_grant_macro] <= 2'd1;
+      for (int k = 0; k < 12; k++) begin
+        if (z_grant_macro == 2'(k / 4))
+          write_source_replica[2*k +: 2] <= 2'd1;
+      end
     end
     if (client_grant[CLIENT_RECORD_READ]) begin
       for (int m = 3; m < 6; m++)
@@ -2666,7 +2679,10 @@ module uele_engine_l23 #(
         if (m2_grant_macro == 2'(m - 3))
           engine_address[7*m +: 7] <= m2_address[6:0];
       end
-      write_source[m2_grant_macro] <= 2'd2;
+      for (int k = 0; k < 12; k++) begin
+        if (m2_grant_macro == 2'(k / 4))
+          write_source_replica[2*k +: 2] <= 2'd2;
+      end
     end
     if (client_grant[CLIENT_FETCH]) begin
       for (int m = 0; m < 2; m++) begin
@@ -2714,15 +2730,19 @@ module uele_engine_l23 #(
 
   assign coarse0_write_data = ~coarse0_write_complement;
 
+  assign bins_padded = {16'd0, bins_word};
+
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       engine_write_data[256*m +: 256] = ~retire_complement;
-      case (write_source[m])
-        2'd0:    engine_write_data[256*(m + 3) +: 256] = s_word;
-        2'd1:    engine_write_data[256*(m + 3) +: 256] = z_word;
-        2'd2:    engine_write_data[256*(m + 3) +: 256] = m2_word;
-        default: engine_write_data[256*(m + 3) +: 256] = {16'd0, bins_word};
-      endcase
+      for (int q = 0; q < 4; q++) begin
+        case (write_source_replica[2*(4*m + q) +: 2])
+          2'd0:    engine_write_data[256*(m + 3) + 64*q +: 64] = s_word[64*q +: 64];
+          2'd1:    engine_write_data[256*(m + 3) + 64*q +: 64] = z_word[64*q +: 64];
+          2'd2:    engine_write_data[256*(m + 3) + 64*q +: 64] = m2_word[64*q +: 64];
+          default: engine_write_data[256*(m + 3) + 64*q +: 64] = bins_padded[64*q +: 64];
+        endcase
+      end
     end
     coarse1_write_data = coarse1_source ? m3_word : bits_write_word;
   end
