@@ -33,6 +33,13 @@ read_slang {*}$slang_arguments {*}$::env(DESIGN_FILES)
 setattr -unset init
 hierarchy -check -top $design_name
 
+# MEMORIES
+# Register arrays are mapped to flops before synth, which would widen their words
+# and fold address and output flops into the read ports. The flops it maps back
+# carry other names or none, so the RTL check cannot pair them with the RTL.
+memory_collect
+memory_map
+
 # REPLICAS
 # Registers named *_replica* are copies that split a large fan-out. Synthesis
 # merges equal registers and equal bits of one register, so these registers are
@@ -42,9 +49,9 @@ setattr -set keep 1 w:*_replica* %ci1 c:* %i
 
 # COARSE
 if {$counting} {
-  synth -top $design_name -run :fine
+  synth -nordff -top $design_name -run :fine
 } else {
-  synth -flatten -top $design_name -run :fine
+  synth -flatten -nordff -top $design_name -run :fine
 }
 opt_clean -purge
 synth -top $design_name -run fine: -noabc -extra-map $adder_map
