@@ -5,7 +5,7 @@ SCAN_BROKEN_CHAIN ?= 7
 export FLOW_SCAN_FROM := $(SCAN_FROM)
 export FLOW_PYTHON
 
-.PHONY: scan cts global-route route-repair route final picture scan-shift scan-shift-fault
+.PHONY: scan cts global-route route final picture scan-shift scan-shift-fault
 
 LATE_CTS_SETTINGS := $(FLOW_DIR)/settings/cts.tcl
 LATE_ROUTE_SETTINGS := $(FLOW_DIR)/settings/route.tcl
@@ -44,15 +44,6 @@ $(FLOW_OUT)/6_1_global_route.odb: $(FLOW_OUT)/5_2_cts.odb $(FLOW_STAMPS)/6_1_glo
 	  || (tail -20 $(FLOW_OUT)/logs/6_1_global_route.log; false)
 
 global-route: $(FLOW_OUT)/6_1_global_route.odb
-
-REPAIR_INPUTS := $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/settings/route_repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) \
-  $(FLOW_LIBRARY) $(FLOW_SDC)
-$(call content_stamp,6_1_repair,$(REPAIR_INPUTS))
-
-$(FLOW_OUT)/6_1_repair.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_1_repair.sha256 | $(REPAIR_INPUTS)
-	$(FLOW_OPENROAD) $(FLOW_DIR)/route_repair.tcl > $(FLOW_OUT)/logs/6_1_repair.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_1_repair.log; false)
-
-route-repair: $(FLOW_OUT)/6_1_repair.odb
 
 $(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_route.sha256 | $(ROUTE_INPUTS)
 	FLOW_ROUTE_STEP=detailed $(FLOW_OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/logs/6_2_route.log 2>&1 \

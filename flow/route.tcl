@@ -24,6 +24,9 @@ if {$step eq "global"} {
   read_constraints func
   set_parasitic_estimates
   set_wire_rc -clock -layer $clock_wire_layer
+  foreach report {6_1_congestion_design.rpt 6_1_congestion_timing.rpt} {
+    file delete $out/reports/$report
+  }
 
   # GLOBAL ROUTE
   # The router is allowed to finish with congestion so that the overflow and the
@@ -40,16 +43,85 @@ if {$step eq "global"} {
   set overflow [lindex $totals end]
   estimate_parasitics -global_routing
   set summary [open $out/reports/6_1_global_route_summary.txt w]
-  puts $summary "overflow $overflow"
+  puts $summary "first_overflow $overflow"
+  puts $summary "first_setup_wns_ps [format %.1f [worst_slack -max]]"
+  puts $summary "first_setup_tns_ps [format %.1f [total_negative_slack -max]]"
+  puts $summary "first_hold_wns_ps [format %.1f [worst_slack -min]]"
+  puts $summary "first_hold_tns_ps [format %.1f [total_negative_slack -min]]"
   flush $summary
   if {$overflow > 0} {
     error "global route overflow $overflow"
   }
 
-  # NO TIMING REPAIR
-  # The route repair stage (make route-repair) repairs from the saved guides, in a
-  # session of its own. Its second global route still overflows, so detailed
-  # routing starts from this stage's database.
+  # CELLS BEFORE REPAIR
+  # Legalization after repair moves only the cells that the repair added or
+  # resized. When every cell could move, setup after repair and the second route
+  # was 7 ps and hold 32 ps worse than before repair on the netlist of cf33019.
+  set block [ord::get_db_block]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [$inst getMaster]
+  }
+
+  proc legalize_repaired {} {
+    global masters_before detail_max_displacement
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+      if {[dict get $masters_before $name] ne [$inst getMaster]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement -max_displacement $detail_max_displacement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    puts "route: [llength $locked] cells held in place during legalization"
+  }
+
+  # DESIGN REPAIR
+  # The resizer reroutes each net it changes, and the nets that legalization
+  # moves are routed again between the incremental marks. A full second route
+  # after repair overflowed 60 times on the database of commit 48355bc.
+  repair_design
+  global_route -start_incremental
+  legalize_repaired
+  global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion_design.rpt
+  estimate_parasitics -global_routing
+
+  # TIMING REPAIR
+  # With both dont-use lists, flops and gates too, set ahead of repair_design,
+  # setup repair stopped at its first move with an assertion in
+  # dbDatabase::commitEco. With only the resizer's list, set after it, as here, it
+  # ran through.
+  set_dont_use $resizer_dont_use
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_setup_tns -max_passes $repair_setup_passes \
+    -max_iterations $route_setup_iterations -skip_last_gasp -verbose
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_buffer_percent \
+    -max_iterations $route_hold_iterations -verbose
+  global_route -start_incremental
+  legalize_repaired
+  global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion_timing.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+
+  # OVERFLOW AFTER REPAIR
+  # The incremental route writes a report only where it leaves congestion.
+  set overflow 0
+  foreach report {6_1_congestion_design.rpt 6_1_congestion_timing.rpt} {
+    if {[file exists $out/reports/$report]} {
+      set file [open $out/reports/$report]
+      incr overflow [regexp -all {violation type} [read $file]]
+      close $file
+    }
+  }
+  puts $summary "overflow $overflow"
+  flush $summary
+  if {$overflow > 0} {
+    error "global route overflow after repair at $overflow places"
+  }
   connect_supplies
   check_supplies
 

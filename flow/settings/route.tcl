@@ -7,6 +7,18 @@ set routing_adjustments {M2 0.45 M3 0.3 M4 0.15 M5 0.3 M6 0.1 M7 0.25}
 # Each extra iteration takes about a minute and a half at 250,000 cells.
 set congestion_iterations 30
 
+# TIMING REPAIR
+# Repair with global-route parasitics takes the tree stage's margins. Setup
+# repair stops after this many iterations. Hold repair may add 1% of the
+# instances as buffers, about 3,000; on the database of commit 48355bc it took
+# hold from -87.0 ps and -18.0 ns TNS to +4.6 ps with 2,683 buffers.
+set route_setup_iterations 300
+set route_buffer_percent 1
+# Hold repair reached its best slack within 1,000 to 1,500 iterations on the
+# netlists of 48355bc and cf33019, and then added over 1,000 buffers with no
+# change at one scan input.
+set route_hold_iterations 1500
+
 # DETAILED ROUTE
 set detailed_route_iterations 64
 # Detailed routing is most of the run time; it is pinned like the other stages.
