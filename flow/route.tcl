@@ -99,8 +99,7 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_setup_tns -max_passes $repair_setup_passes \
     -max_iterations $route_setup_iterations -skip_last_gasp -verbose
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_buffer_percent \
-    -max_iterations $route_hold_iterations -verbose
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_buffer_percent -verbose
   global_route -start_incremental
   legalize_repaired
   global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion_timing.rpt

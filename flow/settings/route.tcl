@@ -14,10 +14,6 @@ set congestion_iterations 30
 # hold from -87.0 ps and -18.0 ns TNS to +4.6 ps with 2,683 buffers.
 set route_setup_iterations 300
 set route_buffer_percent 1
-# Hold repair reached its best slack within 1,000 to 1,500 iterations on the
-# netlists of 48355bc and cf33019, and then added over 1,000 buffers with no
-# change at one scan input.
-set route_hold_iterations 1500
 
 # DETAILED ROUTE
 set detailed_route_iterations 64
