@@ -453,19 +453,17 @@ the registers, macros, port registers and clock gates to
 ``reports/5_2_cts_clock_tree.txt`` (run record "Clock gates as tree sinks").
 
 Global routing uses M2 to M7 with layer adjustments of 0.45, 0.3, 0.15, 0.3, 0.1
-and 0.25 and up to 30 extra iterations, and the stage stops on any overflow. It
-reports timing with global-route parasitics and does not repair. The route repair
-stage (``make route-repair``) reads that database in a session of its own, where
-the routes are only the saved guides, so that the resizer estimates the nets it
-changes from placement. It runs ``repair_design``, setup repair of at most 300
-iterations and hold repair with up to 1% more instances, legalizes, and routes the
-design again, stopping on any overflow. On the netlist of 48355bc it took setup from
--271.3 to -207.5 ps and hold from -87.0 to +4.6 ps, and the second global route then
-overflowed 60 times, so detailed routing still starts from the global route stage
-(run record "Routed layout of the lowpass ready RTL"). Detailed routing runs at ten
-threads. The final stage places fillers of each threshold
-flavor, writes the database, DEF and netlist, and streams the GDS with KLayout
-from a copy of the platform's technology file with absolute LEF paths. The fakeram
+and 0.25 and up to 30 extra iterations, and the stage stops on any overflow. The
+same session then repairs with global-route parasitics. ``repair_design`` mends
+slew and capacitance, setup repair runs at most 300 iterations, and hold repair may
+add 1% more instances. The resizer routes each net it changes, and the nets that
+legalization moves are routed again between ``global_route -start_incremental``
+and ``-end_incremental``. The stage stops if either incremental route leaves
+congestion. A second full global route after repair, in a session of its own,
+overflowed 60 times on the netlist of 48355bc (run record "Routed layout of the
+lowpass ready RTL"). Detailed routing runs at ten threads. The final stage places
+fillers of each threshold flavor, writes the database, DEF and netlist, and
+streams the GDS with KLayout from a copy of the platform's technology file with absolute LEF paths. The fakeram
 macros have no layout in the platform and stay empty cells in the GDS (run record
 "First route").
 

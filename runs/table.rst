@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, and runs 014 and 023 reached the GDS.
+Runs 009, 012, 013 and 024 reached global routing, and runs 014 and 023 reached the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +343,23 @@ placement repair" gives the cause.
      -
      -
      - Routed layout of the lowpass ready RTL
+   * - 024 A
+     - cf33019
+     - global route with repair, every cell legalized
+     - -205.7
+     - -68.8
+     - -74.1
+     - 0
+     -
+     - 68,457
+     - Timing repair at global route
+   * - 024 B
+     - cf33019
+     - global route with repair, other cells held
+     - -174.5
+     - -11.2
+     - +6.1
+     - 0
+     -
+     - 68,461
+     - Timing repair at global route

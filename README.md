@@ -21,25 +21,25 @@ not run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, 754453d (RTL of cf33019) |
-| Throughput, `line_cycles` | at most 4,400 | 4,386 (five 512 x 16 stripes) | CI run, 754453d |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | fail, 4,414 at five stripes of 512 x 64; on a copy of the bench 4,415 to 4,425 at 512 x 64 to 512 x 2,160 and up to 4,492 at 256 wide | rate run (`make bench-rate`), Tall stripe rate |
-| Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, 754453d |
-| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | CI run, 754453d |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 90% in control logic, pass | CI run, 754453d |
+| Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, 04b7108 |
+| Throughput, `line_cycles` | at most 4,400 | 4,386 (five 512 x 16 stripes) | CI run, 04b7108 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | fail, 4,414 at five stripes of 512 x 64; on a copy of the bench 4,415 to 4,425 at 512 x 64 to 512 x 2,160 and up to 4,492 at 256 wide; the cause is the reference lag loop of record "Timing repair at global route" | rate run (`make bench-rate`), Tall stripe rate |
+| Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, 04b7108 |
+| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | CI run, 04b7108 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 90% in control logic, pass | CI run, 04b7108 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL and on the synthesized netlist of c902b02 from three random starts and from all ones | gatesim, c902b02 |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 172,275 cells in flat synthesis of cf33019; the size check reads 172,659 on the netlist of 48355bc | CI run, 754453d; Routed layout of the lowpass ready RTL |
+| Size | about 50,000 cells (sign-off allows 150,000) | 177,428 cells in flat synthesis of 19212f5, which keeps the register arrays' names; the size check reads 172,659 on the netlist of 48355bc | CI run, 04b7108; Routed layout of the lowpass ready RTL |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 382.97 x 272.16 um (1.41) at 52%, die 387.29 x 276.48 um (107,078 um2); the routed layout of c902b02 has a die of 383.51 x 276.48 um | Lowpass ready path, 48355bc |
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | -4.7 ps after the resizer stage (TNS -51.2 ps, 21 endpoints) | Lowpass ready path, 48355bc with the flow of 5583586 |
 | SLVT share | at most 32% of cells | 2.5% after the clock tree stage | Clock gates as tree sinks, run F, 0068e87 |
-| Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, 754453d |
+| Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, 04b7108 |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist, chain 0 with 244 `clk_ring` flops; fails on chain 7 alone with chain 7 cut | Routed layout of the lowpass ready RTL, 48355bc |
 | Clock tree at SS | balanced tree | `clk_pix` registers 596.7 to 688.3 ps (91.6 ps), port registers within 36.4 ps of the registers' mean, largest clock pin slew 115.3 ps; setup -27.1 ps and hold -29.4 ps after the stage's repair | Lowpass ready path, 48355bc with the flow of 5583586 |
 | Global route | no overflow | no overflow after 20 extra iterations; setup -271.3 ps and hold -87.0 ps with its parasitics, from long detoured wires and skew the tree stage did not estimate | Lowpass ready path, 48355bc with the flow of 5583586 |
-| Route repair | no overflow after repair at global route | setup -207.5 ps and hold +4.6 ps with global-route parasitics, then 60 overflows after 30 extra iterations | Routed layout of the lowpass ready RTL, 48355bc |
+| Repair at global route | no overflow after repair | no overflow; setup -174.5 ps (TNS -11.2 ns) and hold +6.1 ps with global-route parasitics, worst path the coarse engine's client choice | Timing repair at global route, run 024 B, RTL of cf33019 with the flow of 04b7108 |
 | Detailed route | no violation | 0 router violations, 1 hour 39 minutes | Routed layout of the lowpass ready RTL, 48355bc |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 48 of 63 items: setup -380.1 ps at SS in func and bist (983 of 101,965 endpoints), -294.5 ps at TT and -245.8 ps at FF, passing in shift; hold -78.0 ps at SS, -86.8 ps at TT and -92.1 ps at FF in every mode (1,265 endpoints at FF) | Routed layout of the lowpass ready RTL, 48355bc |
 | Slew and capacitance, extracted | Liberty's limits | fail, 1 of 19 items: 2,515 pins over the slew limit at SS, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gates; 31 pins over the capacitance limit, worst 48.4 fF | Routed layout of the lowpass ready RTL, 48355bc |
@@ -63,19 +63,18 @@ runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
 stripes of 512 x 64 in about 5 s of simulation and fails with 4,414 cycles per
 4,350 samples against 4,400, so CI does not run it. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
-`.ci/run` on a clean clone with an empty `HOME` passed in 30 minutes (1,801 s) on
-commit 754453d while sign-off runs shared the machine, against 39 minutes on commit
-5583586 without `-j3`. The aim of 20 minutes is missed. The mutants check takes 11
-minutes, and synthesis and placement of 172,000 cells take most of the 30.
+`.ci/run` on a clean clone with an empty `HOME` passed in 31 minutes (1,831 s) on
+commit 04b7108 while a global route stage shared the machine, against 39 minutes on
+commit 5583586 without `-j3`. The aim of 20 minutes is missed. The mutants check
+takes 11 minutes, and synthesis and placement of 177,000 cells take most of the 31.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
 global and detailed routing, fill and GDS), runs the project's own checks, the
 whole sign-off run and the single-feed drop analysis. It runs outside CI. Its
 stages last ran to the GDS on the netlist of commit 48355bc, and the sign-off run on
 that layout ran in pieces (run record "Routed layout of the lowpass ready RTL").
-`make route-repair` repairs setup and hold with global-route parasitics and routes
-again; it stays outside the chain to detailed routing while its second global route
-overflows. Flow stages rerun when the content of their inputs changes, which
+The global route stage repairs slew, capacitance, setup and hold with global-route
+parasitics and routes the changed nets again incrementally. Flow stages rerun when the content of their inputs changes, which
 `flow/flow.mk` keeps as checksums under `build/uele_dnr/stamps`.
 
 The project needs the machine's `signoff` command. It is the project's sign-off.
@@ -104,10 +103,13 @@ sign-off run.
 
 ## Status
 
-The design is not signed off. RTL freeze is not declared. The RTL changed twice
-after its last layout, for the row count tests (run record "Counter wrap") and the
-coarse engine's client order (run record "Tall stripe rate"), and stripes taller
-than the workload's still miss the rate, so a further RTL change is due.
+The design is not signed off. RTL freeze is not declared. The RTL changed after its
+last layout for the row count tests (run record "Counter wrap"), the coarse
+engine's client order (run record "Tall stripe rate") and the write data selects
+(commit 991c2be), and synthesis changed to keep register names (commit 19212f5).
+Stripes taller than the workload's still miss the rate, and the coarse engine's
+client choice is the worst setup path at global route, so further RTL changes are
+due.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -125,35 +127,40 @@ Closed:
   and ir checks passing (run record "Routed layout of the lowpass ready RTL").
 - A clock tree whose gates are sinks of the tree, so that the gate enables no
   longer fail after the tree (run record "Clock gates as tree sinks").
+- Timing repair inside the global route stage with no overflow and hold met at
+  global route, +6.1 ps on the RTL of cf33019 (run record "Timing repair at global
+  route").
 
 Open, each in `signoff/pending` or the run records:
-- Setup and hold on the routed layout. Sign-off timing gives setup -380.1 ps at SS
-  in func and bist, from ``u_sram_delay_3``'s read data to the store's buffers, and
-  hold -78.0 ps at SS and -92.1 ps at FF in every mode. The route repair stage mends
-  setup to -207.5 ps and hold at global route, but its second global route
-  overflows, and the read data wires detour near the macros' pin edges.
-- Slew and capacitance: 2,515 pins exceed Liberty's slew limit at SS, worst 3.04 ns
-  at the SE pins of ``u_fwd_ref``'s clock gates, and 31 outputs exceed the
-  capacitance limit. The cause is not yet examined.
-- The clocks, sdc, constrained and exceptions checks on this layout had not ended
-  when this was written; the clock pin slew at TT (limit 60 ps) is therefore still
-  unmeasured.
-- The rtl check: 9,875 of 47,672 registers differ from the RTL, and 901 registers
-  of the final netlist have no name that matches the RTL. The cause is not yet
-  examined.
-- The size, 172,275 cells against the sign-off limit of 150,000 and the plan's
+- Setup and hold on the routed layout. Sign-off timing of the layout of 48355bc
+  gives setup -380.1 ps at SS in func and bist and hold -92.1 ps at FF. With the new
+  global route stage the RTL of cf33019 reaches -174.5 ps setup and +6.1 ps hold at
+  global route, the worst path being the coarse engine's client choice through 36
+  cells, with 121 ps of clock skew against it. Its routed layout is not yet signed
+  off.
+- Slew and capacitance: 2,515 pins exceed Liberty's slew limit at SS on the layout
+  of 48355bc, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gate clones,
+  whose ``test_mode`` net the tree stage buffered with placement parasitics. The
+  global route stage now repairs them with global-route parasitics, not yet
+  measured after routing.
+- The clocks, sdc, constrained and exceptions checks on a routed layout have not
+  finished, so the clock pin slew at TT (limit 60 ps) is still unmeasured.
+- The rtl check: 9,875 of 47,672 registers differ on the layout of 48355bc, from
+  synthesis merging read pointer copies into memory ports and widening array words.
+  With the synthesis of 19212f5 a netlist without layout has 130 differing registers,
+  whose cause is not yet examined.
+- The size, 177,428 cells against the sign-off limit of 150,000 and the plan's
   50,000.
 - Stripes taller than the workload's miss the rate. `make bench-rate` gives 4,414
-  cycles per 4,350 samples on five stripes of 512 x 64, and a copy of the bench gives
-  4,415 to 4,425 at 512 x 64 to 512 x 2,160 and up to 4,492 at 256 wide, against
-  4,400 in the specification. The late pass waits about 15.5 cycles at each block
-  row change inside ``uele_fwd_l1``, whose cause is not known (run record "Tall
-  stripe rate").
+  cycles per 4,350 samples on five stripes of 512 x 64, against 4,400 in the
+  specification. The store waits for reference row 2i + 6, which the reference lag
+  lets in only after current row 2i + 21, and that row is held in each block row by
+  the coarse engine's z2 slot test or the store's full write queue. A third write
+  queue entry with a sixth z2 slot passed in a scratch copy, but the slot needs
+  storage (run record "Timing repair at global route").
 - The drop with one feed point a bump is 2.87%, over the 2.4% that the realistic
   16 um pad model meets with 2.02%.
-- The gate-level bench has not run on this layout.
-- Every layout figure above is of the RTL of 48355bc or earlier. The RTL of cf33019
-  synthesizes to 172,275 cells and places at -364.9 ps before the resizer stage in
-  the CI run of 754453d; its later stages have not run.
+- The gate-level bench has not run on a routed layout.
 - The die of commit 48355bc is 387.29 x 276.48 um (core 382.97 x 272.16 um, 1.41, at
-  52%).
+  52%). The floorplan of 04b7108 in CI gives a core of 382.91 x 274.32 um (1.396) at
+  52%.
