@@ -84,7 +84,12 @@ if {$step eq "global"} {
   # The resizer reroutes each net it changes, and the nets that legalization
   # moves are routed again between the incremental marks. A full second route
   # after repair overflowed 60 times on the database of commit 48355bc.
+  # The test inputs are constants under the func constraints, and repair_design
+  # then leaves their nets alone, although sign-off judges their slew, which
+  # reached 6.1 ns at the clock gate clones' SE pins. Repair runs with them free.
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
   legalize_repaired
   global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion_design.rpt
