@@ -455,7 +455,8 @@ the registers, macros, port registers and clock gates to
 Global routing uses M2 to M7 with layer adjustments of 0.45, 0.3, 0.15, 0.3, 0.1
 and 0.25 and up to 30 extra iterations, and the stage stops on any overflow. The
 same session then repairs with global-route parasitics. ``repair_design`` mends
-slew and capacitance, setup repair runs at most 300 iterations, and hold repair may
+slew and capacitance with ``test_mode`` and ``scan_en`` free of case analysis,
+since it leaves constant nets alone, setup repair runs at most 300 iterations, and hold repair may
 add 1% more instances. The resizer routes each net it changes, and the nets that
 legalization moves are routed again between ``global_route -start_incremental``
 and ``-end_incremental``. The stage stops if either incremental route leaves

@@ -61,10 +61,17 @@ limit at SS, the worst ``u_fwd_ref.u_gate.u_cell/SE`` and its clones at 3.04 ns.
 SE pins follow ``test_mode``. The tree stage splits each clock gate into clones on
 the same SE net and buffers those nets with placement parasitics. In the final
 netlist ``net47895`` has one BUFx16f driving 216 SE pins of ``u_fwd_ref``'s gate
-clones, spread over 312 x 104 um. The global route stage now runs ``repair_design``
-with global-route parasitics; on the netlist of cf33019 it mended 71 slew and 9
-capacitance violations with 122 buffers. A routed layout with this stage has not
-yet been checked.
+clones, spread over 312 x 104 um.
+
+The global route stage of run 024 B ran ``repair_design`` with global-route
+parasitics and mended 71 slew and 9 capacitance violations with 122 buffers, but
+its database still had 1,699 pins over the slew limit at SS, the SE pins at up to
+6.1 ns. The func constraints hold ``test_mode`` and ``scan_en`` at 0, and
+``repair_design`` leaves constant nets alone. On that database, with the case
+analysis of both inputs removed, ``repair_design`` inserted 40 buffers on 16 nets,
+and ``report_check_types`` then found no pin over the slew or capacitance limit.
+Commit aaea15d frees both inputs while the stage's ``repair_design`` runs. No
+layout has been routed with it yet.
 
 Repair in the global route stage
 --------------------------------

@@ -140,9 +140,10 @@ Open, each in `signoff/pending` or the run records:
   off.
 - Slew and capacitance: 2,515 pins exceed Liberty's slew limit at SS on the layout
   of 48355bc, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gate clones,
-  whose ``test_mode`` net the tree stage buffered with placement parasitics. The
-  global route stage now repairs them with global-route parasitics, not yet
-  measured after routing.
+  whose ``test_mode`` nets ``repair_design`` left alone as constants. The global
+  route stage of aaea15d repairs them with both test inputs free, which cleared
+  every slew and capacitance violator at global route, not yet measured after
+  routing.
 - The clocks, sdc, constrained and exceptions checks on a routed layout have not
   finished, so the clock pin slew at TT (limit 60 ps) is still unmeasured.
 - The rtl check: 9,875 of 47,672 registers differ on the layout of 48355bc, from
