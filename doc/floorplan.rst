@@ -456,13 +456,15 @@ Global routing uses M2 to M7 with layer adjustments of 0.45, 0.3, 0.15, 0.3, 0.1
 and 0.25 and up to 30 extra iterations, and the stage stops on any overflow. The
 same session then repairs with global-route parasitics. ``repair_design`` mends
 slew and capacitance with ``test_mode`` and ``scan_en`` free of case analysis,
-since it leaves constant nets alone, setup repair runs at most 300 iterations, and hold repair may
-add 1% more instances. The resizer routes each net it changes, and the nets that
-legalization moves are routed again between ``global_route -start_incremental``
-and ``-end_incremental``. The stage stops if either incremental route leaves
+since it leaves constant nets alone. Setup repair runs at most 300 iterations, and
+hold repair may add 1% more instances. The resizer routes each net it changes.
+Legalization then moves only the cells that the repair added or resized, and the
+nets it moves are routed again between ``global_route -start_incremental`` and
+``-end_incremental``. The stage stops if either incremental route leaves
 congestion. A second full global route after repair, in a session of its own,
 overflowed 60 times on the netlist of 48355bc (run record "Routed layout of the
-lowpass ready RTL"). Detailed routing runs at ten threads. The final stage places
+lowpass ready RTL"), and legalization of every cell made timing worse than before
+repair (run record "Timing repair at global route"). Detailed routing runs at ten threads. The final stage places
 fillers of each threshold flavor, writes the database, DEF and netlist, and
 streams the GDS with KLayout from a copy of the platform's technology file with absolute LEF paths. The fakeram
 macros have no layout in the platform and stay empty cells in the GDS (run record
