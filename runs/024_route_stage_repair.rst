@@ -202,6 +202,32 @@ Detailed routing of this database started with setup still failing, so that the
 chain to the GDS runs with the new stage and the ECO stage has a routed database to
 start from.
 
+Detailed route and GDS
+----------------------
+
+Detailed routing and the final stage ran from the flow of commit 04b7108, at ten
+threads for detailed routing. That flow lacks the free test inputs of commit
+aaea15d, so this layout keeps the SE slew of the section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Detailed routing
+     - 1 hour 26 minutes from the start of the stage, 1 hour 12 minutes in the
+       router, peak 28.9 GB
+   * - Router violations after the last iteration
+     - 0, from 79,929 after the first iteration
+   * - Wire length and vias
+     - 2,184,379 um and 2,900,405 vias
+   * - Final stage (fill, database, DEF, netlist, GDS)
+     - 1 minute 16 seconds, 1,107,931 fillers, GDS of 427 MB
+
+The sign-off command has not run on this layout. Its RTL is that of cf33019, older
+than the write data selects of commit 991c2be and the synthesis of commit 19212f5,
+so its rtl check would compare against older RTL and naming.
+
 Register names for the RTL check
 --------------------------------
 

@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012, 013 and 024 reached global routing, and runs 014 and 023 reached the GDS.
+Runs 009, 012 and 013 reached global routing, and runs 014, 023 and 024 B reached the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -362,4 +362,14 @@ placement repair" gives the cause.
      - 0
      -
      - 68,461
+     - Timing repair at global route
+   * - 024 B
+     - cf33019
+     - detailed route, fill, GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
      - Timing repair at global route

@@ -40,7 +40,7 @@ not run yet.
 | Clock tree at SS | balanced tree | `clk_pix` registers 596.7 to 688.3 ps (91.6 ps), port registers within 36.4 ps of the registers' mean, largest clock pin slew 115.3 ps; setup -27.1 ps and hold -29.4 ps after the stage's repair | Lowpass ready path, 48355bc with the flow of 5583586 |
 | Global route | no overflow | no overflow after 20 extra iterations; setup -271.3 ps and hold -87.0 ps with its parasitics, from long detoured wires and skew the tree stage did not estimate | Lowpass ready path, 48355bc with the flow of 5583586 |
 | Repair at global route | no overflow after repair | no overflow; setup -174.5 ps (TNS -11.2 ns) and hold +6.1 ps with global-route parasitics, worst path the coarse engine's client choice | Timing repair at global route, run 024 B, RTL of cf33019 with the flow of 04b7108 |
-| Detailed route | no violation | 0 router violations, 1 hour 39 minutes | Routed layout of the lowpass ready RTL, 48355bc |
+| Detailed route | no violation | 0 router violations, 1 hour 26 minutes after repair at global route, GDS of 427 MB | Timing repair at global route, run 024 B, RTL of cf33019 with the flow of 04b7108 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 48 of 63 items: setup -380.1 ps at SS in func and bist (983 of 101,965 endpoints), -294.5 ps at TT and -245.8 ps at FF, passing in shift; hold -78.0 ps at SS, -86.8 ps at TT and -92.1 ps at FF in every mode (1,265 endpoints at FF) | Routed layout of the lowpass ready RTL, 48355bc |
 | Slew and capacitance, extracted | Liberty's limits | fail, 1 of 19 items: 2,515 pins over the slew limit at SS, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gates; 31 pins over the capacitance limit, worst 48.4 fF | Routed layout of the lowpass ready RTL, 48355bc |
 | Static IR drop at peak workload | 2.4% per rail | 2.02% (14.1 mV) with 16 um bump pads, pass; 2.87% on VDD with one feed point a bump, the bound | Routed layout of the lowpass ready RTL, 48355bc |
@@ -128,16 +128,16 @@ Closed:
 - A clock tree whose gates are sinks of the tree, so that the gate enables no
   longer fail after the tree (run record "Clock gates as tree sinks").
 - Timing repair inside the global route stage with no overflow and hold met at
-  global route, +6.1 ps on the RTL of cf33019 (run record "Timing repair at global
-  route").
+  global route, +6.1 ps on the RTL of cf33019, and that layout routed to no
+  violations and streamed to a GDS (run record "Timing repair at global route").
 
 Open, each in `signoff/pending` or the run records:
 - Setup and hold on the routed layout. Sign-off timing of the layout of 48355bc
   gives setup -380.1 ps at SS in func and bist and hold -92.1 ps at FF. With the new
   global route stage the RTL of cf33019 reaches -174.5 ps setup and +6.1 ps hold at
   global route, the worst path being the coarse engine's client choice through 36
-  cells, with 121 ps of clock skew against it. Its routed layout is not yet signed
-  off.
+  cells, with 121 ps of clock skew against it. Its routed layout has not yet been
+  through the sign-off command.
 - Slew and capacitance: 2,515 pins exceed Liberty's slew limit at SS on the layout
   of 48355bc, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gate clones,
   whose ``test_mode`` nets ``repair_design`` left alone as constants. The global
