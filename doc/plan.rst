@@ -583,9 +583,18 @@ saves the inverter.
   reaches the m2' and m3' packs one cycle later than it leaves the shrinkage. The
   pack controls of the horizontal lattice and magnitude outputs are decoded a cycle
   early from the register before each output, and each pack registers its insert
-  position, so the write requests and the macro choice start at flops. The level-3
-  start test reads two row distances kept in counters rather than subtracting the
-  row counts. The lowpass ready is worked out for every position the next sample can
+  position. Each pack also forms its write request and macro a cycle ahead, from
+  its next fill count, the next cycle's input flags and the grant, and registers
+  them. The two walks register the row tests of their starts from the next
+  cycle's row counts, and the parent reader registers its room test for both
+  outcomes of the next cycle's take. The macro choice therefore starts at flops.
+  A client whose request names at most one macro takes it exactly when it asks,
+  because it is refused only for a macro already taken, so the choice takes the
+  macros used before each client from those clients' requests and from the
+  choices of the six clients with several macros. That leaves a serial chain of
+  six clients instead of 15, and the engine asserts that its choice equals the
+  serial one in every cycle. The level-3 start test reads two row distances kept
+  in counters rather than subtracting the row counts. The lowpass ready is worked out for every position the next sample can
   have, from registers and the row and column of the sample taken, and the distances
   of its slot test to the side information and to level 3 are kept in counters as
   well. The take drives a wide fan-out, and the last-column and last-row flags from

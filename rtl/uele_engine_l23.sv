@@ -242,6 +242,9 @@ module uele_engine_l23 #(
   logic [11:0] coefficient_rows_written; // z2 rows with m2 in the macros
   logic [11:0] level3_rows_written;      // m3' rows in coarse 1
   logic [11:0] shrunk_rows_written;      // z2 rows with m2' in the macros
+  logic [11:0] coefficient_rows_written_next;
+  logic [11:0] level3_rows_written_next;
+  logic [11:0] shrunk_rows_written_next;
   logic [11:0] request_rows_done;        // z2 rows whose level-2 requests left
   logic [11:0] side_rows_done;           // S rows whose side information left
   logic [11:0] level3_row;               // level-3 rows fetched
@@ -1255,7 +1258,9 @@ module uele_engine_l23 #(
   logic       level3_complete_next;
   logic [6:0] record_position_next;
   logic       s_in_valid;
+  logic       s_first_next;
   logic       s_first;
+  logic [9:0] s_base_next;
   logic [9:0] s_base;
   logic       level2_even;
   logic       level2_odd;
@@ -1267,6 +1272,7 @@ module uele_engine_l23 #(
   assign level2_odd_next = horizontal_next_valid && !next_out.level && next_out.band && next_out.htree && next_out.vtree;
   assign level3_complete_next = horizontal_next_valid && next_out.level && next_out.band && next_out.htree && next_out.vtree;
   assign record_position_next = next_out.chroma ? {next_out.step[5:0], next_out.component} : next_out.step;
+  assign s_first_next = next_out.step == 7'd0 && !next_out.htree && !next_out.component;
 
   always_ff @(posedge clk) begin
     if (reset_replica[RESET_HORIZONTAL]) begin
@@ -1283,7 +1289,7 @@ module uele_engine_l23 #(
   end
 
   always_ff @(posedge clk) begin
-    s_first <= next_out.step == 7'd0 && !next_out.htree && !next_out.component;
+    s_first <= s_first_next;
     record_position <= record_position_next;
   end
 
@@ -1309,8 +1315,10 @@ module uele_engine_l23 #(
       s_slot <= s_slot + 2'd1;
   end
 
+  assign s_base_next = s_location(s_slot);
+
   always_ff @(posedge clk) begin
-    s_base <= s_location(s_slot);
+    s_base <= s_base_next;
   end
 
   uele_engine_pack #(
@@ -1322,8 +1330,11 @@ module uele_engine_l23 #(
     .in_valid_next   (s_in_valid_next),
     .in_record       (horizontal_low[15:0]),
     .in_first        (s_first),
+    .in_first_next   (s_first_next),
     .in_last         (out.last),
+    .in_last_next    (next_out.last),
     .in_macro        (s_base[9:8]),
+    .in_macro_next   (s_base_next[9:8]),
     .in_address      (s_base[7:0]),
     .in_user         (1'b0),
     .request         (s_request),
@@ -1344,6 +1355,7 @@ module uele_engine_l23 #(
   logic [5:0]   bins_in_record;
   logic         bins_in_first;
   logic         bins_in_last;
+  logic [9:0]   bins_base_next;
   logic [9:0]   bins_base;
   logic         bins_request;
   logic [1:0]   bins_macro;
@@ -1359,11 +1371,13 @@ module uele_engine_l23 #(
       bins_in_valid <= s_in_valid;
   end
 
+  assign bins_base_next = bins_location(out.sslot);
+
   always_ff @(posedge clk) begin
     bins_in_record <= signal_bin(horizontal_low[15:0]);
     bins_in_first <= s_first;
     bins_in_last <= out.last;
-    bins_base <= bins_location(out.sslot);
+    bins_base <= bins_base_next;
   end
 
   // Bins rows end with their S rows, which are counted, so those outputs stay open
@@ -1377,8 +1391,11 @@ module uele_engine_l23 #(
     .in_valid_next   (s_in_valid),
     .in_record       (bins_in_record),
     .in_first        (bins_in_first),
+    .in_first_next   (s_first),
     .in_last         (bins_in_last),
+    .in_last_next    (out.last),
     .in_macro        (bins_base[9:8]),
+    .in_macro_next   (bins_base_next[9:8]),
     .in_address      (bins_base[7:0]),
     .in_user         (1'b0),
     .request         (bins_request),
@@ -1696,6 +1713,9 @@ module uele_engine_l23 #(
   logic         magnitude_level2;
   logic [2:0]   magnitude_record_replica;
   logic         z_in_valid_next;
+  logic         z_in_first_next;
+  logic         z_in_last_next;
+  logic [2:0]   z_in_zslot_next;
 
   // Pack inputs of the next cycle
   // Like the lattice outputs, the magnitude outputs are decoded a cycle early
@@ -1713,16 +1733,22 @@ module uele_engine_l23 #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (magnitude_level2_next) begin
-      z_in_first <= magnitude_next_tag[10:4] == 7'd0;
-      z_in_last <= magnitude_next_tag[0];
-      z_in_zslot <= magnitude_next_tag[3:1];
+      z_in_first_next = magnitude_next_tag[10:4] == 7'd0;
+      z_in_last_next = magnitude_next_tag[0];
+      z_in_zslot_next = magnitude_next_tag[3:1];
     end else begin
-      z_in_first <= record_position_next == 7'd0;
-      z_in_last <= next_out.last;
-      z_in_zslot <= next_out.zslot;
+      z_in_first_next = record_position_next == 7'd0;
+      z_in_last_next = next_out.last;
+      z_in_zslot_next = next_out.zslot;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    z_in_first <= z_in_first_next;
+    z_in_last <= z_in_last_next;
+    z_in_zslot <= z_in_zslot_next;
   end
 
   always_comb begin
@@ -1752,8 +1778,11 @@ module uele_engine_l23 #(
     .in_valid_next   (z_in_valid_next),
     .in_record       (z_in_record),
     .in_first        (z_in_first),
+    .in_first_next   (z_in_first_next),
     .in_last         (z_in_last),
+    .in_last_next    (z_in_last_next),
     .in_macro        (2'd0),
+    .in_macro_next   (2'd0),
     .in_address      ({1'b0, z_in_zslot, 4'd0}),
     .in_user         (z_in_odd),
     .request         (z_request),
@@ -1858,6 +1887,8 @@ module uele_engine_l23 #(
   logic         request_first_row;
   logic         request_last_row;
   logic [11:0]  request_local;
+  logic [11:0]  request_row_next;
+  logic         request_rows_ready;       // z2 row request_row and its m3' row written
   logic         request_start;
 
   logic         request_walk_group;
@@ -1897,8 +1928,8 @@ module uele_engine_l23 #(
   logic         request_row_end;
 
   assign request_local = 12'({request_row, 1'b0}) - stripe_base[request_entry];
-  assign request_start = !request_active && coefficient_rows_written != request_row &&
-                         level3_rows_written[10:0] != request_row[11:1] && parent_idle && !request_walk_busy;
+  assign request_row_next = request_row_end ? request_row + 12'd1 : request_row;
+  assign request_start = !request_active && request_rows_ready && parent_idle && !request_walk_busy;
   assign request_unit_take = request_active && !request_loaded && request_unit_valid;
   assign parent_take = request_parent_need != 2'd0 && parent_valid;
   assign request_ready = request_loaded && request_parent_need == 2'd0;
@@ -1985,15 +2016,34 @@ module uele_engine_l23 #(
           end
         end
       end
+      request_row <= request_row_next;
       if (request_row_end) begin
         request_active <= 1'b0;
-        request_row <= request_row + 12'd1;
         request_zslot <= zslot_next(request_zslot);
         request_sslot <= slot_add(request_sslot, 4'd2);
         request_rows_done <= request_rows_done + 12'd1;
         if (request_last_row)
           request_entry <= request_entry + 2'd1;
       end
+    end
+  end
+
+  // Row test of the start
+  // The start feeds the macro choice through the walk's first request, so its
+  // row test is registered from the row counts of the next cycle rather than
+  // comparing 12-bit counts in front of the choice.
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_REQUEST])
+      request_rows_ready <= 1'b0;
+    else
+      request_rows_ready <= coefficient_rows_written_next != request_row_next &&
+                            level3_rows_written_next[10:0] != request_row_next[11:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_replica[RESET_REQUEST]) begin
+      assert (request_rows_ready == (coefficient_rows_written != request_row &&
+                                     level3_rows_written[10:0] != request_row[11:1]));
     end
   end
 
@@ -2105,6 +2155,7 @@ module uele_engine_l23 #(
   logic [4:0]   shrunk_3_part;
   logic [4:0]   shrunk_2_part;
   logic [16:0]  result_magnitude;
+  logic         result_first_next;
   logic         result_first;
   logic         result_last;
   logic [2:0]   result_slot;
@@ -2129,9 +2180,11 @@ module uele_engine_l23 #(
     end
   end
 
+  assign result_first_next = shrunk_tag[10:4] == 7'd0;
+
   always_ff @(posedge clk) begin
     result_magnitude <= shrunk_magnitude[16:0];
-    result_first <= shrunk_tag[10:4] == 7'd0;
+    result_first <= result_first_next;
     result_last <= shrunk_tag[14];
     result_slot <= shrunk_tag[2:0];
   end
@@ -2171,8 +2224,11 @@ module uele_engine_l23 #(
     .in_valid_next   (shrunk_3_next),
     .in_record       ({2'b00, result_magnitude[16:0], shrunk_3}),
     .in_first        (result_first),
+    .in_first_next   (result_first_next),
     .in_last         (result_last),
+    .in_last_next    (shrunk_tag[14]),
     .in_macro        (2'd0),
+    .in_macro_next   (2'd0),
     .in_address      (result_slot[0] ? PARENT_BASE_ODD : 8'd0),
     .in_user         (1'b0),
     .request         (m3_request),
@@ -2195,8 +2251,11 @@ module uele_engine_l23 #(
     .in_valid_next   (shrunk_2_next),
     .in_record       ({result_magnitude[15:0], shrunk_2}),
     .in_first        (result_first),
+    .in_first_next   (result_first_next),
     .in_last         (result_last),
+    .in_last_next    (shrunk_tag[14]),
     .in_macro        (2'd0),
+    .in_macro_next   (2'd0),
     .in_address      ({1'b0, result_slot, 4'd0}),
     .in_user         (1'b0),
     .request         (m2_request),
@@ -2212,6 +2271,11 @@ module uele_engine_l23 #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Completed rows
+  assign coefficient_rows_written_next = (z_row_done && z_row_odd) ? coefficient_rows_written + 12'd1 :
+                                                                    coefficient_rows_written;
+  assign level3_rows_written_next = m3_row_done ? level3_rows_written + 12'd1 : level3_rows_written;
+  assign shrunk_rows_written_next = m2_row_done ? shrunk_rows_written + 12'd1 : shrunk_rows_written;
+
   always_ff @(posedge clk) begin
     if (reset_replica[RESET_ROWS]) begin
       level2_rows_written <= 12'd0;
@@ -2221,12 +2285,9 @@ module uele_engine_l23 #(
     end else begin
       if (s_row_done)
         level2_rows_written <= level2_rows_written + 12'd1;
-      if (z_row_done && z_row_odd)
-        coefficient_rows_written <= coefficient_rows_written + 12'd1;
-      if (m3_row_done)
-        level3_rows_written <= level3_rows_written + 12'd1;
-      if (m2_row_done)
-        shrunk_rows_written <= shrunk_rows_written + 12'd1;
+      coefficient_rows_written <= coefficient_rows_written_next;
+      level3_rows_written <= level3_rows_written_next;
+      shrunk_rows_written <= shrunk_rows_written_next;
     end
   end
 
@@ -2277,6 +2338,8 @@ module uele_engine_l23 #(
   logic         side_last_row;
   logic [11:0]  side_local_next;
   logic         side_last_row_next;
+  logic [11:0]  side_row_next;
+  logic         side_rows_ready;          // m2' row of side_row written
   logic         side_start;
   logic         side_started;
   logic         side_take_row;
@@ -2308,7 +2371,8 @@ module uele_engine_l23 #(
 
   assign side_local_next = side_row - stripe_base[side_entry];
   assign side_last_row_next = stripe_complete[side_entry] && side_local_next + 12'd1 == stripe_rows[side_entry];
-  assign side_start = !side_next_valid && shrunk_rows_written[10:0] != side_row[11:1] && !side_walk_busy;
+  assign side_row_next = side_start ? side_row + 12'd1 : side_row;
+  assign side_start = !side_next_valid && side_rows_ready && !side_walk_busy;
   assign side_take_row = side_next_valid && (!side_active || side_row_end);
   assign side_unit_take = side_active && !side_loaded && side_unit_valid;
   assign side_emit = side_loaded && (!side_valid || side_ready);
@@ -2368,9 +2432,9 @@ module uele_engine_l23 #(
       // The entry moves on a cycle after the start, from the registered last-row
       // flag, and no start can follow that soon.
       side_started <= side_start;
+      side_row <= side_row_next;
       if (side_start) begin
         side_next_valid <= 1'b1;
-        side_row <= side_row + 12'd1;
         side_sslot <= slot_add(side_sslot, 4'd1);
         if (side_row[0])
           side_zslot <= zslot_next(side_zslot);
@@ -2416,6 +2480,20 @@ module uele_engine_l23 #(
   always_ff @(posedge clk) begin
     if (!reset_replica[RESET_SIDE]) begin
       assert (!(side_start && side_started));
+    end
+  end
+
+  // Row test of the start, registered as for the level-2 requests
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_SIDE])
+      side_rows_ready <= 1'b0;
+    else
+      side_rows_ready <= shrunk_rows_written_next[10:0] != side_row_next[11:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_replica[RESET_SIDE]) begin
+      assert (side_rows_ready == (shrunk_rows_written[10:0] != side_row[11:1]));
     end
   end
 
@@ -2479,7 +2557,32 @@ module uele_engine_l23 #(
   // ==========================================================================
   // MACRO ARBITRATION
   // ==========================================================================
-  logic [MACROS-1:0]  used [CLIENTS+1];
+  // Clients are chosen in priority order, each when none of its macros is
+  // taken. A client whose mask holds at most one macro takes it exactly when it
+  // asks, since it is refused only for a macro already taken. The macros taken
+  // before a client are therefore formed from the requests of such clients and
+  // the choices of the others, so only the six clients with several macros
+  // remain in a serial chain.
+  localparam logic [CLIENTS-1:0] SINGLE_MACRO = (CLIENTS'(1) << CLIENT_PENDING_WRITE) | (CLIENTS'(1) << CLIENT_S_WRITE) |
+                                                (CLIENTS'(1) << CLIENT_BINS_WRITE) | (CLIENTS'(1) << CLIENT_Z_WRITE) |
+                                                (CLIENTS'(1) << CLIENT_M3_WRITE) | (CLIENTS'(1) << CLIENT_M2_WRITE) |
+                                                (CLIENTS'(1) << CLIENT_SIDE_SIGNAL) |
+                                                (CLIENTS'(1) << CLIENT_REQUEST_SIGNAL) | (CLIENTS'(1) << CLIENT_PARENT_READ);
+
+  // Choice through the whole serial chain, for the check below
+  function automatic logic [CLIENTS-1:0] serial_choice(input logic [CLIENTS-1:0] request,
+                                                       input logic [MACROS-1:0] mask [CLIENTS]);
+    logic [MACROS-1:0]  used;
+    logic [CLIENTS-1:0] choice;
+    used = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      choice[c] = request[c] && ((mask[c] & used) == '0);
+      used = used | (choice[c] ? mask[c] : '0);
+    end
+    return choice;
+  endfunction
+
+  logic [MACROS-1:0]  taken [CLIENTS];
   logic [CLIENTS-1:0] client_choice;
   logic [CLIENTS-1:0] client_chosen;
 
@@ -2514,10 +2617,19 @@ module uele_engine_l23 #(
     client_mask[CLIENT_REQUEST_SIGNAL] = {2'b00, 6'(6'b001000 << request_signal_macro)};
     client_request[CLIENT_PARENT_READ] = parent_request;
     client_mask[CLIENT_PARENT_READ] = 8'b1000_0000;
-    used[0] = '0;
+    taken[0] = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      client_choice[c] = client_request[c] && ((client_mask[c] & used[c]) == '0);
-      used[c + 1] = used[c] | (client_choice[c] ? client_mask[c] : '0);
+      client_choice[c] = client_request[c] && ((client_mask[c] & taken[c]) == '0);
+      if (c + 1 < CLIENTS)
+        taken[c + 1] = taken[c] | ((SINGLE_MACRO[c] ? client_request[c] : client_choice[c]) ? client_mask[c] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_replica[RESET_GRANT]) begin
+      for (int c = 0; c < CLIENTS; c++)
+        assert (!SINGLE_MACRO[c] || $countones(client_mask[c]) <= 1);
+      assert (client_choice == serial_choice(client_request, client_mask));
     end
   end
 

@@ -13,8 +13,11 @@ module uele_engine_pack #(
   input  logic              in_valid_next,   // in_valid of the next cycle, unless reset
   input  logic [RECORD-1:0] in_record,
   input  logic              in_first,        // first record of a row
+  input  logic              in_first_next,   // in_first of the next cycle
   input  logic              in_last,         // last record of a row
+  input  logic              in_last_next,    // in_last of the next cycle
   input  logic [1:0]        in_macro,        // location of the row's first word
+  input  logic [1:0]        in_macro_next,   // in_macro of the next cycle
   input  logic [7:0]        in_address,
   input  logic [USER-1:0]   in_user,
   output logic              request,         // a word is ready in the next cycle
@@ -37,6 +40,40 @@ module uele_engine_pack #(
     return ((fill_units + RECORD_UNITS + WORD_UNITS - 1) / WORD_UNITS) * WORD_UNITS;
   endfunction
 
+  // Fill count after the input of a cycle
+  function automatic logic [UNITS:0] appended_fill(input logic [UNITS:0] fill_now, input logic valid, input logic last);
+    logic [UNITS:0] plain;
+    logic [UNITS:0] rounded;
+    plain = '0;
+    rounded = '0;
+    for (int f = 0; f + RECORD_UNITS <= UNITS; f++)
+      plain[f + RECORD_UNITS] = fill_now[f];
+    for (int f = 0; rounded_fill(f) <= UNITS; f++)
+      rounded[rounded_fill(f)] = rounded[rounded_fill(f)] | fill_now[f];
+    if (!valid)
+      return fill_now;
+    else if (last)
+      return rounded;
+    else
+      return plain;
+  endfunction
+
+  // Macro of the word at the bottom after a cycle
+  function automatic logic [1:0] following_macro(input logic [1:0] macro, input logic write, input logic [2:0] tail,
+                                                 input logic queued, input logic [1:0] queued_macro, input logic valid,
+                                                 input logic first, input logic [1:0] first_macro);
+    logic [1:0] result;
+    result = macro;
+    if (write) begin
+      result = (macro == 2'(MACROS - 1)) ? 2'd0 : macro + 2'd1;
+      if (tail == 3'd1 && queued)
+        result = queued_macro;
+    end
+    if (valid && first && (tail == 3'd0 || (write && tail == 3'd1)))
+      result = first_macro;
+    return result;
+  endfunction
+
   // The fill count is one-hot, so that the insert position and the next count
   // need no decode or adder.
   logic [PACK-1:0]      pack;
@@ -51,20 +88,22 @@ module uele_engine_pack #(
   logic [USER-1:0]      tail_user;
 
   logic [UNITS:0]       insert_at;
-  logic [UNITS:0]       fill_plain;
-  logic [UNITS:0]       fill_rounded;
   logic [UNITS:0]       fill_appended;
   logic [UNITS:0]       fill_next;
   logic [2:0]           appended_words;
   logic [PACK-1:0]      pack_appended;
   logic [PACK-1:0]      pack_next;
   logic [1:0]           macro_next;
+  logic [2:0]           tail_words_next;
+  logic                 next_valid_next;
+  logic [1:0]           next_macro_next;
+  logic [UNITS:0]       fill_ahead;
+  logic                 request_ahead;
+  logic [1:0]           macro_ahead;
 
   // The engine chooses a write one cycle before its grant, so the request and
   // its macro are those of the next cycle. No grant can come in a cycle that
   // writes, since grants are two cycles apart.
-  assign request = |fill_next[UNITS:WORD_UNITS];
-  assign request_macro = macro_next;
   assign grant_macro = current_macro;
   assign request_address = current_address;
   assign word = pack[WORD-1:0];
@@ -73,23 +112,35 @@ module uele_engine_pack #(
   // FILL COUNT
   // A row ends on a word boundary so that the next row starts a new word.
   always_comb begin
-    fill_plain = '0;
-    fill_rounded = '0;
-    for (int f = 0; f + RECORD_UNITS <= UNITS; f++)
-      fill_plain[f + RECORD_UNITS] = fill[f];
-    for (int f = 0; rounded_fill(f) <= UNITS; f++)
-      fill_rounded[rounded_fill(f)] = fill_rounded[rounded_fill(f)] | fill[f];
-    if (!in_valid)
-      fill_appended = fill;
-    else if (in_last)
-      fill_appended = fill_rounded;
-    else
-      fill_appended = fill_plain;
+    fill_appended = appended_fill(fill, in_valid, in_last);
     fill_next = writing ? (fill_appended >> WORD_UNITS) : fill_appended;
     appended_words = '0;
     for (int f = 0; f <= UNITS; f++)
       if (fill_appended[f])
         appended_words = appended_words | 3'(f / WORD_UNITS);
+  end
+
+  // REQUEST REGISTERS
+  // The request and its macro feed the engine's macro choice, so they are
+  // formed a cycle ahead from the next fill count and row state, the input
+  // flags of the next cycle and the grant, which sets the next cycle's write.
+  always_comb begin
+    fill_ahead = appended_fill(fill_next, in_valid_next, in_last_next);
+    if (grant)
+      fill_ahead = fill_ahead >> WORD_UNITS;
+    request_ahead = |fill_ahead[UNITS:WORD_UNITS];
+    macro_ahead = following_macro(macro_next, grant, tail_words_next, next_valid_next, next_macro_next, in_valid_next,
+                                  in_first_next, in_macro_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+      request_macro <= 2'd0;
+    end else begin
+      request <= request_ahead;
+      request_macro <= macro_ahead;
+    end
   end
 
   // APPEND AND SHIFT
@@ -123,15 +174,24 @@ module uele_engine_pack #(
   end
 
   // ROW LOCATIONS
+  // A row's first record waits in the next-row registers while the words of
+  // the row before it are still to be written.
+  logic row_waits;
+  assign row_waits = in_valid && in_first && !(tail_words == 3'd0 || (writing && tail_words == 3'd1));
+
   always_comb begin
-    macro_next = current_macro;
-    if (writing) begin
-      macro_next = (current_macro == 2'(MACROS - 1)) ? 2'd0 : current_macro + 2'd1;
-      if (tail_words == 3'd1 && next_valid)
-        macro_next = next_macro;
-    end
-    if (in_valid && in_first && (tail_words == 3'd0 || (writing && tail_words == 3'd1)))
-      macro_next = in_macro;
+    macro_next = following_macro(current_macro, writing, tail_words, next_valid, next_macro, in_valid, in_first, in_macro);
+    tail_words_next = tail_words;
+    if (writing && tail_words != 3'd0)
+      tail_words_next = tail_words - 3'd1;
+    if (in_valid && in_last)
+      tail_words_next = appended_words - (writing ? 3'd1 : 3'd0);
+    next_valid_next = next_valid;
+    if (writing && tail_words == 3'd1)
+      next_valid_next = 1'b0;
+    if (row_waits)
+      next_valid_next = 1'b1;
+    next_macro_next = row_waits ? in_macro : next_macro;
   end
 
   always_ff @(posedge clk) begin
@@ -148,41 +208,31 @@ module uele_engine_pack #(
       writing <= grant;
       row_done <= 1'b0;
 
+      current_macro <= macro_next;
+      tail_words <= tail_words_next;
+      next_valid <= next_valid_next;
+
       if (writing) begin
-        if (current_macro == 2'(MACROS - 1)) begin
-          current_macro <= 2'd0;
+        if (current_macro == 2'(MACROS - 1))
           current_address <= current_address + 8'd1;
-        end else begin
-          current_macro <= current_macro + 2'd1;
-        end
-        if (tail_words != 3'd0) begin
-          tail_words <= tail_words - 3'd1;
-          if (tail_words == 3'd1) begin
-            row_done <= 1'b1;
-            if (next_valid) begin
-              current_macro <= next_macro;
-              current_address <= next_address;
-              next_valid <= 1'b0;
-            end
-          end
+        if (tail_words == 3'd1) begin
+          row_done <= 1'b1;
+          if (next_valid)
+            current_address <= next_address;
         end
       end
 
       if (in_valid && in_first) begin
-        if (tail_words == 3'd0 || (writing && tail_words == 3'd1)) begin
-          current_macro <= in_macro;
-          current_address <= in_address;
-        end else begin
+        if (row_waits) begin
           next_macro <= in_macro;
           next_address <= in_address;
-          next_valid <= 1'b1;
+        end else begin
+          current_address <= in_address;
         end
       end
 
-      if (in_valid && in_last) begin
-        tail_words <= appended_words - (writing ? 3'd1 : 3'd0);
+      if (in_valid && in_last)
         tail_user <= in_user;
-      end
     end
   end
 
@@ -198,6 +248,8 @@ module uele_engine_pack #(
       assert (!(in_valid && in_last && tail_words != 3'd0 && !(writing && tail_words == 3'd1)));
       assert (!(grant && writing));
       assert (!(grant && macro_next != current_macro));
+      assert (request == |fill_next[UNITS:WORD_UNITS]);
+      assert (request_macro == macro_next);
     end
   end
 

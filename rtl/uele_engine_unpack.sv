@@ -35,12 +35,41 @@ module uele_engine_unpack (
   logic [8*POOL-1:0] pool_next;
   logic [POOL:0]     position_next;
   logic [5:0]        bytes_next;
-  logic [5:0]        room;
 
   // The engine chooses a read one cycle before its grant, so the room counted
   // is that of the next cycle.
-  assign room = bytes_next + 6'd8 * (6'(in_flight) - (returning[3] ? 6'd1 : 6'd0) + 6'd1);
-  assign request = active && room <= 6'(POOL);
+  function automatic logic fits(input logic [5:0] count, input logic taking, input logic [1:0] flight,
+                                input logic arriving);
+    logic [5:0] count_next;
+    count_next = count - (taking ? 6'(RECORD_BYTES) : 6'd0) + (arriving ? 6'd8 : 6'd0);
+    return count_next + 6'd8 * (6'(flight) - (arriving ? 6'd1 : 6'd0) + 6'd1) <= 6'(POOL);
+  endfunction
+
+  // REQUEST REGISTERS
+  // The request feeds the engine's macro choice, so the room test is formed a
+  // cycle ahead for both outcomes of the next cycle's take, and the take only
+  // chooses between them.
+  logic [5:0] bytes_ahead;
+  logic [1:0] in_flight_ahead;
+  logic       active_ahead;
+  logic       fits_hold;
+  logic       fits_take;
+
+  assign bytes_ahead = start ? 6'd0 : bytes_next;
+  assign in_flight_ahead = in_flight + (grant ? 2'd1 : 2'd0) - (returning[3] ? 2'd1 : 2'd0);
+  assign active_ahead = active || start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fits_hold <= 1'b0;
+      fits_take <= 1'b0;
+    end else begin
+      fits_hold <= active_ahead && fits(bytes_ahead, 1'b0, in_flight_ahead, returning[2]);
+      fits_take <= active_ahead && fits(bytes_ahead, 1'b1, in_flight_ahead, returning[2]);
+    end
+  end
+
+  assign request = take ? fits_take : fits_hold;
   assign record_valid = record_ready;
   assign record = pool[103:0];
   assign idle = in_flight == 2'd0;
@@ -96,6 +125,7 @@ module uele_engine_unpack (
     if (!reset) begin
       assert (!(start && !idle));
       assert (!(take && !record_valid));
+      assert (request == (active && fits(bytes, take, in_flight, returning[3])));
     end
   end
 

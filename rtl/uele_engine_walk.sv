@@ -30,6 +30,7 @@ module uele_engine_walk #(
   // the unit after it is read at once, which leaves one more unit of time for
   // the reads when the macros are busy.
   logic [6:0]   remaining;
+  logic         last_unit;            // remaining == 1
   logic [5:0]   unit;
   logic [3:0]   signal_unit;          // u mod 10
   logic         reading;
@@ -48,18 +49,22 @@ module uele_engine_walk #(
 
   // The first unit is asked for in the cycle of the start and the next unit in
   // the cycle of a move already, so that neither waits for another slot cycle.
+  // Both requests feed the engine's macro choice, so the last unit is flagged
+  // in a register, and busy is reading alone, since remaining is zero
+  // whenever no row is read.
   assign word = unit[5:2];
   assign pair_return = group_return[3];
-  assign follow = start || (move && remaining != 7'd1);
+  assign follow = start || (move && !last_unit);
   assign group_request = (reading && !group_asked) || follow;
   assign signal_request = (reading && !signal_asked) || follow;
   assign request_macro = start ? start_location[9:8] : (move ? location_next[9:8] : location[9:8]);
   assign read_valid = reading && group_have && signal_have;
-  assign busy = reading || remaining != 7'd0;
+  assign busy = reading;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= 7'd0;
+      last_unit <= 1'b0;
       unit <= 6'd0;
       reading <= 1'b0;
       group_asked <= 1'b0;
@@ -73,6 +78,7 @@ module uele_engine_walk #(
       signal_return <= {signal_return[2:0], signal_grant};
       if (start) begin
         remaining <= start_units;
+        last_unit <= start_units == 7'd1;
         unit <= 6'd0;
         reading <= 1'b1;
         group_asked <= 1'b0;
@@ -89,7 +95,8 @@ module uele_engine_walk #(
       if (signal_return[3])
         signal_have <= 1'b1;
       if (move) begin
-        reading <= remaining != 7'd1;
+        reading <= !last_unit;
+        last_unit <= remaining == 7'd2;
         group_asked <= 1'b0;
         signal_asked <= 1'b0;
         group_have <= 1'b0;
@@ -193,6 +200,8 @@ module uele_engine_walk #(
       assert (!(start && busy));
       assert (!(unit_take && !unit_valid));
       assert (!(group_return[2] && move));
+      assert (reading || remaining == 7'd0);
+      assert (last_unit == (remaining == 7'd1));
     end
   end
 
