@@ -373,3 +373,13 @@ placement repair" gives the cause.
      - 0
      -
      - Timing repair at global route
+   * - 025
+     - ad3325d
+     - synthesis; timing at SS without wires after pre-placement fan-out repair
+     - -55.1
+     -
+     -
+     -
+     -
+     - 51,097
+     - Client choice

@@ -30,7 +30,7 @@ not run yet.
 | BIST on every macro | all pass in simulation | all 12 pass on RTL and on the synthesized netlist of c902b02 from three random starts and from all ones | gatesim, c902b02 |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 177,428 cells in flat synthesis of 19212f5, which keeps the register arrays' names; the size check reads 172,659 on the netlist of 48355bc | CI run, 04b7108; Routed layout of the lowpass ready RTL |
+| Size | about 50,000 cells (sign-off allows 150,000) | 182,556 cells in flat synthesis of ad3325d, which keeps the register arrays' names, against 177,428 before the client choice change; the size check reads 172,659 on the netlist of 48355bc | Client choice, ad3325d; Routed layout of the lowpass ready RTL |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 382.97 x 272.16 um (1.41) at 52%, die 387.29 x 276.48 um (107,078 um2); the routed layout of c902b02 has a die of 383.51 x 276.48 um | Lowpass ready path, 48355bc |
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | -4.7 ps after the resizer stage (TNS -51.2 ps, 21 endpoints) | Lowpass ready path, 48355bc with the flow of 5583586 |
@@ -106,10 +106,9 @@ sign-off run.
 The design is not signed off. RTL freeze is not declared. The RTL changed after its
 last layout for the row count tests (run record "Counter wrap"), the coarse
 engine's client order (run record "Tall stripe rate") and the write data selects
-(commit 991c2be), and synthesis changed to keep register names (commit 19212f5).
-Stripes taller than the workload's still miss the rate, and the coarse engine's
-client choice is the worst setup path at global route, so further RTL changes are
-due.
+(commit 991c2be) and the coarse engine's client choice (run record "Client
+choice"), and synthesis changed to keep register names (commit 19212f5). Stripes
+taller than the workload's still miss the rate, so further RTL changes are due.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -137,7 +136,9 @@ Open, each in `signoff/pending` or the run records:
   global route stage the RTL of cf33019 reaches -174.5 ps setup and +6.1 ps hold at
   global route, the worst path being the coarse engine's client choice through 36
   cells, with 121 ps of clock skew against it. Its routed layout has not yet been
-  through the sign-off command.
+  through the sign-off command. The client choice now has +188.6 ps of slack on the
+  synthesized netlist with fan-out repair and no wires, against -261.0 ps before,
+  and has not been placed.
 - Slew and capacitance: 2,515 pins exceed Liberty's slew limit at SS on the layout
   of 48355bc, worst 3.04 ns at the SE pins of ``u_fwd_ref``'s clock gate clones,
   whose ``test_mode`` nets ``repair_design`` left alone as constants. The global
