@@ -198,11 +198,6 @@ Runs 009, 012 and 013 reached global routing, and runs 014, 023 and 024 B reache
      -
      - Pin channel width
 
-Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
-boundaries", the sign-off command's early checks in "Early constraint checks", and
-the flat cell counts of each step in "Unit area reduction". The resizer stage of run
-004 B had not finished its first iteration after 25 minutes; record "Bounded
-placement repair" gives the cause.
    * - 014
      - c902b02
      - global route, 40 um pin channels, new adjustments
@@ -383,3 +378,9 @@ placement repair" gives the cause.
      -
      - 51,097
      - Client choice
+
+Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
+boundaries", the sign-off command's early checks in "Early constraint checks", and
+the flat cell counts of each step in "Unit area reduction". The resizer stage of run
+004 B had not finished its first iteration after 25 minutes; record "Bounded
+placement repair" gives the cause.
