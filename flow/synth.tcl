@@ -48,10 +48,12 @@ splitcells w:*_replica* %ci1 c:* %i
 setattr -set keep 1 w:*_replica* %ci1 c:* %i
 
 # COARSE
+# The FSM passes are left out, since they recode state registers and the RTL
+# check can then not pair them with the RTL's.
 if {$counting} {
-  synth -nordff -top $design_name -run :fine
+  synth -nordff -nofsm -top $design_name -run :fine
 } else {
-  synth -flatten -nordff -top $design_name -run :fine
+  synth -flatten -nordff -nofsm -top $design_name -run :fine
 }
 opt_clean -purge
 synth -top $design_name -run fine: -noabc -extra-map $adder_map
