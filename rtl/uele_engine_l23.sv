@@ -1535,7 +1535,7 @@ module uele_engine_l23 #(
   logic [50:0] hold_b;
   logic [50:0] hold_c;
   logic [50:0] hold_d;
-  logic [11:0] hold_tag;
+  logic [10:0] hold_tag;                     // below the level-3 flag, which is always set
   logic        hold_issue;
   logic        magnitude_taken;
 
@@ -1563,7 +1563,7 @@ module uele_engine_l23 #(
       hold_b <= level3_b;
       hold_c <= level3_c;
       hold_d <= level3_d;
-      hold_tag <= {1'b1, record_position, 1'b0, out.sslot[1:0], out.last};
+      hold_tag <= {record_position, 1'b0, out.sslot[1:0], out.last};
     end
   end
 
@@ -1651,7 +1651,7 @@ module uele_engine_l23 #(
       magnitude_d[17*band +: 17] = 17'(signed'(cd_values[32*band + 16 +: 16])) |
                                    (hold_select_replica[3] ? hold_d[17*band +: 17] : 17'd0);
     end
-    magnitude_in_tag = {1'b0, cd_tag} | (hold_select_replica[3] ? hold_tag : 12'd0);
+    magnitude_in_tag = {1'b0, cd_tag} | (hold_select_replica[3] ? {1'b1, hold_tag} : 12'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -2059,36 +2059,37 @@ module uele_engine_l23 #(
   end
 
   // Output registers hold the complement of the data, which their inverted
-  // flop outputs then drive.
-  logic [17:0] coarse_magnitude_complement;
-  logic [17:0] coarse_parent_complement;
+  // flop outputs then drive. Bits that are zero in every record, bit 17 of the
+  // magnitude and parent and bit 3 of the tag, are not held.
+  logic [16:0] coarse_magnitude_complement;
+  logic [16:0] coarse_parent_complement;
   logic [19:0] coarse_signal_complement;
-  logic [15:0] coarse_tag_complement;
+  logic [14:0] coarse_tag_complement;
 
   always_ff @(posedge clk) begin
     if (level3_emit) begin
-      coarse_magnitude_complement <= ~{1'b0, level3_value};
-      coarse_parent_complement <= ~{1'b0, level3_value};
+      coarse_magnitude_complement <= ~level3_value;
+      coarse_parent_complement <= ~level3_value;
       coarse_signal_complement <= ~20'(signed'(level3_head_signal));
       coarse_level <= 1'b1;
       coarse_stripe_start <= level3_head_flags[2] && level3_head_position == 7'd0 && level3_orientation_select[0];
-      coarse_tag_complement <= ~{1'b1, level3_head_flags[0], level3_orientation, level3_head_position, 3'd0,
+      coarse_tag_complement <= ~{1'b1, level3_head_flags[0], level3_orientation, level3_head_position, 2'd0,
                                  level3_head_flags[1]};
     end else if (request_emit) begin
-      coarse_magnitude_complement <= ~{2'b00, request_value};
-      coarse_parent_complement <= ~{1'b0, request_parent_value};
+      coarse_magnitude_complement <= ~{1'b0, request_value};
+      coarse_parent_complement <= ~request_parent_value;
       coarse_signal_complement <= ~20'(bin_signal(request_signal[6*request_half +: 6]));
       coarse_level <= 1'b0;
       coarse_stripe_start <= request_first_row && request_unit == 7'd0 && !request_half && request_orientation_select[0];
       coarse_tag_complement <= ~{1'b0, request_unit_last && request_half, request_orientation,
-                                 request_unit[5:0], request_half, 1'b0, request_zslot};
+                                 request_unit[5:0], request_half, request_zslot};
     end
   end
 
-  assign coarse_magnitude = ~coarse_magnitude_complement;
-  assign coarse_parent = ~coarse_parent_complement;
+  assign coarse_magnitude = {1'b0, ~coarse_magnitude_complement};
+  assign coarse_parent = {1'b0, ~coarse_parent_complement};
   assign coarse_signal = ~coarse_signal_complement;
-  assign coarse_tag = ~coarse_tag_complement;
+  assign coarse_tag = {~coarse_tag_complement[14:3], 1'b0, ~coarse_tag_complement[2:0]};
 
   // ==========================================================================
   // SHRUNK RESULTS
@@ -2438,9 +2439,10 @@ module uele_engine_l23 #(
   end
 
   // Output registers hold the complement of the data, which their inverted
-  // flop outputs then drive.
-  logic [19:0]  side_signal_complement;
-  logic [107:0] side_parent_complement;
+  // flop outputs then drive. The signal's top six bits and the top two bits of
+  // each parent are zero and not held.
+  logic [13:0]  side_signal_complement;
+  logic [95:0]  side_parent_complement;
   logic [10:0]  side_block_row_complement;
   logic [7:0]   side_block_column_complement;
   logic [3:0]   side_stripe_complement;
@@ -2451,9 +2453,8 @@ module uele_engine_l23 #(
       side_signals_complement <= ~side_unit_signal;
     end
     if (side_emit) begin
-      side_signal_complement <= ~20'(bin_signal(side_signals[6*side_block +: 6]));
-      for (int o = 0; o < 6; o++)
-        side_parent_complement[18*o +: 18] <= ~{2'b00, side_record[16*o +: 16]};
+      side_signal_complement <= ~bin_signal(side_signals[6*side_block +: 6]);
+      side_parent_complement <= ~side_record;
       side_block_row_complement <= ~side_local;
       side_block_column_complement <= ~(side_chroma ? side_column[8:1] : side_column[7:0]);
       side_component <= side_chroma && side_column[0];
@@ -2462,8 +2463,13 @@ module uele_engine_l23 #(
     end
   end
 
-  assign side_signal = ~side_signal_complement;
-  assign side_parent = ~side_parent_complement;
+  assign side_signal = {6'd0, ~side_signal_complement};
+
+  always_comb begin
+    for (int o = 0; o < 6; o++)
+      side_parent[18*o +: 18] = {2'b00, ~side_parent_complement[16*o +: 16]};
+  end
+
   assign side_block_row = ~side_block_row_complement;
   assign side_block_column = ~side_block_column_complement;
   assign side_stripe = ~side_stripe_complement;

@@ -134,6 +134,9 @@ module uele_engine_pack #(
       macro_next = in_macro;
   end
 
+  // The next row's address is read only while next_valid is set, but it is
+  // reset all the same. Bits that every row address of a caller shares would
+  // otherwise start undefined, and synthesis would tie them to their value.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill <= (UNITS+1)'(1);
@@ -143,6 +146,7 @@ module uele_engine_pack #(
       row_done <= 1'b0;
       current_macro <= 2'd0;
       current_address <= 8'd0;
+      next_address <= 8'd0;
     end else begin
       fill <= fill_next;
       writing <= grant;
