@@ -148,8 +148,10 @@ Open, each in `signoff/pending` or the run records:
   finished, so the clock pin slew at TT (limit 60 ps) is still unmeasured.
 - The rtl check: 9,875 of 47,672 registers differ on the layout of 48355bc, from
   synthesis merging read pointer copies into memory ports and widening array words.
-  With the synthesis of 19212f5 a netlist without layout has 130 differing registers,
-  whose cause is not yet examined.
+  With the synthesis of 2ea1426, without the fsm passes and with the coarse engine's
+  constant output bits out of its registers, no register differs on the floorplan
+  netlist, and the routed layout waits for the next flow run (run record "Register
+  differences of the RTL check").
 - The size, 177,428 cells against the sign-off limit of 150,000 and the plan's
   50,000.
 - Stripes taller than the workload's miss the rate. `make bench-rate` gives 4,414
