@@ -549,7 +549,12 @@ saves the inverter.
   the lowpass and the shrunk detail trees in 15 bits, which interval arithmetic gives
   from the forward's lowpass range and from the shrinkage, which moves every part
   toward zero. The first row step asserts that its inputs fit. Every other inverse
-  value, and every column value, keeps the 16-bit format.
+  value, and every column value, keeps the 16-bit format. The column unit forms its
+  column pop apart from the issue, since an old stripe's slot is always a tail or
+  final slot, which takes no column, and a new stripe's slot always takes one. The
+  pop then needs only whether the new slot is a top slot. The column head and record
+  selects are one-hot registers that rotate with each pop, and assertions compare
+  the pop with the issue's and each select with the pointer it stands for.
 - Macro wrappers and bus. The request register holds the complement of the
   request and drives the macro from its inverted output. The BIST compare checks the
   read word in groups of 32 bits through one tree, with both compare stages kept. The
@@ -627,7 +632,15 @@ saves the inverter.
   keeps the rows it needs in a register, issues no read in the cycle after it moves
   to a new row, and keeps its own column, row and stripe counts at the horizontal
   window and at the output, which is exact because samples leave in raster order.
-  Only a last-row flag travels with the samples.
+  Only a last-row flag travels with the samples. Each of the two group slots keeps
+  its row and group tests in registers (tail, last row, row end within the group,
+  first group of a luma row), so the column issue only selects them. The tail and
+  last-row flags are formed from the next cycle's stripe height, because the height
+  can become known while a slot waits. The other flags follow a load one cycle late,
+  which is soon enough because a slot's last line returns two cycles after its read.
+  The lane select is one-hot and moves with each issue. Each write queue entry holds
+  the output row that reads the overwritten line last, so the write test needs no
+  subtraction. Assertions compare every registered test with the combinational one.
 - Late pass. It holds one finished block in its output register and at most one more
   as its last item beside the trees of its component, and stops before an item that
   would overwrite them.

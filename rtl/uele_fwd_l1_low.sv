@@ -97,7 +97,7 @@ module uele_fwd_l1_low (
   logic [95:0]  write_data [2];
   logic [1:0]   write_line [2];
   logic [5:0]   write_word [2];
-  logic [7:0]   write_row [2];
+  logic [7:0]   write_reader_row [2];       // output row that last reads the overwritten line
   logic         write_row_end [2];
   logic         write_head;
   logic         write_tail;
@@ -123,7 +123,7 @@ module uele_fwd_l1_low (
       write_data[write_tail] <= completed_word;
       write_line[write_tail] <= input_row[1:0];
       write_word[write_tail] <= word;
-      write_row[write_tail] <= input_row;
+      write_reader_row[write_tail] <= input_row - 8'd2;
       write_row_end[write_tail] <= cur_last_column;
     end
   end
@@ -147,10 +147,10 @@ module uele_fwd_l1_low (
       if (write_issue) begin
         write_head <= ~write_head;
         if (write_row_end[write_head]) begin
-          written_row <= write_row[write_head] + 8'd1;
+          written_row <= write_reader_row[write_head] + 8'd3;
           written_words <= 6'd0;
         end else begin
-          written_row <= write_row[write_head];
+          written_row <= write_reader_row[write_head] + 8'd2;
           written_words <= write_word[write_head] + 6'd1;
         end
       end
@@ -308,7 +308,7 @@ module uele_fwd_l1_low (
   // The input row g overwrites the line of row g - 4, which output row g - 2 reads last.
   logic [7:0] write_reader;
 
-  assign write_reader = write_row[write_head] - 8'd2;
+  assign write_reader = write_reader_row[write_head];
   assign write_allowed = (write_count != 2'd0) &
                          ((later_or_equal(read_global, write_reader) & (read_global != write_reader)) |
                           ((read_global == write_reader) & (read_group > {1'b0, write_word[write_head]})));
@@ -390,6 +390,51 @@ module uele_fwd_l1_low (
   logic [11:0] tap_value [5];
   logic [11:0] lane_value [4];
 
+  // SLOT FLAGS
+  // The row and group tests of each slot are kept in registers, so that the issuing
+  // slot only selects them. The tail and last row flags follow the stripe height a
+  // cycle ahead, since the height can become known while the slot waits at the
+  // stripe's last rows. The other flags follow a load a cycle late, which is soon
+  // enough because the slot's last line returns two cycles after its read.
+  logic [11:0] stripe_height_next [2];
+  logic        stripe_height_known_next [2];
+  logic [9:0]  slot_last_index [2];
+  logic        slot_tail [2];
+  logic        slot_last_row [2];
+  logic        slot_first_luma [2];          // first group of a luma row
+  logic        slot_end_group [2];           // the row ends in this group
+  logic [2:0]  slot_end_lane [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      stripe_height_next[e] = stripe_height[e];
+      stripe_height_known_next[e] = stripe_height_known[e];
+    end
+    if (!reset && cur_take && cur_first)
+      stripe_height_known_next[input_entry] = 1'b0;
+    if (!reset && cur_take && cur_last_column && cur_last_row) begin
+      stripe_height_known_next[input_entry] = 1'b1;
+      stripe_height_next[input_entry] = cur_row + 12'd1;
+    end
+    for (int k = 0; k < 2; k++)
+      slot_last_index[k] = stripe_width[slot_entry[k]] - 10'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      slot_tail[k] <= stripe_height_known_next[slot_entry[k]] & (slot_row[k] + 12'd2 >= stripe_height_next[slot_entry[k]]);
+      slot_last_row[k] <= stripe_height_known_next[slot_entry[k]] & (slot_row[k] + 12'd2 >= stripe_height_next[slot_entry[k]])
+                          & (slot_row[k] + 12'd1 == stripe_height_next[slot_entry[k]]);
+      slot_first_luma[k] <= (slot_group[k] == 6'd0) & ~stripe_chroma[slot_entry[k]];
+      slot_end_group[k] <= {1'b0, slot_group[k]} == slot_last_index[k][9:3];
+      slot_end_lane[k] <= {1'b0, slot_group[k]} == slot_last_index[k][9:3] ? slot_last_index[k][2:0] : 3'd7;
+    end
+  end
+
+  logic column_tail_flag;
+  logic column_last_row;
+  logic column_row_end;
+
   assign column_entry = slot_entry[column_slot];
   assign column_row = slot_row[column_slot];
   assign column_group = slot_group[column_slot];
@@ -397,16 +442,19 @@ module uele_fwd_l1_low (
   assign column_height = stripe_height[column_entry];
   assign column_index = {column_group, column_lane};
   assign column_tail = stripe_height_known[column_entry] & (column_row + 12'd2 >= column_height);
-  assign column_last = ({1'b0, column_index} + 10'd1 == column_width) | (column_lane == 3'd7);
+  assign column_tail_flag = slot_tail[column_slot];
+  assign column_last_row = slot_last_row[column_slot];
+  assign column_last = (column_lane == slot_end_lane[column_slot]) | (column_lane == 3'd7);
+  assign column_row_end = slot_end_group[column_slot] & (column_lane == slot_end_lane[column_slot]);
   // A chroma row flushes four results, so a luma row after it starts two cycles later
   logic [1:0] column_gap;
   logic       column_held;
 
-  assign column_held = (column_gap != 2'd0) & (column_index == 9'd0) & ~stripe_chroma[column_entry];
+  assign column_held = (column_gap != 2'd0) & (column_lane == 3'd0) & slot_first_luma[column_slot];
   assign column_ready = slot_busy[column_slot] & (slot_loaded[column_slot] == 4'hf) &
-                        (column_tail | (lockstep_count != 3'd0)) & ~column_held;
+                        (column_tail_flag | (lockstep_count != 3'd0)) & ~column_held;
   assign column_issue = advance & column_ready;
-  assign lockstep_pop = column_issue & ~column_tail;
+  assign lockstep_pop = column_issue & ~column_tail_flag;
   assign slot_free_now = column_issue & column_last;
   assign slot_release = slot_free_now;
 
@@ -423,8 +471,8 @@ module uele_fwd_l1_low (
     end else if (column_row == 12'd1) begin
       tap_source[0] = 3'd2;
     end
-    if (column_tail) begin
-      if (column_row + 12'd2 == column_height) begin
+    if (column_tail_flag) begin
+      if (!column_last_row) begin
         tap_source[4] = 3'd2;
       end else begin
         tap_source[3] = 3'd1;
@@ -458,9 +506,12 @@ module uele_fwd_l1_low (
     end
   end
 
+  // The lane select moves on with the lane, one-hot
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++)
-      lane_select[k] <= column_lane_next == 3'(k);
+    if (reset)
+      lane_select <= 8'd1;
+    else if (column_issue)
+      lane_select <= column_last ? 8'd1 : {lane_select[6:0], lane_select[7]};
   end
 
   // Copies are separate registers, since synthesis merges equal bits of one register
@@ -489,7 +540,7 @@ module uele_fwd_l1_low (
   always_ff @(posedge clk) begin
     if (reset) begin
       column_gap <= 2'd0;
-    end else if (column_issue && ({1'b0, column_index} + 10'd1 == column_width)) begin
+    end else if (column_issue && column_row_end) begin
       column_gap <= stripe_chroma[column_entry] ? 2'd2 : 2'd0;
     end else if (advance && column_gap != 2'd0) begin
       column_gap <= column_gap - 2'd1;
@@ -504,8 +555,7 @@ module uele_fwd_l1_low (
   // Stripe entries are filled by the input and released after the output's last column
   logic column_stripe_done;
 
-  assign column_stripe_done = column_issue & column_tail & ({1'b0, column_index} + 10'd1 == column_width) &
-                              (column_row + 12'd1 == column_height);
+  assign column_stripe_done = column_issue & column_last_row & column_row_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -515,7 +565,6 @@ module uele_fwd_l1_low (
       if (cur_take && cur_first) begin
         stripe_valid[input_entry] <= 1'b1;
         stripe_width_known[input_entry] <= 1'b0;
-        stripe_height_known[input_entry] <= 1'b0;
         stripe_chroma[input_entry] <= cur_chroma;
         stripe_number[input_entry] <= cur_stripe;
       end
@@ -524,12 +573,35 @@ module uele_fwd_l1_low (
         stripe_width[input_entry] <= {1'b0, cur_column} + 10'd1;
         stripe_groups[input_entry] <= {1'b0, word} + 7'd1;
       end
-      if (cur_take && cur_last_column && cur_last_row) begin
-        stripe_height_known[input_entry] <= 1'b1;
-        stripe_height[input_entry] <= cur_row + 12'd1;
-      end
       if (column_stripe_done)
         stripe_valid[column_entry] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_height <= stripe_height_next;
+    stripe_height_known <= stripe_height_known_next;
+  end
+
+  // Checks
+  logic reset_seen;                           // the one-hot select holds from the first reset
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
+      assert (lane_select == 8'd1 << column_lane);
+      if (slot_busy[column_slot] && slot_loaded[column_slot] == 4'hf) begin
+        assert (column_tail_flag == column_tail);
+        assert (column_last_row == (column_tail & (column_row + 12'd1 == column_height)));
+        assert (!column_tail || ((column_row + 12'd2 == column_height) == !column_last_row));
+        assert (column_held == ((column_gap != 2'd0) & (column_index == 9'd0) & ~stripe_chroma[column_entry]));
+        assert (column_last == (({1'b0, column_index} + 10'd1 == column_width) | (column_lane == 3'd7)));
+        assert (column_row_end == ({1'b0, column_index} + 10'd1 == column_width));
+      end
     end
   end
 
@@ -564,7 +636,7 @@ module uele_fwd_l1_low (
     else
       stage_c_valid <= column_ready;
     stage_c_tap <= tap_value;
-    stage_c_last_row <= column_tail & (column_row + 12'd1 == column_height);
+    stage_c_last_row <= column_last_row;
   end
 
   // Vertical prediction of rows n - 1 and n + 1

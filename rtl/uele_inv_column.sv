@@ -124,12 +124,15 @@ module uele_inv_column (
     assign shift_pending[part] = copy_replica;
   end
 
+  // Each copy rotates with a pop
   for (genvar half = 0; half < 2; half++) begin : g_record_select
     logic [7:0] copy_replica;
 
     always_ff @(posedge clk) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        copy_replica[offset] <= read_record_next == 3'(offset);
+      if (reset) begin
+        copy_replica <= 8'd1;
+      end else if (record_pop) begin
+        copy_replica <= {copy_replica[6:0], copy_replica[7]};
       end
     end
 
@@ -325,7 +328,14 @@ module uele_inv_column (
                  && (!needs_column || column_valid)
                  && (!needs_record || record_available)
                  && (!needs_descriptor || descriptor_room);
-  assign column_pop = issue && needs_column;
+  // The pop is formed apart from the issue. An old stripe's slot is a tail or final
+  // slot, which takes no column, and a new stripe's slot always takes one, so the
+  // pop needs only whether the new slot is a top slot.
+  logic new_top;
+
+  assign new_top = pass_running ? pass_new_kind == PASS_TOP : (start_old ? !carry : column_valid && column_top);
+  assign column_pop = advance && !waiting && !slot_old && column_valid
+                      && (new_top || (record_available && (pass_column != 9'd0 || descriptor_room)));
   // The final slot only looks at a record that the second slot of its column takes
   assign record_pop = issue && needs_record && !(slot_old && both && effective_new_kind == PASS_SECOND);
 
@@ -383,6 +393,26 @@ module uele_inv_column (
       old_stripe <= start_old_stripe;
       if (start_new) begin
         new_stripe <= column_stripe;
+      end
+    end
+  end
+
+  // Checks
+  logic reset_seen;              // the one-hot selects hold from the first reset
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (column_pop == (issue && needs_column));
+    end
+    if (!reset && reset_seen) begin
+      for (int half = 0; half < 2; half++) begin
+        assert (record_select[half] == 8'd1 << read_record);
       end
     end
   end

@@ -513,7 +513,7 @@ module uele_inv_row #(
   end
 
   // The column head feeds the issue decision of the column engine. Its entry is
-  // selected one-hot from registers decoded a cycle ahead, one copy for the flags
+  // selected one-hot by registers that rotate with each pop, one copy for the flags
   // and one for each half of the data.
   logic [7:0] head_select [3];  // flags, data bits 31:0, data bits 63:32
   logic [5:0] window_width;
@@ -522,12 +522,31 @@ module uele_inv_row #(
     logic [7:0] copy_replica;
 
     always_ff @(posedge clk) begin
-      for (int entry = 0; entry < 8; entry++) begin
-        copy_replica[entry] <= window_read_next == 3'(entry);
+      if (reset) begin
+        copy_replica <= 8'd1;
+      end else if (column_pop) begin
+        copy_replica <= {copy_replica[6:0], copy_replica[7]};
       end
     end
 
     assign head_select[copy] = copy_replica;
+  end
+
+  // Checks
+  logic reset_seen;             // the one-hot selects hold from the first reset
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
+      for (int copy = 0; copy < 3; copy++) begin
+        assert (head_select[copy] == 8'd1 << window_read);
+      end
+    end
   end
 
   always_comb begin
