@@ -378,6 +378,16 @@ Runs 009, 012 and 013 reached global routing, and runs 014, 023 and 024 B reache
      -
      - 51,097
      - Client choice
+   * - 027
+     - 9f69977
+     - synthesis; timing at SS without wires after pre-placement fan-out repair
+     - +22.5
+     -
+     -
+     -
+     -
+     - 51,275
+     - Lowpass and inverse path timing
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and
