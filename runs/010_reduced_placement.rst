@@ -74,4 +74,4 @@ Worst paths
 
 Compared with run r3 of record "Bounded placement repair" (RTL of commit 9394382,
 255,876 instances), the resizer stage ends 183 ps better and with 64,000 fewer
-instances. The picture ``runs/layout.png`` is this run's placed database.
+instances. The picture ``runs/layout.png`` showed this run's placed database until a later run replaced it.

@@ -42,7 +42,7 @@ Detailed routing on ten threads took 2 hours 29 minutes and 28.4 GB. After pin
 access the router's violations fell over nine iterations from 75,602 to 13,756,
 11,001, 523, 16, 3, 2, 2 and 0, and ``reports/6_2_route_summary.txt`` reads
 ``router_violations 0``. The final stage took 3 minutes 52 seconds and wrote a GDS
-of 408 MB. ``runs/layout.png`` shows its M2 to M7 shapes, drawn by ``flow/gds_picture.py`` (``make picture``).
+of 408 MB. ``runs/layout.png`` showed its M2 to M7 shapes until a later run replaced it, drawn by ``flow/gds_picture.py`` (``make picture``).
 
 Clock gate trial
 ----------------

@@ -33,7 +33,8 @@ it after the edit. The second attempt ran from a copy of the flow.
    * - Final stage (fill, database, DEF, netlist, GDS)
      - 1 minute 21 seconds, GDS of 431 MB
 
-``runs/layout.png`` shows the M2 to M7 shapes of this GDS, drawn by
+``runs/layout.png`` showed the M2 to M7 shapes of this GDS until record "Full run of
+the write data selects" replaced it, drawn by
 ``flow/gds_picture.py``.
 
 Route repair trial

@@ -1,0 +1,114 @@
+Full run of the write data selects
+==================================
+
+We ran every stage from synthesis to the GDS on a clean build of commit 98c3ac6,
+whose RTL has the write data selects of commit 991c2be and whose synthesis keeps
+the register arrays' names (commit 19212f5), and then ran the sign-off command on
+the layout in pieces, each with its own output folder. SS corner, four threads,
+detailed routing ten. The RTL changes of records "Client choice" and "Register
+differences of the RTL check" came after this run and are not in its layout.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Other figures
+   * - Synthesis
+     -
+     -
+     -
+     - 177,428 cells, 48,378 flops in the chains
+   * - Floorplan
+     -
+     -
+     -
+     - die 387.234 x 278.640 um, core 382.914 x 274.320 um at 52%
+   * - Placement, before the resizer
+     - -353.2
+     - -108.85
+     - -52.2
+     - 267,763 instances
+   * - Resizer stage
+     - -22.9
+     - -1.57
+     - -52.2
+     - 97 endpoints of ``clk_pix`` failing, 64,173 um2
+   * - Clock tree stage
+     - -92.3
+     - -3.68
+     - -30.7
+     - 305,346 instances, 68,739 um2
+   * - First global route, 0 overflow
+     - -134.1
+     - -14.83
+     - -63.0
+     -
+   * - Global route stage after repair, 0 overflow
+     - -168.7
+     - -16.30
+     - +3.0
+     - 308,266 instances, 69,055 um2
+   * - Detailed route
+     -
+     -
+     -
+     - 0 violations, from 78,149 after the first iteration
+
+The clock tree stage gives ``clk_pix`` registers arrival times of 561.6 to 675.8 ps
+at SS (114.1 ps of skew), port registers 580.7 to 663.7 ps, and clock gates 487.9
+to 642.1 ps. The largest clock pin slew is 113.0 ps. Its worst setup path is a
+16-bit ripple carry in ``u_inverse.u_column``, from ``new_low[1][1]`` to
+``u_d_b.$38.plus_field[15]``, with a hold buffer of 98 ps at its start and a
+capture clock 70 ps ahead of the launch clock.
+
+Global route stage
+------------------
+
+``repair_design`` mended 81 slew and 10 capacitance violations with 165 buffers.
+Setup repair worked on 794 endpoints and ended at -119.9 ps in its own view, having
+swapped the threshold of 2,202 cells and sized 34 up. Hold repair found 2,957
+endpoints. From iteration 910 to about 2,900 its worst slack stayed at -18.1 ps at
+``u_store.context_width[0][3]_reg/SI``, whose scan input hangs on the output net of
+``u_store.out_column[1]_reg`` beside a functional load, while its total went from
+-266 ps to -81 ps. The repair then passed that endpoint and ended at iteration
+3,030 with +6.2 ps against the 10 ps margin (RSZ-0064), 58 minutes after the stage
+began. The stage then legalized the repaired cells with 289,351 cells held and
+routed them without overflow.
+
+Setup after the stage is 34.6 ps worse than after the first route. The worst path
+now runs from ``u_profile``'s shadow entry ``profile_level_copy[2].profile_bin_copy[7].shadow_entry[3]``
+to ``access_read_data[3]``, the ring's read-back. It passes two hold buffers that
+the stage inserted, ``hold133504`` and ``hold112177`` (``HB4xp67``), of 251.6 ps
+and 251.3 ps. The first drives 17.2 fF with a slew of 406.8 ps, over the 320 ps
+limit. Legalization of the repaired cells may move a cell by up to 1,851 sites and
+370 rows, about 100 um, and a weak delay cell moved that far drives a long wire.
+The next two paths end at the coarse engine's ``client_chosen[13]`` and
+``client_chosen[14]`` at -119.9 and -114.2 ps, which record "Client choice"
+shortens.
+
+Detailed route and GDS
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Detailed routing
+     - 1 hour 14 minutes from the start of the stage, 1 hour in the router, peak
+       28.8 GB
+   * - Router violations after the last iteration
+     - 0, from 78,149 after the first iteration
+   * - Wire length and vias
+     - 2,207,839 um and 2,947,417 vias
+   * - Final stage (fill, database, DEF, netlist, GDS)
+     - 1 minute 37 seconds, 1,118,250 fillers, GDS of 433 MB
+
+``runs/layout.png`` shows the M2 to M7 shapes of this GDS, drawn by
+``flow/gds_picture.py``.

@@ -10,9 +10,8 @@ placed flat in ASAP7 with twelve SRAM macros.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the M2 to M7 shapes of the routed GDS of the netlist of commit
-48355bc, with the macro rows north and south (run record "Routed layout of the
-lowpass ready RTL").
+The picture shows the M2 to M7 shapes of the routed GDS of commit 98c3ac6, with the
+macro rows north and south (run record "Full run of the write data selects").
 
 ## Targets and results
 
