@@ -112,3 +112,64 @@ Detailed route and GDS
 
 ``runs/layout.png`` shows the M2 to M7 shapes of this GDS, drawn by
 ``flow/gds_picture.py``.
+
+Sign-off run
+------------
+
+We ran ``signoff run signoff/uele_dnr.toml --only ...`` in a checkout of commit
+98c3ac6 with ``build/uele_dnr`` holding the databases of this record, in pieces side
+by side, each with an ``--out`` folder of its own. The rtl check did not run on this
+layout. Its netlist comes from the synthesis before record "Register differences of
+the RTL check", whose run of the check on that synthesis found 130 registers
+different.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - size
+     - open
+     - 177,380 cells against 150,000, buffers and ties aside
+   * - equiv, structure
+     - pass
+     - 6 of 6 items each; 48,382 registers' next states, clocks and resets proved
+       equal to the synthesized netlist
+   * - crossings
+     - pass
+     - 9 of 9 items, 87 crossings
+   * - gatesim
+     - pass
+     - 24 of 24 items, every bench run on the synthesized and the final netlist
+       from three random starts and from all ones, 34 minutes
+   * - placement, grid, macros
+     - pass
+     - 4, 7 and 15 items
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - drc
+     - pass
+     - 0 violations; 183,390 markers in rules that stock blocks break too, which
+       the command does not judge
+   * - lvs
+     - pass
+     - 7 of 7 items
+   * - power
+     - pass
+     - 187.3 mW on the workload at TT: 101.2 mW internal, 57.3 mW switching,
+       0.41 mW leakage, 49.8 mW in the clock network, macros 29.3 mW
+   * - ir, bump sources with 16 um pads
+     - pass
+     - 2.39% (16.7 mV) on VDD at ``clkbuf_4_3_0_clk_pix_root``, 1.76% on VSS,
+       against 2.4%
+   * - routing
+     - error
+     - 5 of 6 items pass, 0 of 297,210 nets open and no short; the rules item ended
+       with tile 17-7's session killed for memory (exit -9) while other pieces and a
+       CI run shared the machine
+
+The project's own scan shift simulation passed on the final netlist. Every chain
+shifted its pattern to ``scan_out`` with no error, chain 0 with 244 flops and
+chains 1 to 31 with 1,552 to 1,555.
