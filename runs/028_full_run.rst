@@ -173,3 +173,67 @@ different.
 The project's own scan shift simulation passed on the final netlist. Every chain
 shifted its pattern to ``scan_out`` with no error, chain 0 with 244 flops and
 chains 1 to 31 with 1,552 to 1,555.
+
+Timing
+------
+
+The timing piece ran with two jobs. The table gives the worst slack of each mode
+and corner from the reports of its sessions. The session of bist at FF had not
+ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Setup TT (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - func
+     - -172.7
+     - +61.2
+     - +142.6
+     - +4.1
+     - -3.3
+     - -15.9
+   * - bist
+     - -172.7
+     - +61.2
+     -
+     - +4.1
+     - -3.3
+     -
+   * - shift
+     - +697.8
+     - +930.7
+     - +1,064.4
+     - +4.1
+     - -3.3
+     - -15.9
+
+The worst setup path at SS is the one of the global route stage above, through
+``hold133504`` and ``hold112177``. The next end at ``u_engine.client_chosen[13]``
+and ``[14]`` at -141.7 and -136.9 ps, and at ``u_engine.delay_read[145]`` at
+-109.2 ps. The worst hold paths at FF run between registers of
+``u_fwd_ref.control_delay`` and from ``u_engine.input_level2_row[0]``.
+
+At SS the slew report lists the SI pin of ``u_engine.delay_read[145]`` at 1.19 ns
+and ``hold133034/Y`` at 1.13 ns, the worst of the hold buffers, which also drives
+47.3 fF against 23.0 fF. The clock gate clones' SE pins reach 0.53 ns and their ENA
+pins come next. On the layout of 48355bc the SE pins reached 3.04 ns, so the design
+repair with free test inputs in the global route stage took most of that slew away,
+but not all of it.
+
+Cause and next changes
+----------------------
+
+Setup at SS and the worst slews come from the hold buffers that the global route
+stage inserts and then legalizes with every other cell held. The legalizer may move
+a cell by 1,851 sites and 370 rows, and an ``HB4xp67`` moved that far drives a long
+wire with a slew four times the limit. The next flow change holds repaired cells
+near the place the resizer gave them and runs the design repair again after hold
+repair. Setup at TT and FF passes on this layout. The RTL that came after it
+shortens the client choice and the lowpass and inverse selects, and places at
+-180.8 ps before the resizer against -353.2 ps here (CI run of commit cb615ca).

@@ -2,7 +2,8 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, and runs 014, 023 and 024 B reached the GDS.
+Runs 009, 012 and 013 reached global routing, and runs 014, 023, 024 B and 028 B reached
+the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +389,26 @@ Runs 009, 012 and 013 reached global routing, and runs 014, 023 and 024 B reache
      -
      - 51,275
      - Lowpass and inverse path timing
+   * - 028 A
+     - 98c3ac6
+     - global route stage with repair
+     - -168.7
+     - -16.30
+     - +3.0
+     - 0
+     -
+     - 69,055
+     - Full run of the write data selects
+   * - 028 B
+     - 98c3ac6
+     - detailed route, GDS, sign-off (SS, extracted)
+     - -172.7
+     -
+     - +4.1
+     -
+     - 0
+     - 68,656
+     - Full run of the write data selects
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and
