@@ -213,7 +213,11 @@ ended when this record was written.
      - -3.3
      - -15.9
 
-The worst setup path at SS is the one of the global route stage above, through
+The verdict of the slack check is open with 55 of 63 items passing. At SS 895 of
+101,888 endpoints miss setup, by 28.6 ns in all. At FF 83 endpoints miss hold, by
+0.36 ns in all, and at TT one endpoint, ``u_shrink.coarse_bin_2[1]``, by 3.3 ps.
+The electrical check passes 1 of 19 items, with 402 pins over the slew limit and 2
+over the capacitance limit at SS. The worst setup path at SS is the one of the global route stage above, through
 ``hold133504`` and ``hold112177``. The next end at ``u_engine.client_chosen[13]``
 and ``[14]`` at -141.7 and -136.9 ps, and at ``u_engine.delay_read[145]`` at
 -109.2 ps. The worst hold paths at FF run between registers of

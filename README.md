@@ -40,8 +40,8 @@ not run yet.
 | Global route | no overflow | no overflow in the first route; setup -134.1 ps and hold -63.0 ps with its parasitics, before repair | Full run of the write data selects, 98c3ac6 |
 | Repair at global route | no overflow after repair | no overflow; setup -168.7 ps (TNS -16.3 ns) and hold +3.0 ps with global-route parasitics, worst path the ring's read-back of the profile through two hold buffers | Full run of the write data selects, 98c3ac6 |
 | Detailed route | no violation | 0 router violations, 1 hour 14 minutes, GDS of 433 MB | Full run of the write data selects, 98c3ac6 |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | open: setup -172.7 ps at SS in func and bist, +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT and -15.9 ps at FF in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps | Full run of the write data selects, 98c3ac6 |
-| Slew and capacitance, extracted | Liberty's limits | fail: at SS the worst slew 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps | Full run of the write data selects, 98c3ac6 |
+| Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: at SS 402 pins over the slew limit, the worst 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
 | Static IR drop at peak workload | 2.4% per rail | 2.39% (16.7 mV) on VDD and 1.76% on VSS with 16 um bump pads, pass; on the layout of 48355bc 2.02%, and 2.87% on VDD with one feed point a bump, the bound | Full run of the write data selects, 98c3ac6; Routed layout of the lowpass ready RTL, 48355bc |
 | Power at peak workload | reported | 187.3 mW, macros 29.3 mW, clock network 49.8 mW | Full run of the write data selects, 98c3ac6 |
 | DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 183,390 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing 5 of 6 items pass, no open and no short, and its rules item lost a tile's session to memory | Full run of the write data selects, 98c3ac6 |
@@ -142,8 +142,8 @@ Open, each in `signoff/pending` or the run records:
   over +150 ps on the synthesized netlist with fan-out repair and no wires, and that
   RTL places at -180.8 ps before the resizer against -353.2 ps. It has not been
   routed.
-- Hold at TT and FF, -3.3 ps and -15.9 ps on the layout of 98c3ac6, between
-  registers of ``u_fwd_ref.control_delay``, where the global route stage ended hold
+- Hold at TT and FF, -3.3 ps at one endpoint and -15.9 ps at 83 on the layout of
+  98c3ac6, the worst between registers of ``u_fwd_ref.control_delay``, where the global route stage ended hold
   repair at +3.0 ps against its 10 ps margin.
 - Slew and capacitance: the worst slew at SS is 1.19 ns behind a hold buffer of the
   global route stage, which also drives 47.3 fF, and the clock gate clones' SE and
