@@ -164,11 +164,17 @@ different.
      - pass
      - 2.39% (16.7 mV) on VDD at ``clkbuf_4_3_0_clk_pix_root``, 1.76% on VSS,
        against 2.4%
+   * - ir, one feed point a bump (``-D feed=_single``)
+     - fail, the bound
+     - 3.25% (22.8 mV) on VDD at ``clkbuf_4_3_0_clk_pix_root``
    * - routing
      - error
      - 5 of 6 items pass, 0 of 297,210 nets open and no short; the rules item ended
        with tile 17-7's session killed for memory (exit -9) while other pieces and a
        CI run shared the machine
+
+The clocks, sdc, constrained and exceptions checks of the timing piece and a second
+run of the routing check alone had not ended when this record was written.
 
 The project's own scan shift simulation passed on the final netlist. Every chain
 shifted its pattern to ``scan_out`` with no error, chain 0 with 244 flops and

@@ -42,7 +42,7 @@ not run yet.
 | Detailed route | no violation | 0 router violations, 1 hour 14 minutes, GDS of 433 MB | Full run of the write data selects, 98c3ac6 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps | Full run of the write data selects, 98c3ac6 |
 | Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: at SS 402 pins over the slew limit, the worst 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
-| Static IR drop at peak workload | 2.4% per rail | 2.39% (16.7 mV) on VDD and 1.76% on VSS with 16 um bump pads, pass; on the layout of 48355bc 2.02%, and 2.87% on VDD with one feed point a bump, the bound | Full run of the write data selects, 98c3ac6; Routed layout of the lowpass ready RTL, 48355bc |
+| Static IR drop at peak workload | 2.4% per rail | 2.39% (16.7 mV) on VDD and 1.76% on VSS with 16 um bump pads, pass; 3.25% (22.8 mV) on VDD with one feed point a bump, the bound | Full run of the write data selects, 98c3ac6 |
 | Power at peak workload | reported | 187.3 mW, macros 29.3 mW, clock network 49.8 mW | Full run of the write data selects, 98c3ac6 |
 | DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 183,390 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing 5 of 6 items pass, no open and no short, and its rules item lost a tile's session to memory | Full run of the write data selects, 98c3ac6 |
 | Gate-level bench | every run on the synthesized and final netlists | pass, 24 of 24 items, every run from three random starts and from all ones | Full run of the write data selects, 98c3ac6 |
@@ -161,8 +161,12 @@ Open, each in `signoff/pending` or the run records:
   the coarse engine's z2 slot test or the store's full write queue. A third write
   queue entry with a sixth z2 slot passed in a scratch copy, but the slot needs
   storage (run record "Timing repair at global route").
-- The drop with one feed point a bump, the bound beside the 16 um pad model, was
-  2.87% on the layout of 48355bc, over the 2.4% that the pad model meets.
+- The drop with one feed point a bump, the bound beside the 16 um pad model, is
+  3.25% on VDD on the layout of 98c3ac6, over the 2.4% that the pad model meets
+  with 2.39%, a margin of 0.01 points.
+- The clocks, sdc, constrained and exceptions checks of the timing piece and a
+  second run of the routing check had not ended on the layout of 98c3ac6 when its
+  record was written.
 - The die of commit 98c3ac6 is 387.23 x 278.64 um (core 382.91 x 274.32 um, 1.40, at
   52%). The netlist of cb615ca in CI gives a core of 384.26 x 276.48 um (1.39) at
   52%.
