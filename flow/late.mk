@@ -5,7 +5,7 @@ SCAN_BROKEN_CHAIN ?= 7
 export FLOW_SCAN_FROM := $(SCAN_FROM)
 export FLOW_PYTHON
 
-.PHONY: scan cts global-route route final picture scan-shift scan-shift-fault
+.PHONY: scan cts global-route route eco final picture scan-shift scan-shift-fault
 
 LATE_CTS_SETTINGS := $(FLOW_DIR)/settings/cts.tcl
 LATE_ROUTE_SETTINGS := $(FLOW_DIR)/settings/route.tcl
@@ -34,7 +34,7 @@ $(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_STAMPS)/5_2_cts.sha256 
 cts: $(FLOW_OUT)/5_2_cts.odb
 
 # ROUTING
-GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
+GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
 $(call content_stamp,6_1_global_route,$(GLOBAL_ROUTE_INPUTS))
 $(call content_stamp,6_2_route,$(ROUTE_INPUTS))
@@ -51,11 +51,20 @@ $(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_r
 
 route: $(FLOW_OUT)/6_2_route.odb
 
+# ECO ROUND
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,6_3_eco,$(ECO_INPUTS))
+
+$(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_3_eco.sha256 | $(ECO_INPUTS)
+	$(FLOW_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/logs/6_3_eco.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_3_eco.log; false)
+
+eco: $(FLOW_OUT)/6_3_eco.odb
+
 # FILL AND FINAL VIEWS
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
 $(call content_stamp,6_final,$(FINAL_INPUTS))
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_final.log; false)
 
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;

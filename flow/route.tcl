@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/settings/cts.tcl
 source $::env(FLOW_DIR)/settings/route.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set step $::env(FLOW_ROUTE_STEP)
 
 # CORNERS
@@ -54,31 +55,18 @@ if {$step eq "global"} {
   }
 
   # CELLS BEFORE REPAIR
-  # Legalization after repair moves only the cells that the repair added or
-  # resized. When every cell could move, setup after repair and the second route
-  # was 7 ps and hold 32 ps worse than before repair on the netlist of cf33019.
+  # When every cell could move in legalization, setup after repair and the
+  # second route was 7 ps and hold 32 ps worse than before repair on the netlist
+  # of cf33019. With every unchanged cell held, a hold buffer on the layout of
+  # 98c3ac6 moved 47 um and its net kept a route to the old place.
   set block [ord::get_db_block]
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [$inst getMaster]
   }
 
-  proc legalize_repaired {} {
-    global masters_before detail_max_displacement
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-      if {[dict get $masters_before $name] ne [$inst getMaster]} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    detailed_placement -max_displacement $detail_max_displacement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    puts "route: [llength $locked] cells held in place during legalization"
-  }
+  set legalization_report $out/reports/6_1_legalization.txt
+  file delete $legalization_report
 
   # DESIGN REPAIR
   # The resizer reroutes each net it changes, and the nets that legalization
@@ -91,7 +79,7 @@ if {$step eq "global"} {
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
-  legalize_repaired
+  reroute_nets [legalize_repaired design]
   global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion_design.rpt
   estimate_parasitics -global_routing
 
@@ -104,9 +92,17 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_setup_tns -max_passes $repair_setup_passes \
     -max_iterations $route_setup_iterations -skip_last_gasp -verbose
   unset_dont_use $hold_delay_cells
+  branch_scan_inputs $hold_margin $scan_branch_cell
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_buffer_percent -verbose
+
+  # DESIGN REPAIR AFTER HOLD
+  # A hold buffer on a long scan hop drove 47.3 fF with a slew of 1.19 ns on the
+  # layout of 98c3ac6, and no later step mends it.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
-  legalize_repaired
+  reroute_nets [legalize_repaired timing]
   global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion_timing.rpt
   check_placement -verbose
   estimate_parasitics -global_routing

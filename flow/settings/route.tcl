@@ -14,11 +14,29 @@ set congestion_iterations 30
 # hold from -87.0 ps and -18.0 ns TNS to +4.6 ps with 2,683 buffers.
 set route_setup_iterations 300
 set route_buffer_percent 1
+set scan_branch_cell HB1xp67_ASAP7_75t_R
+# Logic cells this close to a repaired cell, in microns, may move to make room.
+set legal_window 5.0
 
 # DETAILED ROUTE
 set detailed_route_iterations 64
 # Detailed routing is most of the run time; it is pinned like the other stages.
 set detailed_route_threads 10
+
+# ECO
+set typical_libraries {}
+foreach flavor $threshold_names {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    lappend typical_libraries $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_TT_nldm_${date}.lib.gz
+  }
+  lappend typical_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
+}
+# The nets that the round adds have no wire until the second extraction, and the
+# margins cover them.
+set eco_setup_margin 5.0
+set eco_setup_iterations 300
+set eco_hold_margin 8.0
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
