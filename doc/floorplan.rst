@@ -456,17 +456,29 @@ Global routing uses M2 to M7 with layer adjustments of 0.45, 0.3, 0.15, 0.3, 0.1
 and 0.25 and up to 30 extra iterations, and the stage stops on any overflow. The
 same session then repairs with global-route parasitics. ``repair_design`` mends
 slew and capacitance with ``test_mode`` and ``scan_en`` free of case analysis,
-since it leaves constant nets alone. Setup repair runs at most 300 iterations, and
-hold repair may add 1% more instances. The resizer routes each net it changes.
-Legalization then moves only the cells that the repair added or resized, and the
-nets it moves are routed again between ``global_route -start_incremental`` and
-``-end_incremental``. The stage stops if either incremental route leaves
-congestion. A second full global route after repair, in a session of its own,
-overflowed 60 times on the netlist of 48355bc (run record "Routed layout of the
-lowpass ready RTL"), and legalization of every cell made timing worse than before
-repair (run record "Timing repair at global route"). Detailed routing runs at ten threads. The final stage places
-fillers of each threshold flavor, writes the database, DEF and netlist, and
-streams the GDS with KLayout from a copy of the platform's technology file with absolute LEF paths. The fakeram
+since it leaves constant nets alone. Setup repair runs at most 300 iterations.
+Every scan input that misses hold on a net with other loads then gets an
+``HB1xp67`` of its own, so that hold repair can delay the scan path without
+delaying the functional loads. Hold repair may add 1% more instances, and
+``repair_design`` runs again after it. The resizer routes each net it changes.
+Legalization then moves the cells that the repair added or resized and the logic
+cells within 5 um of them, while flops, macros and clock tree cells stay. Every net
+of a repaired or moved cell is routed again between ``global_route
+-start_incremental`` and ``-end_incremental``. The stage stops if either
+incremental route leaves congestion. A second full global route after repair, in a
+session of its own, overflowed 60 times on the netlist of 48355bc (run record
+"Routed layout of the lowpass ready RTL"), and legalization of every cell made
+timing worse than before repair (run record "Timing repair at global route").
+Detailed routing runs at ten threads.
+
+An ECO round follows on the routed database. It extracts the layout with the
+platform's rules, reads the result at SS, TT and FF, repairs slew and capacitance,
+setup with a 5 ps margin and hold with an 8 ps margin, legalizes as above, removes
+the wires of every net of a repaired or moved cell, and routes those nets again.
+It extracts the routed result once more and writes the slack before and after to
+``reports/6_3_eco_summary.txt``. The final stage places fillers of each threshold
+flavor, writes the database, DEF and netlist, and streams the GDS with KLayout from
+a copy of the platform's technology file with absolute LEF paths. The fakeram
 macros have no layout in the platform and stay empty cells in the GDS (run record
 "First route").
 
