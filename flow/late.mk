@@ -52,6 +52,9 @@ $(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_r
 route: $(FLOW_OUT)/6_2_route.odb
 
 # ECO ROUND
+# The round's detailed route on the layout of 414a197 reported 3.8 million
+# violations at 30% of its first iteration and reached 45 GB, so the final stage
+# reads the routed database directly until the round is mended.
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
 $(call content_stamp,6_3_eco,$(ECO_INPUTS))
 
@@ -64,7 +67,7 @@ eco: $(FLOW_OUT)/6_3_eco.odb
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
 $(call content_stamp,6_final,$(FINAL_INPUTS))
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_final.log; false)
 
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;

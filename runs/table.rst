@@ -2,8 +2,9 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, and runs 014, 023, 024 B and 028 B reached
-the GDS.
+Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B and 028 B reached
+the GDS, and run 031 C reached detailed routing. The setup figure of run 031 A is
+the resizer's own view at the end of setup repair.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +410,36 @@ the GDS.
      - 0
      - 68,656
      - Full run of the write data selects
+   * - 031 A
+     - 98c3ac6
+     - global route stage, stopped in hold repair
+     - -118.5
+     -
+     -
+     - 0
+     -
+     -
+     - Full run with scan input branches
+   * - 031 B
+     - 414a197
+     - global route stage with repair
+     - -119.2
+     - -1.46
+     - -17.5
+     - 0
+     -
+     - 69,767
+     - Full run with scan input branches
+   * - 031 C
+     - 414a197
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Full run with scan input branches
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

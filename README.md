@@ -31,14 +31,14 @@ not run yet.
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
 | Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 177,380 on the final netlist of 98c3ac6, buffers and ties aside | CI run, cb615ca; Full run of the write data selects, 98c3ac6 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
-| Outline | about 1.4:1 at 52% | core 382.91 x 274.32 um (1.40) at 52%, die 387.23 x 278.64 um (107,899 um2) for the routed layout; core 384.26 x 276.48 um (1.39) at 52% for the netlist of cb615ca | Full run of the write data selects, 98c3ac6; CI run, cb615ca |
-| Placed setup at SS, 842 ps | worst slack -42 ps or better | -22.9 ps after the resizer stage (TNS -1.57 ns, 97 endpoints); -180.8 ps before the resizer on the netlist of cb615ca, against -353.2 ps on 98c3ac6 | Full run of the write data selects, 98c3ac6; CI run, cb615ca |
-| SLVT share | at most 32% of cells | 2.5% after the clock tree stage | Clock gates as tree sinks, run F, 0068e87 |
+| Outline | about 1.4:1 at 52% | core 384.26 x 276.48 um (1.39) at 52%, die 388.58 x 280.80 um (109,114 um2) | Full run with scan input branches, 414a197 |
+| Placed setup at SS, 842 ps | worst slack -42 ps or better | +0.1 ps after the resizer stage (TNS 0), -180.8 ps before it | Full run with scan input branches, 414a197 |
+| SLVT share | at most 32% of cells | 0.4% at placement (1,165 of 260,189 cells) | `scripts/check_floorplan.py`, Full run with scan input branches, 414a197 |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist, chain 0 with 244 `clk_ring` flops and chains 1 to 31 with 1,552 to 1,555; fails on chain 7 alone with chain 7 cut (48355bc) | Full run of the write data selects, 98c3ac6 |
-| Clock tree at SS | balanced tree | `clk_pix` registers 561.6 to 675.8 ps (114.1 ps), port registers 580.7 to 663.7 ps, largest clock pin slew 113.0 ps; setup -92.3 ps and hold -30.7 ps after the stage's repair | Full run of the write data selects, 98c3ac6 |
-| Global route | no overflow | no overflow in the first route; setup -134.1 ps and hold -63.0 ps with its parasitics, before repair | Full run of the write data selects, 98c3ac6 |
-| Repair at global route | no overflow after repair | no overflow; setup -168.7 ps (TNS -16.3 ns) and hold +3.0 ps with global-route parasitics, worst path the ring's read-back of the profile through two hold buffers | Full run of the write data selects, 98c3ac6 |
+| Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
+| Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
+| Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
 | Detailed route | no violation | 0 router violations, 1 hour 14 minutes, GDS of 433 MB | Full run of the write data selects, 98c3ac6 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps | Full run of the write data selects, 98c3ac6 |
 | Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: at SS 402 pins over the slew limit, the worst 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
@@ -69,11 +69,14 @@ takes 12 minutes, and synthesis and placement of 185,000 cells take most of the 
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
 global and detailed routing, fill and GDS), runs the project's own checks, the
-whole sign-off run and the single-feed drop analysis. It runs outside CI. Its
-stages last ran to the GDS on the netlist of commit 48355bc, and the sign-off run on
-that layout ran in pieces (run record "Routed layout of the lowpass ready RTL").
-The global route stage repairs slew, capacitance, setup and hold with global-route
-parasitics and routes the changed nets again incrementally. Flow stages rerun when the content of their inputs changes, which
+whole sign-off run and the single-feed drop analysis. It runs outside CI. The
+global route stage repairs slew, capacitance, setup and hold with global-route
+parasitics and routes the changed nets again incrementally. An ECO round after
+detailed routing extracts the layout, repairs at SS, TT and FF and routes the
+changed nets again. The stages last ran on the RTL of commit 414a197 (run record
+"Full run with scan input branches"), and the sign-off command last ran, in
+pieces, on the layout of commit 98c3ac6 (run record "Full run of the write data
+selects"). Flow stages rerun when the content of their inputs changes, which
 `flow/flow.mk` keeps as checksums under `build/uele_dnr/stamps`.
 
 The project needs the machine's `signoff` command. It is the project's sign-off.
@@ -102,15 +105,12 @@ sign-off run.
 
 ## Status
 
-The design is not signed off. RTL freeze is not declared. The last layout, of
-commit 98c3ac6, went through every stage to the GDS and through the sign-off
-command in pieces (run record "Full run of the write data selects"). The RTL changed
-after it for the coarse engine's client choice (run record "Client choice"), the
-lowpass and inverse selects (run record "Lowpass and inverse path timing") and the
-register differences of the rtl check (run record "Register differences of the RTL
-check"), and the synthesis changed to run without the fsm passes. Setup at SS and
-stripes taller than the workload's still miss, so further RTL and flow changes are
-due.
+The design is not signed off. RTL freeze is not declared. The last layout to go
+through the sign-off command, in pieces, is that of commit 98c3ac6 (run record "Full
+run of the write data selects"). The RTL of commit 414a197, with the client choice,
+the lowpass and inverse selects and the register changes of the rtl check, went
+through the flow of commit 2986f1a STATUS_LAYOUT (run record "Full run with scan
+input branches"). Setup at SS and stripes taller than the workload's still miss.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -119,7 +119,9 @@ Closed:
   all twelve runs passing, the workload at 4,386 cycles per 4,350 samples.
 - The row count tests across stripes, with the bench's wrap run in CI.
 - Coverage and mutants by the sign-off command's checks, in CI. Survivors 91 and 94
-  change nothing at any output (run record "Mutant survivors 91 and 94").
+  change nothing at any output (run record "Mutant survivors 91 and 94"), and
+  neither does 30 at the design's clock ratio (run record "Mutant survivors 13 and
+  30").
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
 - A full pass of the netlist of 98c3ac6 to the GDS with detailed routing to no
   violations, the scan shift on the final netlist, and the sign-off command's
@@ -135,22 +137,18 @@ Closed:
 
 Open, each in `signoff/pending` or the run records:
 - Setup at SS on the routed layout. The layout of 98c3ac6 fails by -172.7 ps in func
-  and bist and passes at TT and FF. Its worst path is the ring's read-back of the
-  profile through two hold buffers that the global route stage's legalization left
-  far from their loads, and the next is the coarse engine's client choice at
-  -141.7 ps. The client choice now has +188.6 ps and the lowpass and inverse selects
-  over +150 ps on the synthesized netlist with fan-out repair and no wires, and that
-  RTL places at -180.8 ps before the resizer against -353.2 ps. It has not been
-  routed.
+  and bist and passes at TT and FF. Its worst path has a net between two hold
+  buffers 6 um apart that the global router took about 45 um south and back. The
+  layout of 414a197 ended the global route stage at -119.2 ps (TNS -1.46 ns), with a
+  net on its worst path that the router took 59 um beyond its pins, and about 1,100
+  nets reach over 20 um beyond their cells on both layouts. STATUS_ECO
 - Hold at TT and FF, -3.3 ps at one endpoint and -15.9 ps at 83 on the layout of
-  98c3ac6, the worst between registers of ``u_fwd_ref.control_delay``, where the global route stage ended hold
-  repair at +3.0 ps against its 10 ps margin.
-- Slew and capacitance: the worst slew at SS is 1.19 ns behind a hold buffer of the
-  global route stage, which also drives 47.3 fF, and the clock gate clones' SE and
-  ENA pins reach 0.53 ns against 0.32 ns. On the layout of 48355bc the SE pins
-  reached 3.04 ns. Legalization of the repaired cells may move a cell by about
-  100 um, and the next flow change is to hold repaired cells near their place and to
-  run the design repair again after hold repair.
+  98c3ac6. The global route stage of 414a197 ended at -17.5 ps at FF after its hold
+  repair stayed at one scan input for about 2,500 iterations.
+- Slew and capacitance: on the layout of 98c3ac6 the worst slew at SS is 1.19 ns at
+  a scan input behind a hold buffer that drives a 40 um scan hop with 47.3 fF, and
+  the clock gate clones' SE and ENA pins reach 0.53 ns against 0.32 ns. The flow now
+  runs the design repair again after hold repair and in the ECO round.
 - The rtl check has not run on a routed layout of the present synthesis.
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
@@ -167,6 +165,8 @@ Open, each in `signoff/pending` or the run records:
 - The clocks, sdc, constrained and exceptions checks of the timing piece and a
   second run of the routing check had not ended on the layout of 98c3ac6 when its
   record was written.
-- The die of commit 98c3ac6 is 387.23 x 278.64 um (core 382.91 x 274.32 um, 1.40, at
-  52%). The netlist of cb615ca in CI gives a core of 384.26 x 276.48 um (1.39) at
-  52%.
+- Mutant 13 is reached by no input that we found, and 14 sits in one macro's BIST
+  compare tree. Mutant 30 changes no output at the design's clock ratio, but the
+  same proof fails without a clock rule, so the ring crossing's reset handshake
+  relies on ``clk_pix`` being much faster than ``clk_ring`` (run record "Mutant
+  survivors 13 and 30").
