@@ -39,8 +39,8 @@ not run yet.
 | Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
-| Detailed route | no violation | 0 router violations, 1 hour 14 minutes, GDS of 433 MB | Full run of the write data selects, 98c3ac6 |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps | Full run of the write data selects, 98c3ac6 |
+| Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB | Full run with scan input branches, 414a197 |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps; the flow's extraction of the routed layout of 414a197, not yet through sign-off, reads setup -138.8 ps at SS, +90.2 ps at TT and +163.9 ps at FF, and hold -20.4 ps, -12.0 ps and -32.1 ps | Full run of the write data selects, 98c3ac6; Full run with scan input branches, 414a197 |
 | Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: at SS 402 pins over the slew limit, the worst 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
 | Static IR drop at peak workload | 2.4% per rail | 2.39% (16.7 mV) on VDD and 1.76% on VSS with 16 um bump pads, pass; 3.25% (22.8 mV) on VDD with one feed point a bump, the bound | Full run of the write data selects, 98c3ac6 |
 | Power at peak workload | reported | 187.3 mW, macros 29.3 mW, clock network 49.8 mW | Full run of the write data selects, 98c3ac6 |
@@ -71,9 +71,10 @@ takes 12 minutes, and synthesis and placement of 185,000 cells take most of the 
 global and detailed routing, fill and GDS), runs the project's own checks, the
 whole sign-off run and the single-feed drop analysis. It runs outside CI. The
 global route stage repairs slew, capacitance, setup and hold with global-route
-parasitics and routes the changed nets again incrementally. An ECO round after
-detailed routing extracts the layout, repairs at SS, TT and FF and routes the
-changed nets again. The stages last ran on the RTL of commit 414a197 (run record
+parasitics and routes the changed nets again incrementally. An ECO round on the
+routed database (`make eco`) extracts the layout, repairs at SS, TT and FF and
+routes the changed nets again, but its detailed route failed on the last layout, so
+it stays outside the chain to the GDS. The stages last ran on the RTL of commit 414a197 (run record
 "Full run with scan input branches"), and the sign-off command last ran, in
 pieces, on the layout of commit 98c3ac6 (run record "Full run of the write data
 selects"). Flow stages rerun when the content of their inputs changes, which
@@ -109,7 +110,7 @@ The design is not signed off. RTL freeze is not declared. The last layout to go
 through the sign-off command, in pieces, is that of commit 98c3ac6 (run record "Full
 run of the write data selects"). The RTL of commit 414a197, with the client choice,
 the lowpass and inverse selects and the register changes of the rtl check, went
-through the flow of commit 2986f1a STATUS_LAYOUT (run record "Full run with scan
+through the flow of commit 2986f1a to detailed routing with no violation (run record "Full run with scan
 input branches"). Setup at SS and stripes taller than the workload's still miss.
 
 Closed:
@@ -141,10 +142,16 @@ Open, each in `signoff/pending` or the run records:
   buffers 6 um apart that the global router took about 45 um south and back. The
   layout of 414a197 ended the global route stage at -119.2 ps (TNS -1.46 ns), with a
   net on its worst path that the router took 59 um beyond its pins, and about 1,100
-  nets reach over 20 um beyond their cells on both layouts. STATUS_ECO
-- Hold at TT and FF, -3.3 ps at one endpoint and -15.9 ps at 83 on the layout of
-  98c3ac6. The global route stage of 414a197 ended at -17.5 ps at FF after its hold
-  repair stayed at one scan input for about 2,500 iterations.
+  nets reach over 20 um beyond their cells on both layouts. Extraction of the routed
+  layout of 414a197 reads setup -138.8 ps at SS, +90.2 ps at TT and +163.9 ps at
+  FF, and hold -20.4 ps, -12.0 ps and -32.1 ps, by the flow's extraction, which gave
+  sign-off's figures on the layout of 98c3ac6. An ECO round reached +4.5 ps at SS
+  before its second route, and that route failed.
+- Hold at every corner. The layout of 98c3ac6 misses by -3.3 ps at TT at one
+  endpoint and by -15.9 ps at FF at 83. The global route stage of 414a197 ended at
+  -17.5 ps at FF after its hold repair stayed at one scan input for about 2,500
+  iterations, and its routed layout misses at all three corners, by up to -32.1 ps
+  at FF.
 - Slew and capacitance: on the layout of 98c3ac6 the worst slew at SS is 1.19 ns at
   a scan input behind a hold buffer that drives a 40 um scan hop with 47.3 fF, and
   the clock gate clones' SE and ENA pins reach 0.53 ns against 0.32 ns. The flow now
