@@ -200,7 +200,10 @@ The round's detailed route then failed. Its first iteration reported 2.6 million
 violations at 20% and 3.8 million at 30%, against 82,673 after the whole first
 iteration of the stage's own detailed route, and the session reached 44.8 GB of
 the machine's 47 GB. We stopped it and have not found the cause. Commit 07e8427 takes the round out of the chain to the GDS, which again starts
-from the routed database, and keeps it as ``make eco``.
+from the routed database, and keeps it as ``make eco``. The final stage of that
+commit then placed the fillers and wrote a GDS of 450 MB from the routed database.
+The sign-off command's size check reads 185,130 cells on its netlist, buffers and
+ties aside. The rest of the sign-off command has not run on this layout.
 
 A first route with ``-critical_nets_percentage 10`` on the clock tree database of
 this run gave the same overflow and slack to 0.1 ps, so we did not keep it.

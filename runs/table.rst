@@ -2,8 +2,8 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B and 028 B reached
-the GDS, and run 031 C reached detailed routing. The setup figure of run 031 A is
+Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B and 031 C
+reached the GDS. The setup figure of run 031 A is
 the resizer's own view at the end of setup repair.
 
 .. list-table::
@@ -432,7 +432,7 @@ the resizer's own view at the end of setup repair.
      - Full run with scan input branches
    * - 031 C
      - 414a197
-     - detailed route
+     - detailed route, GDS
      -
      -
      -

@@ -10,8 +10,9 @@ placed flat in ASAP7 with twelve SRAM macros.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the M2 to M7 shapes of the routed GDS of commit 98c3ac6, with the
-macro rows north and south (run record "Full run of the write data selects").
+The picture shows the M2 to M7 shapes of the routed GDS of the RTL of commit
+414a197, with the macro rows north and south (run record "Full run with scan input
+branches").
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ not run yet.
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of 98c3ac6, from three random starts and from all ones | gatesim, Full run of the write data selects, 98c3ac6 |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 177,380 on the final netlist of 98c3ac6, buffers and ties aside | CI run, cb615ca; Full run of the write data selects, 98c3ac6 |
+| Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 185,130 on the final netlist of the RTL of 414a197, buffers and ties aside | CI run, cb615ca; Full run with scan input branches, 414a197 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 384.26 x 276.48 um (1.39) at 52%, die 388.58 x 280.80 um (109,114 um2) | Full run with scan input branches, 414a197 |
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | +0.1 ps after the resizer stage (TNS 0), -180.8 ps before it | Full run with scan input branches, 414a197 |
@@ -39,7 +40,7 @@ not run yet.
 | Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
-| Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB | Full run with scan input branches, 414a197 |
+| Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB | Full run with scan input branches, 414a197 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps; the flow's extraction of the routed layout of 414a197, not yet through sign-off, reads setup -138.8 ps at SS, +90.2 ps at TT and +163.9 ps at FF, and hold -20.4 ps, -12.0 ps and -32.1 ps | Full run of the write data selects, 98c3ac6; Full run with scan input branches, 414a197 |
 | Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: at SS 402 pins over the slew limit, the worst 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
 | Static IR drop at peak workload | 2.4% per rail | 2.39% (16.7 mV) on VDD and 1.76% on VSS with 16 um bump pads, pass; 3.25% (22.8 mV) on VDD with one feed point a bump, the bound | Full run of the write data selects, 98c3ac6 |
@@ -110,7 +111,8 @@ The design is not signed off. RTL freeze is not declared. The last layout to go
 through the sign-off command, in pieces, is that of commit 98c3ac6 (run record "Full
 run of the write data selects"). The RTL of commit 414a197, with the client choice,
 the lowpass and inverse selects and the register changes of the rtl check, went
-through the flow of commit 2986f1a to detailed routing with no violation (run record "Full run with scan
+through the flow of commit 2986f1a to detailed routing with no violation and to
+the GDS (run record "Full run with scan
 input branches"). Setup at SS and stripes taller than the workload's still miss.
 
 Closed:
