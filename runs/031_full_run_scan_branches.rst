@@ -203,7 +203,11 @@ the machine's 47 GB. We stopped it and have not found the cause. Commit 07e8427 
 from the routed database, and keeps it as ``make eco``. The final stage of that
 commit then placed the fillers and wrote a GDS of 450 MB from the routed database.
 The sign-off command's size check reads 185,130 cells on its netlist, buffers and
-ties aside. The rest of the sign-off command has not run on this layout.
+ties aside. Its rtl check passed every item on that netlist in 1,000 s and asked
+for the pending row of the rtl check to go. It compares with ``scan_en`` and
+``test_mode`` at 0, and 56 of its 149,317 compare points rest on 20,000 random
+cycles rather than a proof. The rest of the sign-off command has not run on this
+layout.
 
 A first route with ``-critical_nets_percentage 10`` on the clock tree database of
 this run gave the same overflow and slack to 0.1 ps, so we did not keep it.

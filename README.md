@@ -111,9 +111,9 @@ The design is not signed off. RTL freeze is not declared. The last layout to go
 through the sign-off command, in pieces, is that of commit 98c3ac6 (run record "Full
 run of the write data selects"). The RTL of commit 414a197, with the client choice,
 the lowpass and inverse selects and the register changes of the rtl check, went
-through the flow of commit 2986f1a to detailed routing with no violation and to
-the GDS (run record "Full run with scan
-input branches"). Setup at SS and stripes taller than the workload's still miss.
+through the flow of commit 2986f1a to detailed routing with no violation, and
+through the final stage of commit 07e8427 to the GDS (run record "Full run with
+scan input branches"). Setup at SS and stripes taller than the workload's still miss.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -135,8 +135,10 @@ Closed:
   longer fail after the tree (run record "Clock gates as tree sinks").
 - Timing repair inside the global route stage with no overflow (run record "Timing
   repair at global route").
-- No register of the RTL differs from the synthesized netlist in the rtl check on
-  the floorplan netlist (run record "Register differences of the RTL check").
+- The sign-off command's rtl check passes on the final netlist of the RTL of 414a197
+  (run record "Full run with scan input branches"). 56 of its 149,317 compare
+  points rest on 20,000 random cycles rather than a proof, and it compares with
+  `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
 - Setup at SS on the routed layout. The layout of 98c3ac6 fails by -172.7 ps in func
@@ -158,7 +160,6 @@ Open, each in `signoff/pending` or the run records:
   a scan input behind a hold buffer that drives a 40 um scan hop with 47.3 fF, and
   the clock gate clones' SE and ENA pins reach 0.53 ns against 0.32 ns. The flow now
   runs the design repair again after hold repair and in the ECO round.
-- The rtl check has not run on a routed layout of the present synthesis.
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
 - Stripes taller than the workload's miss the rate. `make bench-rate` gives 4,414
