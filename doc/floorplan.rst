@@ -472,12 +472,17 @@ timing worse than before repair (run record "Timing repair at global route").
 Detailed routing runs at ten threads.
 
 An ECO round on the routed database runs as ``make eco``, outside the chain to the
-GDS. It extracts the layout with the platform's rules, reads the result at SS, TT
-and FF, repairs slew and capacitance, setup with a 5 ps margin and hold with an
-8 ps margin, legalizes as above, removes the wires of every net of a repaired or
-moved cell, and routes those nets again. Its detailed route failed on the layout of
-414a197 with millions of violations, so the final stage reads the routed database
-directly (run record "Full run with scan input branches"). The final stage places fillers of each threshold
+GDS, in three sessions. The first extracts the layout with the platform's rules,
+reads the result at SS, TT and FF, repairs slew and capacitance, setup with a 5 ps
+margin and hold with an 8 ps margin, legalizes as above, removes the wires of every
+net of a repaired or moved cell and of every net whose pins changed, and routes
+those nets globally again. Only those nets keep their guides, since the detailed
+router routes every net with guides again over its old wire. The second session
+runs the detailed route alone, and the third extracts the result. The round's
+detailed route has not yet run to the end, so the final stage reads the routed
+database directly (run record "ECO route on changed nets only").
+
+The final stage places fillers of each threshold
 flavor, writes the database, DEF and netlist, and streams the GDS with KLayout from
 a copy of the platform's technology file with absolute LEF paths. The fakeram
 macros have no layout in the platform and stay empty cells in the GDS (run record

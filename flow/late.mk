@@ -52,16 +52,25 @@ $(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_r
 route: $(FLOW_OUT)/6_2_route.odb
 
 # ECO ROUND
-# The round's detailed route on the layout of 414a197 reported 3.8 million
-# violations at 30% of its first iteration and reached 45 GB, so the final stage
-# reads the routed database directly until the round is mended.
+# The final stage reads the routed database until the round has routed a layout
+# to the end.
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
 $(call content_stamp,6_3_eco,$(ECO_INPUTS))
 
-$(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_3_eco.sha256 | $(ECO_INPUTS)
-	$(FLOW_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/logs/6_3_eco.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_3_eco.log; false)
+define eco_step
+FLOW_ECO_STEP=$(1) $(FLOW_OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/logs/6_3_eco_$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_3_eco_$(1).log; false)
+endef
 
-eco: $(FLOW_OUT)/6_3_eco.odb
+$(FLOW_OUT)/6_3_eco_repair.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_3_eco.sha256 | $(ECO_INPUTS)
+	$(call eco_step,repair)
+
+$(FLOW_OUT)/6_3_eco.odb: $(FLOW_OUT)/6_3_eco_repair.odb $(FLOW_STAMPS)/6_3_eco.sha256 | $(ECO_INPUTS)
+	$(call eco_step,route)
+
+$(FLOW_OUT)/reports/6_3_eco_routed.txt: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6_3_eco.sha256 | $(ECO_INPUTS)
+	$(call eco_step,report)
+
+eco: $(FLOW_OUT)/reports/6_3_eco_routed.txt
 
 # FILL AND FINAL VIEWS
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
