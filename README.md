@@ -27,7 +27,7 @@ not run yet.
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | CI run, cb615ca |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 90% in control logic, pass | CI run, cb615ca |
-| BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of 98c3ac6, from three random starts and from all ones | gatesim, Full run of the write data selects, 98c3ac6 |
+| BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
 | Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 185,130 on the final netlist of the RTL of 414a197, buffers and ties aside | CI run, cb615ca; Full run with scan input branches, 414a197 |
@@ -36,17 +36,18 @@ not run yet.
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | +0.1 ps after the resizer stage (TNS 0), -180.8 ps before it | Full run with scan input branches, 414a197 |
 | SLVT share | at most 32% of cells | 0.4% at placement (1,165 of 260,189 cells) | `scripts/check_floorplan.py`, Full run with scan input branches, 414a197 |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
-| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist, chain 0 with 244 `clk_ring` flops and chains 1 to 31 with 1,552 to 1,555; fails on chain 7 alone with chain 7 cut (48355bc) | Full run of the write data selects, 98c3ac6 |
+| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
+| Clock slew, extracted | 60 ps | fail, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over; the clocks check passes 21 of 24 items | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
 | Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB | Full run with scan input branches, 414a197 |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 55 of 63 items: setup -172.7 ps at SS in func and bist (895 of 101,888 endpoints), +61.2 ps at TT and +142.6 ps at FF, passing in shift; hold +4.1 ps at SS, -3.3 ps at TT (1 endpoint) and -15.9 ps at FF (83 endpoints) in every mode; on the layout of 48355bc setup was -380.1 ps and hold -92.1 ps; the flow's extraction of the routed layout of 414a197, not yet through sign-off, reads setup -138.8 ps at SS, +90.2 ps at TT and +163.9 ps at FF, and hold -20.4 ps, -12.0 ps and -32.1 ps | Full run of the write data selects, 98c3ac6; Full run with scan input branches, 414a197 |
-| Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: at SS 402 pins over the slew limit, the worst 1.19 ns behind a hold buffer, the clock gate clones' SE and ENA pins up to 0.53 ns, and 47.3 fF at that hold buffer; on the layout of 48355bc 2,515 pins and SE pins at 3.04 ns | Full run of the write data selects, 98c3ac6 |
-| Static IR drop at peak workload | 2.4% per rail | 2.39% (16.7 mV) on VDD and 1.76% on VSS with 16 um bump pads, pass; 3.25% (22.8 mV) on VDD with one feed point a bump, the bound | Full run of the write data selects, 98c3ac6 |
-| Power at peak workload | reported | 187.3 mW, macros 29.3 mW, clock network 49.8 mW | Full run of the write data selects, 98c3ac6 |
-| DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 183,390 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing 5 of 6 items pass, no open and no short, and its rules item lost a tile's session to memory | Full run of the write data selects, 98c3ac6 |
-| Gate-level bench | every run on the synthesized and final netlists | pass, 24 of 24 items, every run from three random starts and from all ones | Full run of the write data selects, 98c3ac6 |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 52 of 63 items: setup -138.8 ps at SS in func and bist (324 of 101,947 endpoints, TNS -7.50 ns), +90.2 ps at TT and +163.9 ps at FF, passing in shift; hold -3.6 ps at SS (1 endpoint), -5.2 ps at TT (8) and -32.1 ps at FF (100) in every mode; on the layout of 98c3ac6 setup was -172.7 ps | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: 287 pins over the slew limit at SS, the worst 0.604 ns at a register of `u_engine.u_vertical`, 97 at TT and 103 at FF; two hold buffer outputs at up to 25.5 fF against 23.04 fF; on the layout of 98c3ac6 402 pins at SS | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Static IR drop at peak workload | 2.4% per rail | 1.98% (13.8 mV) on VDD and 1.90% on VSS with 16 um bump pads, pass; the bound with one feed point a bump read 3.25% on the layout of 98c3ac6 and has not ended on this one | Whole sign-off run of the layout of 414a197, 0a16c5d; Full run of the write data selects, 98c3ac6 |
+| Power at peak workload | reported | 190.5 mW, macros 29.3 mW, clock network 52.8 mW | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 194,296 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing pass, 6 of 6 items | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Gate-level bench | every run on the synthesized and final netlists | pass, 24 of 24 items, every run from three random starts and from all ones | Whole sign-off run of the layout of 414a197, 0a16c5d |
 
 ## Tests
 
@@ -74,11 +75,12 @@ whole sign-off run and the single-feed drop analysis. It runs outside CI. The
 global route stage repairs slew, capacitance, setup and hold with global-route
 parasitics and routes the changed nets again incrementally. An ECO round on the
 routed database (`make eco`) extracts the layout, repairs at SS, TT and FF and
-routes the changed nets again, but its detailed route failed on the last layout, so
-it stays outside the chain to the GDS. The stages last ran on the RTL of commit 414a197 (run record
-"Full run with scan input branches"), and the sign-off command last ran, in
-pieces, on the layout of commit 98c3ac6 (run record "Full run of the write data
-selects"). Flow stages rerun when the content of their inputs changes, which
+routes the changed nets again, in three sessions. Its detailed route has not yet
+run to the end, so it stays outside the chain to the GDS (run record "ECO route on
+changed nets only"). The stages last ran on the RTL of commit 414a197 (run record
+"Full run with scan input branches"), and the whole sign-off command last ran on
+that layout in a checkout of commit 0a16c5d (run record "Whole sign-off run of the
+layout of 414a197"). Flow stages rerun when the content of their inputs changes, which
 `flow/flow.mk` keeps as checksums under `build/uele_dnr/stamps`.
 
 The project needs the machine's `signoff` command. It is the project's sign-off.
@@ -104,16 +106,18 @@ sign-off run.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/floorplan.rst`: floorplan, pins, power grid, flow stages and timing plan.
 - `runs/`: the run table and a record of each run that decided something.
+- `runs/signoff.csv`: the main figures that the sign-off command's record check
+  compares, written by `signoff run --record`.
 
 ## Status
 
-The design is not signed off. RTL freeze is not declared. The last layout to go
-through the sign-off command, in pieces, is that of commit 98c3ac6 (run record "Full
-run of the write data selects"). The RTL of commit 414a197, with the client choice,
-the lowpass and inverse selects and the register changes of the rtl check, went
-through the flow of commit 2986f1a to detailed routing with no violation, and
-through the final stage of commit 07e8427 to the GDS (run record "Full run with
-scan input branches"). Setup at SS and stripes taller than the workload's still miss.
+The design is not signed off. RTL freeze is not declared. The whole sign-off
+command ran on the routed layout of the RTL of commit 414a197 and ended with
+`SIGNOFF FAIL`: 25 checks passed, clocks and record failed, and size, slack and
+electrical are open (run record "Whole sign-off run of the layout of 414a197").
+The record check failed only for want of `runs/signoff.csv`, which is now
+committed. Setup at SS, hold, slew, clock slew and stripes taller than the
+workload's still miss.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -126,11 +130,12 @@ Closed:
   neither does 30 at the design's clock ratio (run record "Mutant survivors 13 and
   30").
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
-- A full pass of the netlist of 98c3ac6 to the GDS with detailed routing to no
-  violations, the scan shift on the final netlist, and the sign-off command's
-  gatesim (BIST on every macro included), placement, grid, macros, power, ir,
-  structure, equiv, crossings, drc and lvs checks passing (run record "Full run of
-  the write data selects").
+- A full pass of the RTL of 414a197 to the GDS with detailed routing to no
+  violations, the scan shift on the final netlist, and the whole sign-off command
+  on that layout, whose gatesim (BIST on every macro included), placement, grid,
+  macros, power, ir, structure, equiv, rtl, crossings, drc, lvs, routing,
+  exceptions, constrained and sdc checks pass (run record "Whole sign-off run of the
+  layout of 414a197").
 - A clock tree whose gates are sinks of the tree, so that the gate enables no
   longer fail after the tree (run record "Clock gates as tree sinks").
 - Timing repair inside the global route stage with no overflow (run record "Timing
@@ -141,25 +146,23 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- Setup at SS on the routed layout. The layout of 98c3ac6 fails by -172.7 ps in func
-  and bist and passes at TT and FF. Its worst path has a net between two hold
-  buffers 6 um apart that the global router took about 45 um south and back. The
-  layout of 414a197 ended the global route stage at -119.2 ps (TNS -1.46 ns), with a
-  net on its worst path that the router took 59 um beyond its pins, and about 1,100
-  nets reach over 20 um beyond their cells on both layouts. Extraction of the routed
-  layout of 414a197 reads setup -138.8 ps at SS, +90.2 ps at TT and +163.9 ps at
-  FF, and hold -20.4 ps, -12.0 ps and -32.1 ps, by the flow's extraction, which gave
-  sign-off's figures on the layout of 98c3ac6. An ECO round reached +4.5 ps at SS
-  before its second route, and that route failed.
-- Hold at every corner. The layout of 98c3ac6 misses by -3.3 ps at TT at one
-  endpoint and by -15.9 ps at FF at 83. The global route stage of 414a197 ended at
-  -17.5 ps at FF after its hold repair stayed at one scan input for about 2,500
-  iterations, and its routed layout misses at all three corners, by up to -32.1 ps
-  at FF.
-- Slew and capacitance: on the layout of 98c3ac6 the worst slew at SS is 1.19 ns at
-  a scan input behind a hold buffer that drives a 40 um scan hop with 47.3 fF, and
-  the clock gate clones' SE and ENA pins reach 0.53 ns against 0.32 ns. The flow now
-  runs the design repair again after hold repair and in the ECO round.
+- Setup at SS on the routed layout. The layout of 414a197 fails by -138.8 ps in
+  func and bist at 324 endpoints and passes at TT and FF. Its worst path has a net
+  that the global router took 59 um beyond its pins, and about 1,100 nets reach
+  over 20 um beyond their cells on this layout and on that of 98c3ac6.
+- Hold at every corner. The layout of 414a197 misses by -3.6 ps at SS at one scan
+  input, by -5.2 ps at TT at 8 endpoints and by -32.1 ps at FF at 100. The global
+  route stage's hold repair stayed at one scan input for about 2,500 iterations.
+- Slew and capacitance: 287 pins over the slew limit at SS on the layout of
+  414a197, the worst 0.604 ns at a register of `u_engine.u_vertical`, and two hold
+  buffer outputs over the capacitance limit.
+- Clock slew at TT: 142.7 ps against 60 ps at a register of `u_engine.u_vertical`,
+  36 clock pins over. The same unit carries the worst data slew and the worst hold
+  miss at FF; the cause is not yet traced.
+- The ECO round, which reached +4.5 ps setup at SS before its second route, now
+  keeps guides only on the nets it changed. Its detailed route reached 10% of the
+  first iteration with no violation before the kernel stopped it for memory beside
+  the sign-off run (run record "ECO route on changed nets only").
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
 - Stripes taller than the workload's miss the rate. `make bench-rate` gives 4,414
@@ -172,9 +175,6 @@ Open, each in `signoff/pending` or the run records:
 - The drop with one feed point a bump, the bound beside the 16 um pad model, is
   3.25% on VDD on the layout of 98c3ac6, over the 2.4% that the pad model meets
   with 2.39%, a margin of 0.01 points.
-- The clocks, sdc, constrained and exceptions checks of the timing piece and a
-  second run of the routing check had not ended on the layout of 98c3ac6 when its
-  record was written.
 - Mutant 13 is reached by no input that we found, and 14 sits in one macro's BIST
   compare tree. Mutant 30 changes no output at the design's clock ratio, but the
   same proof fails without a clock rule, so the ring crossing's reset handshake
