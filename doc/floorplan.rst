@@ -479,8 +479,9 @@ net of a repaired or moved cell and of every net whose pins changed, and routes
 those nets globally again. Only those nets keep their guides, since the detailed
 router routes every net with guides again over its old wire. The second session
 runs the detailed route alone, and the third extracts the result. The round's
-detailed route has not yet run to the end, so the final stage reads the routed
-database directly (run record "ECO route on changed nets only").
+detailed route reports millions of violations from 20% of its first iteration on
+the layout of 414a197, for a cause not yet found, so the final stage reads the
+routed database directly (run record "ECO route on changed nets only").
 
 The final stage places fillers of each threshold
 flavor, writes the database, DEF and netlist, and streams the GDS with KLayout from

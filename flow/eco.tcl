@@ -132,9 +132,8 @@ if {$step eq "repair"} {
   global_route -end_incremental -congestion_report_file $out/reports/6_3_congestion.rpt
 
   # GUIDES
-  # The detailed router routes every net that has guides again, over its old wire,
-  # which gave millions of violations in the round on the layout of 414a197. Only
-  # the changed nets keep their guides; the rest stay as routed.
+  # The detailed router routes every net that has guides again, over its old wire.
+  # Only the changed nets keep their guides; the rest stay as routed.
   set unguided 0
   foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]]} {

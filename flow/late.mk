@@ -52,8 +52,9 @@ $(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_r
 route: $(FLOW_OUT)/6_2_route.odb
 
 # ECO ROUND
-# The final stage reads the routed database until the round has routed a layout
-# to the end.
+# The round's detailed route reported millions of violations from 20% of its
+# first iteration on the layout of 414a197, so the final stage reads the routed
+# database until the cause is found.
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
 $(call content_stamp,6_3_eco,$(ECO_INPUTS))
 

@@ -158,8 +158,10 @@ and the placement of that unit on this layout.
 Single feed bound
 -----------------
 
-A second run, ``--only power,ir -D feed=_single``, with one feed point a bump as
-the bound beside the pad model, had not ended when this record was written.
+A second run, ``--only power,ir -D feed=_single -j 2``, takes one feed point a bump
+as the bound beside the pad model. Its ir check fails as the bound may, with 2.80%
+(19.6 mV) on VDD at ``clkbuf_7_61__f_clk_pix_root_regs``, against 3.25% on the
+layout of 98c3ac6.
 
 Scan shift
 ----------

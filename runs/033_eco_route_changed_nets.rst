@@ -2,11 +2,12 @@ ECO route on changed nets only
 ==============================
 
 The ECO round of record "Full run with scan input branches" failed in its detailed
-route with millions of violations. We found the cause on the routed database of
-that run and changed the round, which now runs in three sessions.
+route with millions of violations. We changed the round so that only the nets it
+changed are routed again, and split it into three sessions. The change did not
+cure the failure, whose cause we have not found.
 
-Cause
------
+Guides
+------
 
 Every signal net of the routed database keeps its global route guides (293,698 of
 293,702 nets have guides and a wire). The detailed router routes again every net
@@ -42,8 +43,13 @@ The repair session on the routed database of run 031 C gave the same repair as i
 that record (1,251 repaired cells, 4,695 moved, setup +4.5 ps at SS before the
 second route) and marked 9,192 nets for routing, four more than the legalization's
 own list. Its detailed route session read the guides of those nets only, and track
-assignment placed 52,967 vertical and 42,520 horizontal wires. The first iteration
-reached 10% with no violation. The kernel then stopped the session for memory at
-24.4 GB, while the whole sign-off run of record "Whole sign-off run of the layout
-of 414a197" held about 25 GB. We did not run it again in this session, so the
-round has no routed result yet.
+assignment placed 52,967 vertical and 42,520 horizontal wires. A first attempt of
+that session was stopped by the kernel for memory at 24.4 GB beside the whole
+sign-off run of record "Whole sign-off run of the layout of 414a197".
+
+The second attempt ran alone with ten threads. Its first iteration reached 10% with
+no violation, then 2,574,355 violations at 20% and 3,773,173 at 30% and 40%,
+against 2,597,030 and 3,805,565 in the failed round, which had routed every net
+again. We stopped it. The violations therefore do not come from the nets routed
+twice. They appear between 10% and 20% of the first iteration in both runs, and we
+have not yet read the router's markers to find the rule and the place.

@@ -44,7 +44,7 @@ not run yet.
 | Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB | Full run with scan input branches, 414a197 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 52 of 63 items: setup -138.8 ps at SS in func and bist (324 of 101,947 endpoints, TNS -7.50 ns), +90.2 ps at TT and +163.9 ps at FF, passing in shift; hold -3.6 ps at SS (1 endpoint), -5.2 ps at TT (8) and -32.1 ps at FF (100) in every mode; on the layout of 98c3ac6 setup was -172.7 ps | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: 287 pins over the slew limit at SS, the worst 0.604 ns at a register of `u_engine.u_vertical`, 97 at TT and 103 at FF; two hold buffer outputs at up to 25.5 fF against 23.04 fF; on the layout of 98c3ac6 402 pins at SS | Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Static IR drop at peak workload | 2.4% per rail | 1.98% (13.8 mV) on VDD and 1.90% on VSS with 16 um bump pads, pass; the bound with one feed point a bump read 3.25% on the layout of 98c3ac6 and has not ended on this one | Whole sign-off run of the layout of 414a197, 0a16c5d; Full run of the write data selects, 98c3ac6 |
+| Static IR drop at peak workload | 2.4% per rail | 1.98% (13.8 mV) on VDD and 1.90% on VSS with 16 um bump pads, pass; 2.80% (19.6 mV) on VDD with one feed point a bump, the bound | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Power at peak workload | reported | 190.5 mW, macros 29.3 mW, clock network 52.8 mW | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 194,296 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing pass, 6 of 6 items | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Gate-level bench | every run on the synthesized and final netlists | pass, 24 of 24 items, every run from three random starts and from all ones | Whole sign-off run of the layout of 414a197, 0a16c5d |
@@ -75,8 +75,9 @@ whole sign-off run and the single-feed drop analysis. It runs outside CI. The
 global route stage repairs slew, capacitance, setup and hold with global-route
 parasitics and routes the changed nets again incrementally. An ECO round on the
 routed database (`make eco`) extracts the layout, repairs at SS, TT and FF and
-routes the changed nets again, in three sessions. Its detailed route has not yet
-run to the end, so it stays outside the chain to the GDS (run record "ECO route on
+routes the changed nets again, in three sessions. Its detailed route reports
+millions of violations from 20% of its first iteration, so it stays outside the
+chain to the GDS (run record "ECO route on
 changed nets only"). The stages last ran on the RTL of commit 414a197 (run record
 "Full run with scan input branches"), and the whole sign-off command last ran on
 that layout in a checkout of commit 0a16c5d (run record "Whole sign-off run of the
@@ -160,9 +161,9 @@ Open, each in `signoff/pending` or the run records:
   36 clock pins over. The same unit carries the worst data slew and the worst hold
   miss at FF; the cause is not yet traced.
 - The ECO round, which reached +4.5 ps setup at SS before its second route, now
-  keeps guides only on the nets it changed. Its detailed route reached 10% of the
-  first iteration with no violation before the kernel stopped it for memory beside
-  the sign-off run (run record "ECO route on changed nets only").
+  keeps guides only on the nets it changed, but its detailed route still reports
+  2.6 million violations at 20% of the first iteration, as before. The cause is not
+  found (run record "ECO route on changed nets only").
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
 - Stripes taller than the workload's miss the rate. `make bench-rate` gives 4,414
@@ -173,8 +174,8 @@ Open, each in `signoff/pending` or the run records:
   queue entry with a sixth z2 slot passed in a scratch copy, but the slot needs
   storage (run record "Timing repair at global route").
 - The drop with one feed point a bump, the bound beside the 16 um pad model, is
-  3.25% on VDD on the layout of 98c3ac6, over the 2.4% that the pad model meets
-  with 2.39%, a margin of 0.01 points.
+  2.80% on VDD on the layout of 414a197, over the 2.4% that the pad model meets
+  with 1.98%.
 - Mutant 13 is reached by no input that we found, and 14 sits in one macro's BIST
   compare tree. Mutant 30 changes no output at the design's clock ratio, but the
   same proof fails without a clock rule, so the ring crossing's reset handshake
