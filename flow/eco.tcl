@@ -91,6 +91,14 @@ if {$step eq "repair"} {
   set legalization_report $out/reports/6_3_legalization.txt
   file delete $legalization_report
   global_route -start_incremental
+
+  # CLOCK NET SPLIT
+  set split_count 0
+  foreach net [slow_clock_nets $eco_clock_slew] {
+    split_clock_net $net
+    incr split_count
+  }
+
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -131,22 +139,27 @@ if {$step eq "repair"} {
   reroute_nets $nets
   global_route -end_incremental -congestion_report_file $out/reports/6_3_congestion.rpt
 
-  # GUIDES
-  # The detailed router routes every net that has guides again, over its old wire.
-  # Only the changed nets keep their guides; the rest stay as routed.
+  # GUIDES AND WIRES
+  # Given the routed database, the detailed router reported millions of
+  # violations from 20% of its first iteration, whether every net or only the
+  # changed ones kept their guides. Every signal and clock wire is destroyed,
+  # and the router routes the whole block again from the guides, as the route
+  # stage does.
   set unguided 0
   foreach net [$block getNets] {
-    if {[dict exists $changed [$net getName]]} {
-      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unguided
-      }
-    } else {
-      $net clearGuides
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
+  puts $summary "split_clock_nets $split_count"
   puts $summary "rerouted_nets [dict size $changed]"
   if {$unguided} {
-    error "$unguided changed nets have no global route"
+    error "$unguided nets have no global route"
   }
   check_placement -verbose
   report_slack $summary repaired

@@ -143,3 +143,93 @@ proc branch_scan_inputs {margin delay_cell} {
   puts "repair: $count scan inputs branched"
   return $count
 }
+
+# The tree builder put two clumps of registers 45 um apart on one leaf of the
+# layout of 414a197, whose far registers saw a clock slew of 143 ps at TT, and
+# some clock gate clones with 16 sinks reached 74 ps against sign-off's 60. Such
+# a net gets a copy of its driver, which takes the group of sinks farther from
+# the driver. The groups come from two-means clustering of the sink locations,
+# started from the extremes of the wider spread, so that two clumps part at the
+# gap between them.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set output [$net getFirstOutput]
+  set driver [$output getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+
+  # TWO MEANS
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set halves [list {} {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set distances {}
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend distances [expr {hypot($x - $cx, $y - $cy)}]
+      }
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset halves $side [concat [lindex $halves $side] [list $sink]]
+    }
+    if {![llength [lindex $halves 0]] || ![llength [lindex $halves 1]]} {
+      puts "split: [$net getName] has its sinks in one place and stays whole"
+      return {}
+    }
+    set centres [lmap half $halves {
+      list [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / [llength $half]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 2}]] / [llength $half]}]
+    }]
+  }
+
+  # FAR HALF
+  lassign [$output getAvgXY] found driver_x driver_y
+  set distances [lmap centre $centres {
+    expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+  }]
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+
+  # COPY
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach sink [lindex $halves $far] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [lindex $centres $far] x y
+  set master [$driver getMaster]
+  $copy setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $copy setPlacementStatus PLACED
+  puts "split: [$net getName] [llength [lindex $halves $far]] of [llength $sinks] sinks to [$copy getName] at [format %.1f [micron $x]] [format %.1f [micron $y]]"
+  return $copy
+}
+
+# Clock nets whose slowest sink edge exceeds the limit at any loaded corner.
+proc slow_clock_nets {limit} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getFirstOutput] eq "NULL"} continue
+    dict set nets $net 1
+  }
+  return [dict keys $nets]
+}

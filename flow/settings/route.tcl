@@ -37,6 +37,10 @@ foreach flavor $threshold_names {
 set eco_setup_margin 5.0
 set eco_setup_iterations 300
 set eco_hold_margin 8.0
+# Sign-off limits the clock slew to 60 ps at TT, and the round's timer reads
+# the worst of its corners. On the layout of 414a197 every clock net over 60 ps
+# at TT read over 75 ps there, so the nets over 70 ps have their sinks split.
+set eco_clock_slew 70.0
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
