@@ -85,7 +85,7 @@ reset-check-demo: $(FLOW_OUT)/1_synth.v
 # FULL RUN
 # Every stage to the GDS, the project's own checks, then the whole sign-off run.
 # The drop with one feed point a bump follows as the bound beside its figure.
-signoff: final reset-check scan-shift check-floorplan
+signoff: final eco reset-check scan-shift check-floorplan
 	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) --only power,ir -D feed=_single --out build/signoff/ir_single || status=$$?; \
 	  exit $$status

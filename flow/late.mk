@@ -52,9 +52,8 @@ $(FLOW_OUT)/6_2_route.odb: $(FLOW_OUT)/6_1_global_route.odb $(FLOW_STAMPS)/6_2_r
 route: $(FLOW_OUT)/6_2_route.odb
 
 # ECO ROUND
-# The round's detailed route reported millions of violations from 20% of its
-# first iteration on the layout of 414a197, so the final stage reads the routed
-# database until the cause is found.
+# The round repairs on the extracted routed database, and its own detailed route
+# routes the whole block again, so the final stage reads its database.
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
 $(call content_stamp,6_3_eco,$(ECO_INPUTS))
 
@@ -77,7 +76,7 @@ eco: $(FLOW_OUT)/reports/6_3_eco_routed.txt
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
 $(call content_stamp,6_final,$(FINAL_INPUTS))
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_2_route.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_final.log; false)
 
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
