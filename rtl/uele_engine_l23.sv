@@ -249,6 +249,7 @@ module uele_engine_l23 #(
   logic [11:0] side_rows_done;           // S rows whose side information left
   logic [11:0] level3_row;               // level-3 rows fetched
   logic [11:0] side_lead;                // input_level2_row - side_rows_done
+  logic [11:0] walk_lead;                // input_level2_row - side_row
   logic [11:0] level3_row_lead;          // input_level2_row - 4 level3_row
   logic        level2_step;              // input_level2_row counts a row
 
@@ -411,14 +412,14 @@ module uele_engine_l23 #(
 
   // Ready from a flop, computed for the sample that follows
   // The slot test holds back a row of level-2 work until the bins slot and the
-  // z2 slot it writes have been read out by the side information, and the S
-  // row slot it writes has been read by level 3.
+  // part of the z2 slot it writes have been read out by the side information,
+  // and the S row slot it writes has been read by level 3.
   // The last-column and last-row flags of a taken sample arrive late from
   // u_fwd_low, and the take itself drives a wide fan-out, so the test is
   // formed for each position the next sample can have, from registers and the
   // taken sample's row and column, and the take and the flags only choose
-  // among the results. The two row distances of the slot test are kept in
-  // counters, so only the z2 distance needs a subtraction.
+  // among the results. The row distances of the slot test are kept in
+  // counters.
   function automatic logic ready_at(input logic [11:0] row, input logic [8:0] column, input logic rows_free,
                                     input logic coefficients_free, input logic stripes_full, input logic jobs_full,
                                     input logic pending);
@@ -430,9 +431,11 @@ module uele_engine_l23 #(
            !(completes_group && !row[1] && pending);
   endfunction
 
-  logic [11:0] coefficient_ahead;
   logic [1:0]  rows_free;               // index: level-2 row counted by the take
-  logic        coefficients_free;
+  logic [4:0]  coefficient_groups_free; // z2 groups of the input row's slot read out
+  logic        coefficients_free_hold;
+  logic        coefficients_free_column;
+  logic        coefficients_free_row;
   logic        step;
   logic [2:0]  stripes_left;
   logic [1:0]  jobs_left;
@@ -450,13 +453,16 @@ module uele_engine_l23 #(
 
   // Slot distances
   // A take that counts a level-2 row moves the input to row 4k + 3 or 4k + 4,
-  // where the z2 distance is not tested, so it is needed only for the present
-  // count.
+  // where the z2 groups are not tested, so they are needed only for the present
+  // count. Group g holds z2 positions 8g to 8g + 7, whose records are formed
+  // only after lowpass column 32g + 3 of the row is taken, so column c needs
+  // group c >> 5 of the slot.
   always_comb begin
     for (int k = 0; k < 2; k++)
       rows_free[k] = (12'(side_lead + 12'(k)) < 12'(BINS_SLOTS)) && (12'(level3_row_lead + 12'(k)) < 12'(S_SLOTS));
-    coefficient_ahead = 12'(11'(input_level2_row[11:1] - side_rows_done[11:1]));
-    coefficients_free = coefficient_ahead < 12'd5;
+    coefficients_free_hold = coefficient_groups_free > {1'b0, input_next_column[8:5]};
+    coefficients_free_column = coefficient_groups_free > {1'b0, 4'((lowpass_column + 9'd1) >> 5)};
+    coefficients_free_row = coefficient_groups_free != 5'd0;
   end
 
   // Queue room
@@ -475,13 +481,13 @@ module uele_engine_l23 #(
   // Test at each next position
   always_comb begin
     step = lowpass_row[1];
-    ready_hold = ready_at(input_next_row, input_next_column, rows_free[0], coefficients_free,
+    ready_hold = ready_at(input_next_row, input_next_column, rows_free[0], coefficients_free_hold,
                           stripes_full_hold, jobs_full, pending_left);
-    ready_column = ready_at(input_next_row, lowpass_column + 9'd1, rows_free[0], coefficients_free,
+    ready_column = ready_at(input_next_row, lowpass_column + 9'd1, rows_free[0], coefficients_free_column,
                             stripes_full_take, jobs_full, pending_left);
-    ready_row = ready_at(lowpass_row + 12'd1, 9'd0, rows_free[step], coefficients_free,
+    ready_row = ready_at(lowpass_row + 12'd1, 9'd0, rows_free[step], coefficients_free_row,
                          stripes_full_take, jobs_full, pending_left);
-    ready_stripe = ready_at(12'd0, 9'd0, rows_free[step], coefficients_free,
+    ready_stripe = ready_at(12'd0, 9'd0, rows_free[step], coefficients_free_row,
                             stripes_full_take, jobs_full, pending_left);
     if (!lowpass_take)
       ready_next = ready_hold;
@@ -2502,9 +2508,11 @@ module uele_engine_l23 #(
   always_ff @(posedge clk) begin
     if (reset_replica[RESET_INPUT]) begin
       side_lead <= 12'd0;
+      walk_lead <= 12'd0;
       level3_row_lead <= 12'd0;
     end else begin
       side_lead <= side_lead + (level2_step ? 12'd1 : 12'd0) - (side_row_end ? 12'd1 : 12'd0);
+      walk_lead <= walk_lead + (level2_step ? 12'd1 : 12'd0) - (side_start ? 12'd1 : 12'd0);
       level3_row_lead <= level3_row_lead + (level2_step ? 12'd1 : 12'd0) - (level3_advance ? 12'd4 : 12'd0);
     end
   end
@@ -2512,7 +2520,45 @@ module uele_engine_l23 #(
   always_ff @(posedge clk) begin
     if (!reset_replica[RESET_INPUT]) begin
       assert (side_lead == input_level2_row - side_rows_done);
+      assert (walk_lead == input_level2_row - side_row);
       assert (level3_row_lead == input_level2_row - 12'({level3_row, 2'b00}));
+    end
+  end
+
+  // z2 groups free for the input
+  // The z2 row z, tested in input level-2 row 2z, shares its slot with row
+  // z - 5, which the walk reads for the last time in block row 2z - 9. Once
+  // the walk has started a later block row, or the side information of block
+  // row 2z - 9 has left, the whole slot is free. While the walk reads block
+  // row 2z - 9, the groups whose last unit it has been granted are free. The
+  // count only grows while the input stays in one level-2 row, so registering
+  // it leaves it a cycle late, never early, and a step moves the input to a
+  // row that is not tested.
+  logic [6:0] side_walk_units_read;       // units of the walk's row granted
+
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_SIDE_READ])
+      side_walk_units_read <= 7'd0;
+    else if (side_start)
+      side_walk_units_read <= 7'd0;
+    else if (client_grant[CLIENT_SIDE_GROUP])
+      side_walk_units_read <= side_walk_units_read + 7'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_INPUT])
+      coefficient_groups_free <= 5'd0;
+    else if (side_lead <= 12'd8 || walk_lead <= 12'd7)
+      coefficient_groups_free <= 5'd16;
+    else if (walk_lead == 12'd8)
+      coefficient_groups_free <= side_walk_units_read[6:2];
+    else
+      coefficient_groups_free <= 5'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_replica[RESET_SIDE_READ]) begin
+      assert (!(side_start && client_grant[CLIENT_SIDE_GROUP]));
     end
   end
 
