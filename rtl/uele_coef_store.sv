@@ -98,6 +98,11 @@ module uele_coef_store (
   logic [7:0] late_block;
   logic [9:0] late_taken;
 
+  // Delay group position, counted at the grants of its reads
+  logic       progress_valid;
+  logic [7:0] progress_block;
+  logic [9:0] progress_columns;
+
   // Columns of a block row taken up to column_end (exclusive), for the last reader release_block
   function automatic logic released(input logic [7:0] release_block, input logic [9:0] column_end,
                                     input logic [7:0] block, input logic [9:0] taken);
@@ -287,11 +292,14 @@ module uele_coef_store (
   assign current_write_macro = current_queue_macro[current_queue_head];
   assign current_write_address = current_queue_address[current_queue_head];
 
-  // Both entries are checked, and the head chooses the result
+  // Both entries are checked, and the head chooses the result. The word is free once the delay group has
+  // read the slot's previous row past it, which comes before the late pass takes those columns.
   always_comb begin
     for (int q = 0; q < 2; q++)
       current_queue_released[q] = released(current_queue_release_block[q], current_queue_word_end[q],
-                                           late_block, late_taken);
+                                           late_block, late_taken) |
+                                  (progress_valid & released(current_queue_release_block[q], current_queue_word_end[q],
+                                                             progress_block, progress_columns));
   end
 
   assign current_write_wanted = (current_queue_count != 2'd0) & current_queue_released[current_queue_head];
@@ -1147,6 +1155,27 @@ module uele_coef_store (
       end else begin
         delay_granted <= delay_granted | delay_grant;
       end
+    end
+  end
+
+  // Delay group position
+  // The group reads the block rows in order and leaves a context only once it is read in full or sent, so
+  // every block row before its own is read. Within its own, every chunk before the present one has been granted
+  // to every member. Registered, the position is a cycle old, which only understates it.
+  always_ff @(posedge clk) begin
+    if (reset_replica[3])
+      progress_valid <= 1'b0;
+    else
+      progress_valid <= context_valid[delay_context];
+    progress_block <= 8'((context_global[delay_context] + 9'd3) >> 1);
+    progress_columns <= delay_done ? 10'd1023 : delay_end - 10'd7;
+  end
+
+  // The group reads ahead of the late pass's takes
+  always_ff @(posedge clk) begin
+    if (!reset_replica[3]) begin
+      assert (!progress_valid || (block_later_or_equal(progress_block, late_block) &&
+                                  (progress_block != late_block || progress_columns >= late_taken)));
     end
   end
 
