@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench bench-wrap bench-rate coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-assert coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
 
-ci: lint model bench bench-wrap coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
+ci: lint model bench bench-wrap bench-rate bench-assert coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
 
 test: ci
 
@@ -33,22 +33,26 @@ bench:
 
 # The counter wrap run sends 16,544 rows and takes about a minute, more than the
 # sign-off bench allows beside its twelve runs, so it is built and run here.
+# This build also evaluates the RTL's assertions and binds the z2 slot check into
+# the coarse engine. The sign-off bench runs the same testbench on netlists too,
+# which have neither, so it leaves both out.
 WRAP_WORK := build/bench_wrap
 BENCH_JOBS ?= 4
 BENCH_SOURCES := tests/scan/clock_gate_model.v \
-  $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+  $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  tb/uele_engine_slot_check.sv
 
 $(WRAP_WORK)/obj/bench: design.json $(BENCH_SOURCES)
 	mkdir -p $(WRAP_WORK)
-	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module uele_dnr_tb --Mdir $(WRAP_WORK)/obj -o bench $(BENCH_SOURCES) > $(WRAP_WORK)/build.log
 
 bench-wrap: $(WRAP_WORK)/obj/bench
 	$(WRAP_WORK)/obj/bench +test=wrap > $(WRAP_WORK)/run.log; status=$$?; cat $(WRAP_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(WRAP_WORK)/run.log && ! grep -q "BENCH FAIL" $(WRAP_WORK)/run.log
 
-# The rate run sends five stripes of 512 x 64 with the same bench. It stays out of
-# CI while it fails. RATE_CASES=workload runs it on the workload's 512 x 16 stripes.
+# The rate run sends five stripes of 512 x 64 with the same bench.
+# RATE_CASES=workload runs it on the workload's 512 x 16 stripes.
 RATE_WORK := build/bench_rate
 RATE_CASES ?= rate
 
@@ -57,6 +61,18 @@ bench-rate: $(WRAP_WORK)/obj/bench
 	$(WRAP_WORK)/obj/bench +test=rate +rate_cases=$(RATE_CASES) > $(RATE_WORK)/run.log; status=$$?; \
 	  cat $(RATE_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/run.log && ! grep -q "BENCH FAIL" $(RATE_WORK)/run.log
+
+# The sign-off bench's twelve runs again, with the assertions and the slot check
+ASSERT_WORK := build/bench_assert
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-assert: $(WRAP_WORK)/obj/bench
+	mkdir -p $(ASSERT_WORK)
+	for run in $(BENCH_RUNS); do \
+	  $(WRAP_WORK)/obj/bench +test=$$run > $(ASSERT_WORK)/$$run.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(ASSERT_WORK)/$$run.log; then echo "$$run: pass"; \
+	  else tail -5 $(ASSERT_WORK)/$$run.log; echo "$$run: fail"; exit 1; fi; \
+	done
 
 coverage-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j 4 --out build/signoff/coverage_mutants
