@@ -159,6 +159,15 @@ sits in slot n mod 11. A level-2 record row n lives from about current row 4n + 
 4n + 23, which needs five. The level-2 parents of level-1 block row i are ready
 about five rows before the late pass needs them.
 
+A z2 slot is handed from one row to the next in groups of eight positions, the
+three words of one record group. Row n takes group g of its slot with its first
+record there, which needs lowpass column 32g + 3 of row 4n + 2. Row n - 5 gives
+group g back once the side information's walk has been granted the last unit of
+group g in block row 2n - 9, the second and last block row that reads it. The
+engine therefore holds lowpass column c of row 4n + 2 until group c >> 5 is given
+back, so row n starts writing its slot while the walk finishes row n - 5. The five
+slots and their 61,440 bits are unchanged.
+
 The coarse engine's requests to the upper halves of the 256x256 and to the two
 256x64 are chosen in a slot cycle and granted in the following cycle, and their read
 data is registered three cycles after the grant. Lattice states read from
@@ -601,26 +610,33 @@ saves the inverter.
   serial one in every cycle. The level-3 start test reads two row distances kept
   in counters rather than subtracting the row counts. The lowpass ready is worked out for every position the next sample can
   have, from registers and the row and column of the sample taken, and the distances
-  of its slot test to the side information and to level 3 are kept in counters as
-  well. The take drives a wide fan-out, and the last-column and last-row flags from
-  ``u_fwd_low`` are decoded from its stripe entry late in the cycle, so these three
-  only choose among the results.
+  of its slot test to the side information, to the side information's walk and to
+  level 3 are kept in counters as well. The z2 groups given back to the input are
+  counted from the walk's grants into a register, which is a cycle late and so
+  never early. The take drives a wide fan-out, and the last-column and last-row
+  flags from ``u_fwd_low`` are decoded from its stripe entry late in the cycle, so
+  these three only choose among the results.
 - Coefficient store. The store chooses the requests of its own cycle in the engine's
   cycle before it, from registered state, so they leave flops and only the
   ``engine_slot`` select sits between them and the wrappers. It feeds the late pass
   from 17 prefetch buffers. Current buffer b serves position (b - r) mod 8 of the
-  column, where r is bit 0 of the slot of row 2i - 3. Mirroring about a row keeps the
-  parity of the distance from row 2i - 3, so buffer b always reads one of the three
-  macros of its own parity, and a mirrored row is read twice. Reference buffer l
-  serves line l, and a line that the block row does not use is read as well and its
-  samples dropped. The buffers consume in step, so they fetch in step in two groups
-  (the six 256x256 and the reference window), each with one chunk pointer that moves
-  once every member has been granted the chunk. A block row's context is planned a
-  cycle ahead of its prepare, from registered mirrored distances and bases. The
-  store takes eight copies of its reset straight from the synchronizer, so it leaves
-  reset with the other units. Its reference ready is formed from registers and drops
-  for one cycle after each reference row end, and the reference window requests
-  leave flops one cycle after they are chosen.
+  column, where r is bit 0 of the slot of row 2i - 3. Mirroring about a row keeps
+  the parity of the distance from row 2i - 3, so buffer b always reads one of the
+  three macros of its own parity, and a mirrored row is read twice. Reference buffer
+  l serves line l, and a line that the block row does not use is read as well and
+  its samples dropped. The buffers consume in step, so they fetch in step in two
+  groups (the six 256x256 and the reference window), each with one chunk pointer
+  that moves once every member has been granted the chunk. A word of the current
+  write queue is written once the late pass has taken the columns of the slot's
+  previous row up to the word's end, or once the fetch group of the six 256x256 has
+  been granted the reads of those columns, which comes a few chunks earlier. The
+  group's block row and columns are registered for that test, so it sees them a
+  cycle late. A block row's context is planned a cycle ahead of its prepare, from
+  registered mirrored distances and bases. The store takes eight copies of its reset
+  straight from the synchronizer, so it leaves reset with the other units. Its
+  reference ready is formed from registers and drops for one cycle after each
+  reference row end, and the reference window requests leave flops one cycle after
+  they are chosen.
 - Level-1 forward passes. Every register holds the proven range of its value,
   which interval arithmetic over all 12-bit inputs gives as 13 bits for the vertical
   d, 14 bits for the vertical s and h and 15 bits for every horizontal value. The
@@ -739,9 +755,10 @@ Known weaknesses
   reduction (run record "Unit area reduction"), over the sign-off limit of 150,000
   cells.
 - The sign-off bench builds the RTL without Verilator's ``--assert``, so the RTL's
-  assertions are not evaluated there. They were evaluated in separate builds of the
-  same bench with ``--assert`` during the coarse engine's area work, with no
-  assertion message.
+  assertions are not evaluated there. The Makefile builds the same testbench with
+  them and with the z2 slot check bound into the coarse engine, and runs the wrap
+  run, the rate run and the twelve sign-off runs on it (``make bench-wrap``,
+  ``make bench-rate`` and ``make bench-assert``).
 - The working profile copy is loaded from the shadow during a pixel reset, which
   must last two clock edges. The synchronizer guarantees that in ``func``; in test
   mode the reset comes straight from the pin.
@@ -750,15 +767,21 @@ Known weaknesses
 - A stripe of illegal height is completed with copies of its last sample. Heights
   above 4,088 rows, whose completed height does not fit the 12-bit row count, were
   not tested.
-- Stripes taller than the workload's run below the rate. The level-2 requests now
-  read the macros ahead of the side signal read and the level-3 fetch, and on a copy
-  of the bench stripes of 512 x 64 to 512 x 2,160 take 4,415 to 4,425 cycles per
-  4,350 samples, against 4,505 to 4,519 before. The rest is the late pass's wait of
-  about 15.5 cycles at each block row change, and stripes 256 wide take up to 4,492
-  (run record "Tall stripe rate").
+- Stripes taller than the workload's keep the rate with little margin. The rate
+  run takes 4,394 cycles per 4,350 samples at 512 x 64, and scratch cases of the
+  same kind take 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256.
+  Stripes of 512 x 256 and taller were not run on this RTL, since they do not fit
+  the bench's sample arrays (run record "Tall stripe slot release").
 - With stripes of 16 rows (H = D) the late pass sets the rate, and the engine holds
-  its input to match it, mostly for a free level-2 record slot, since five slots are
-  just enough. A block row takes about 1,030 cycles instead of 1,024, most of the
-  difference at its start, where the sample delay's buffers wait for the new row's
-  first chunk because the last chunk of a 512-sample row holds one sample and a
-  bank. The workload run stays within 4,400 cycles per 4,350 samples.
+  its input to match it, mostly on a full level-2 job queue. A block row takes about
+  1,030 cycles instead of 1,024, most of the difference at its start, where the
+  sample delay's buffers wait for the new row's first chunk because the last chunk
+  of a 512-sample row holds one sample and a bank. The workload run stays within
+  4,400 cycles per 4,350 samples.
+- The inverse's tail passes wait at most 63 cycles for the next stripe to join
+  them. The late pass of a stream's last stripe waits for that stripe's reference,
+  which follows the end of the current stream, and with stripes of 16 rows its first
+  column can come later than that. The tail passes then run alone, and the last
+  stripe leaves about 870 cycles later. The rate run on the workload's stripes
+  (``RATE_CASES=workload``) then gives 4,625 cycles per 4,350 samples in its window
+  that ends in the last stripe (run record "Tall stripe slot release").

@@ -22,11 +22,11 @@ not run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, cb615ca |
-| Throughput, `line_cycles` | at most 4,400 | 4,386 (five 512 x 16 stripes) | CI run, cb615ca |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | fail, 4,414 at five stripes of 512 x 64; on a copy of the bench 4,415 to 4,425 at 512 x 64 to 512 x 2,160 and up to 4,492 at 256 wide; the cause is the reference lag loop of record "Timing repair at global route" | rate run (`make bench-rate`), Tall stripe rate |
+| Throughput, `line_cycles` | at most 4,400 | 4,384 (five 512 x 16 stripes) | bench (`make bench`), Tall stripe slot release, fe441b8 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,394 at five stripes of 512 x 64; on scratch cases 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256; 512 x 256 and taller not run on this RTL | rate run (`make bench-rate`), Tall stripe slot release, fe441b8 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
-| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | CI run, cb615ca |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 90% in control logic, pass | CI run, cb615ca |
+| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | `make coverage-mutants`, Tall stripe slot release, fe441b8 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Tall stripe slot release, fe441b8 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
@@ -61,8 +61,11 @@ reset check. Each of the project's own checks also runs once on a bad input that
 must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 rows
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
 runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
-stripes of 512 x 64 in about 5 s of simulation and fails with 4,414 cycles per
-4,350 samples against 4,400, so CI does not run it. `.ci/run` runs
+stripes of 512 x 64 in about 7 s of simulation and holds it to 4,400 cycles per
+4,350 samples, and `make bench-assert` runs the twelve sign-off runs again. These
+three use one build of the bench that also evaluates the RTL's assertions and
+checks that no z2 row of the coarse engine overwrites a slot group still to be
+read, and CI runs all three. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
 `.ci/run` on a clean clone with an empty `HOME` passed in 38 minutes on commit
 cb615ca while sign-off runs shared the machine, and in 31 minutes on commit 04b7108
@@ -117,19 +120,24 @@ command ran on the routed layout of the RTL of commit 414a197 and ended with
 `SIGNOFF FAIL`: 25 checks passed, clocks and record failed, and size, slack and
 electrical are open (run record "Whole sign-off run of the layout of 414a197").
 The record check failed only for want of `runs/signoff.csv`, which is now
-committed. Setup at SS, hold, slew, clock slew and stripes taller than the
-workload's still miss.
+committed. Setup at SS, hold, slew and clock slew still miss.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
   conflict of the nested inverse stated with its figures.
 - The bit-exact model and its checks, the full RTL of every unit, and the bench with
-  all twelve runs passing, the workload at 4,386 cycles per 4,350 samples.
+  all twelve runs passing, the workload at 4,384 cycles per 4,350 samples.
 - The row count tests across stripes, with the bench's wrap run in CI.
+- The rate of stripes taller than the workload's, 4,394 cycles per 4,350 samples
+  at 512 x 64 by `make bench-rate`, now in CI, with no added storage. The coarse
+  engine hands each z2 slot to the next row group by group as the side information
+  reads it, and the store writes a queued word once its fetch has read the old one
+  (run record "Tall stripe slot release").
 - Coverage and mutants by the sign-off command's checks, in CI. Survivors 91 and 94
   change nothing at any output (run record "Mutant survivors 91 and 94"), and
   neither does 30 at the design's clock ratio (run record "Mutant survivors 13 and
-  30").
+  30"). Survivor 104 drops the reset of a count that is loaded before its first
+  use, so it changes no output either (run record "Tall stripe slot release").
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
 - A full pass of the RTL of 414a197 to the GDS with detailed routing to no
   violations, the scan shift on the final netlist, and the whole sign-off command
@@ -166,13 +174,10 @@ Open, each in `signoff/pending` or the run records:
   found (run record "ECO route on changed nets only").
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
-- Stripes taller than the workload's miss the rate. `make bench-rate` gives 4,414
-  cycles per 4,350 samples on five stripes of 512 x 64, against 4,400 in the
-  specification. The store waits for reference row 2i + 6, which the reference lag
-  lets in only after current row 2i + 21, and that row is held in each block row by
-  the coarse engine's z2 slot test or the store's full write queue. A third write
-  queue entry with a sixth z2 slot passed in a scratch copy, but the slot needs
-  storage (run record "Timing repair at global route").
+- The last stripe of a stream of 16-row stripes leaves about 870 cycles late, since
+  the inverse's tail passes wait only 63 cycles for it to join them. `make
+  bench-rate RATE_CASES=workload` gives 4,625 cycles per 4,350 samples in its window
+  that ends in that stripe (run record "Tall stripe slot release").
 - The drop with one feed point a bump, the bound beside the 16 um pad model, is
   2.80% on VDD on the layout of 414a197, over the 2.4% that the pad model meets
   with 1.98%.
