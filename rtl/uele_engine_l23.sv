@@ -603,8 +603,11 @@ module uele_engine_l23 #(
   // Fetches are four cycles apart, so the fourth column leaves the lattice in a
   // slot cycle, 31 cycles after the fetch. Its states wait three cycles in the
   // retire register and are written back 34 cycles after the fetch, in the
-  // grant cycle between two fetches, so a steady run of level-2 fetches never
-  // meets a write-back to its macro.
+  // grant cycle between two fetches. Fetches take only every other grant cycle,
+  // the same ones at all times, so no fetch ever meets a write-back. A fetch
+  // free to move by one grant cycle would meet the write-backs of the fetches
+  // before it, and each such loss moves the next fetch again, so a full job
+  // queue could hold the input for tens of cycles.
   //
   // Level-2 rows need every fourth cycle of the lattice. Level 3 fetches only
   // while the input is in rows 4k and 4k + 1, or is not flowing: a level-3 group
@@ -677,7 +680,7 @@ module uele_engine_l23 #(
       step_lane <= 2'd0;
     end else begin
       if (decide)
-        fetch_skip <= fetch_go;
+        fetch_skip <= !fetch_skip;
       if (fetch_go) begin
         fetch_busy <= 1'b1;
         fetch_wait <= 2'd2;
@@ -1030,6 +1033,9 @@ module uele_engine_l23 #(
   always_ff @(posedge clk) begin
     if (!reset_replica[RESET_GRANT] && state_write_request) begin
       assert (decide && client_grant[CLIENT_STATE_WRITE]);
+    end
+    if (!reset_replica[RESET_GRANT] && engine_slot && client_request[CLIENT_STATE_WRITE]) begin
+      assert (fetch_skip);
     end
     if (!reset_replica[RESET_GRANT]) begin
       assert (!(retire_load && retire_wait[1:0] != 2'd0));
