@@ -772,6 +772,12 @@ module uele_dnr #(
   logic [3:0]   pixel_stripe;
   logic         pixel_ready;
   logic         inverse_busy;
+  logic         stripe_entered;
+
+  // The last rows of a stripe wait for the next stripe only when one has entered
+  always_ff @(posedge clk_pix) begin
+    stripe_entered <= cur_take & cur_sample_first;
+  end
 
   uele_inv_l1 u_inverse (
     .clk                 (clk_pix),
@@ -807,6 +813,7 @@ module uele_dnr #(
     .pixel_end_of_stripe (pixel_end_of_stripe),
     .pixel_stripe        (pixel_stripe),
     .pixel_ready         (pixel_ready),
+    .stripe_entered      (stripe_entered),
     .busy                (inverse_busy)
   );
 

@@ -33,7 +33,10 @@ module uele_inv_column (
   output logic         pixel_end_of_row,
   output logic         pixel_end_of_stripe,
   output logic [3:0]   pixel_stripe,
-  input  logic         pixel_ready
+  input  logic         pixel_ready,
+
+  // CURRENT LINK
+  input  logic         stripe_entered
 );
 
   localparam int ALPHA = -819;
@@ -210,6 +213,24 @@ module uele_inv_column (
   // lanes 4 to 6 are read by the final pass, lanes 0 to 3 by the second pass.
   localparam logic [5:0] WAIT_LIMIT = 6'd63;
 
+  // Stripes entered
+  // Stripes that have entered on the current link, less those whose final pass has
+  // started. The old stripe of a due tail or final pass is the oldest, so a count of
+  // 2 or more means that a later stripe has entered.
+  logic [2:0] stripes_entered;
+  logic       stripe_closed;
+  logic       later_entered;
+
+  assign later_entered = stripes_entered >= 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stripes_entered <= 3'd0;
+    end else begin
+      stripes_entered <= stripes_entered + 3'(stripe_entered) - 3'(stripe_closed);
+    end
+  end
+
   logic       pass_running;      // a pass has issued its first column
   logic       pass_slot;         // the new stripe's slot of the column is next
   logic       pass_old;          // the pass has an old stripe's slot
@@ -276,9 +297,12 @@ module uele_inv_column (
 
   // Pass start
   // With a tail or final pass due, the next stripe joins when its column is at the
-  // head. If another column is at the head, or none comes within a short wait, the
-  // old stripe goes alone. The join test is registered to keep it off the issue
-  // path, and is valid for a head column that no issue moved in the last cycle.
+  // head. If another column is at the head, or none comes within 63 cycles, the old
+  // stripe goes alone. With no later stripe entered on the current link it goes at
+  // once, since a stripe's first column needs at least 1,024 current samples and
+  // could never come within the wait. The join test is registered to keep it off
+  // the issue path, and is valid for a head column that no issue moved in the last
+  // cycle.
   assign start_old = tail_due != 2'd0;
   assign start_old_kind = tail_due == 2'd1 ? PASS_TAIL : PASS_FINAL;
   assign start_old_stripe = tail_due == 2'd1 ? new_stripe : old_stripe;
@@ -286,7 +310,7 @@ module uele_inv_column (
   assign start_new = start_old ? join_ready_held : column_valid;
   assign start_new_kind = start_old ? (carry ? PASS_SECOND : PASS_TOP) : column_kind;
   assign waiting = !pass_running && start_old && !join_ready_held && !join_refused_held
-                   && wait_count != WAIT_LIMIT;
+                   && later_entered && wait_count != WAIT_LIMIT;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -397,6 +421,8 @@ module uele_inv_column (
     end
   end
 
+  assign stripe_closed = issue && !pass_running && start_old && start_old_kind == PASS_FINAL;
+
   // Checks
   logic reset_seen;              // the one-hot selects hold from the first reset
 
@@ -409,6 +435,12 @@ module uele_inv_column (
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (column_pop == (issue && needs_column));
+    end
+    if (!reset && stripe_closed) begin
+      assert (stripes_entered != 3'd0);
+    end
+    if (!reset && stripe_entered && !stripe_closed) begin
+      assert (stripes_entered != 3'd7);
     end
     if (!reset && reset_seen) begin
       for (int half = 0; half < 2; half++) begin

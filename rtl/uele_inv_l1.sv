@@ -40,6 +40,9 @@ module uele_inv_l1 (
   output logic [3:0]   pixel_stripe,
   input  logic         pixel_ready,
 
+  // CURRENT LINK
+  input  logic         stripe_entered,       // a stripe's first current sample was taken
+
   output logic         busy
 );
 
@@ -120,7 +123,8 @@ module uele_inv_l1 (
     .pixel_end_of_row    (pixel_end_of_row),
     .pixel_end_of_stripe (pixel_end_of_stripe),
     .pixel_stripe        (pixel_stripe),
-    .pixel_ready         (pixel_ready)
+    .pixel_ready         (pixel_ready),
+    .stripe_entered      (stripe_entered)
   );
 
   // BUSY
