@@ -1437,7 +1437,7 @@ module uele_dnr_tb;
   endtask
 
   // BIST SELECT AT A STRIPE'S END
-  // Select requests go in back to back from the last quarter of the stripe's output,
+  // Select requests go in back to back from the second half of the stripe's output,
   // after a delay that moves them against its samples, until its pix_eos has left.
   // One answered while the stripe was still due must be refused. One that may have
   // met the stripe's end can also be done, and is then undone.
@@ -1448,7 +1448,7 @@ module uele_dnr_tb;
     int refused;
     refused = 0;
     while (output_queue.size() > 0 && output_queue[0] == id
-           && output_index < samples_of(instance_record[id]) * 3 / 4) begin
+           && output_index < samples_of(instance_record[id]) / 2) begin
       @(posedge clk_pix);
     end
     wait_pixel_cycles(delay);
@@ -1575,10 +1575,12 @@ module uele_dnr_tb;
     progress_limit = 50000;
     wait_drained(30000, "stripe after BIST");
     ring_expect(ADDRESS_BIST_PASS, 32'hFFF, 32'hFFF);
-    // The inverse still rebuilds the last rows when every earlier unit is done
-    for (int repeat_count = 0; repeat_count < 12; repeat_count++) begin
+    // The inverse still rebuilds the last rows when every earlier unit is done. With
+    // no later stripe it is the only busy unit for about four cycles, before its tail
+    // rows leave, so the delays move the selects in steps of three.
+    for (int repeat_count = 0; repeat_count < 48; repeat_count++) begin
       id = start_instance(1, record_number[1] + repeat_count + 1, 1'b1);
-      select_at_stripe_end(id, 11 * repeat_count);
+      select_at_stripe_end(id, 3 * repeat_count);
       wait_drained(30000, "stripe with BIST selects at its end");
     end
     finish_checks();
