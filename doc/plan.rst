@@ -176,8 +176,9 @@ register.
 
 Both lattices have a latency of 23 cycles. A level-2 group reaches the vertical
 lattice five cycles after its fetch, its fourth column leaves 31 cycles after the
-fetch, and its states are written back 34 cycles after the fetch, so a steady run of
-level-2 fetches never meets a write-back to its macro. The magnitude unit takes a
+fetch, and its states are written back 34 cycles after the fetch. Fetches of both
+levels take only every other grant cycle, always the same ones, so no fetch meets a
+write-back. The magnitude unit takes a
 record every two cycles and gives it out seven cycles after it arrives.
 
 Inverse storage
@@ -677,6 +678,14 @@ sample delay are counted across stripes, so a change of width needs no gap. The 
 pass of a stripe needs only its own stripe's rows, reference and side information,
 and so the last D rows of a stripe leave the block during vertical blanking.
 
+The inverse's tail and final passes of a stripe share their walk with the top and
+second passes of the next stripe when both have the same width. With a later stripe
+entered on the current link, the tail pass waits up to 63 cycles for the next
+stripe's first column. With none entered it starts at once, since a stripe's first
+column needs at least 16 rows of 64 current samples and could not come within the
+wait. So the last stripe of a frame or stream does not wait for a stripe that has
+not begun.
+
 A current stripe whose height breaks the limits is completed by the current stream
 input, which adds rows up to the next legal height (the coarse engine takes its rows
 in groups of eight). The added samples repeat the last sample taken. The reference
@@ -768,20 +777,19 @@ Known weaknesses
   above 4,088 rows, whose completed height does not fit the 12-bit row count, were
   not tested.
 - Stripes taller than the workload's keep the rate with little margin. The rate
-  run takes 4,394 cycles per 4,350 samples at 512 x 64, and scratch cases of the
-  same kind take 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256.
-  Stripes of 512 x 256 and taller were not run on this RTL, since they do not fit
-  the bench's sample arrays (run record "Tall stripe slot release").
-- With stripes of 16 rows (H = D) the late pass sets the rate, and the engine holds
-  its input to match it, mostly on a full level-2 job queue. A block row takes about
-  1,030 cycles instead of 1,024, most of the difference at its start, where the
+  run takes 4,388 cycles per 4,350 samples at 512 x 64 and the workload's stripes
+  4,388. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
+  at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
+  do not fit the bench's sample arrays (run record "Tall stripe slot release").
+- With stripes of 16 rows (H = D) the late pass sets the rate. A block row takes
+  about 1,030 cycles instead of 1,024, most of the difference at its start, where the
   sample delay's buffers wait for the new row's first chunk because the last chunk
   of a 512-sample row holds one sample and a bank. The workload run stays within
   4,400 cycles per 4,350 samples.
-- The inverse's tail passes wait at most 63 cycles for the next stripe to join
-  them. The late pass of a stream's last stripe waits for that stripe's reference,
-  which follows the end of the current stream, and with stripes of 16 rows its first
-  column can come later than that. The tail passes then run alone, and the last
-  stripe leaves about 870 cycles later. The rate run on the workload's stripes
-  (``RATE_CASES=workload``) then gives 4,625 cycles per 4,350 samples in its window
-  that ends in the last stripe (run record "Tall stripe slot release").
+- Between stripes that follow each other the inverse's tail passes wait at most 63
+  cycles for the next stripe to join them. If the next stripe's first column comes
+  later, the tail passes run alone and the next stripe leaves about 870 cycles late.
+  This happened to the workload's last stripe while a fetch of the coarse engine
+  could meet a state write-back, and in the rate and workload runs the column now
+  comes 7 cycles after the tail pass is due (run record "Tall stripe slot
+  release").

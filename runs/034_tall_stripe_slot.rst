@@ -160,10 +160,10 @@ Results
      - This change
    * - ``make bench``
      - 16 of 16, ``line_cycles`` 4,386, ``bench_cycles`` 60,975
-     - 16 of 16, ``line_cycles`` 4,384, ``bench_cycles`` 61,842, ``bus_latency_cycles`` 3
+     - 16 of 16, ``line_cycles`` 4,388, ``bench_cycles`` 60,975, ``bus_latency_cycles`` 3
    * - ``make bench-wrap``, longest input waits
      - 83, 85 and 2 cycles, 1,285,773 pixel cycles
-     - 30, 28 and 2 cycles, 1,228,706 pixel cycles
+     - 40, 32 and 2 cycles, 1,227,436 pixel cycles
    * - ``make bench-assert``
      -
      - 12 of 12 runs pass
@@ -171,8 +171,11 @@ Results
      - 117 warnings
      - 117 warnings, the same ones, no error
 
-The rate run's cases generated for other shapes with the functions of
-``tests/gen_cases.py``, in a scratch copy, gave the following. Stripes 512 wide and
+On b2b721c, before the changes of the next section, ``make bench`` gave
+``line_cycles`` 4,384 and ``bench_cycles`` 61,842, and ``make bench-wrap`` 30, 28
+and 2 cycles in 1,228,706 pixel cycles. The rate run's cases generated for other
+shapes with the functions of ``tests/gen_cases.py``, in a scratch copy of fe441b8,
+gave the following. Stripes 512 wide and
 256 or more tall do not fit the bench's sample arrays.
 
 .. list-table::
@@ -250,30 +253,133 @@ every walk start loads it with 0. The mutant therefore changes no output, and no
 bench run can catch it. We did not prove this with a miter. The reset stays, so
 that the count is never unknown in a four-state simulation.
 
+After the changes of the next section, ``make coverage-mutants`` on 3dc2a50 passed
+in 14 minutes 13 seconds at a peak of 2.3 GB, with 99.96% of lines and 99.84% of
+branches and the same three points uncovered. Its draw differs, since the sources
+moved. Mutants were 26 of 30 caught (86.7%, two others proved equivalent) and 17 of
+20 in control logic (85%). Survivors 13, 14, 30, 91, 94 and 104 are those above and
+in earlier records. Survivor 31 was new, and the BIST run now catches it, as the
+next section describes.
+
 The last stripe of the workload
 -------------------------------
 
-``bench_cycles`` of the workload run rose by 867, and ``make bench-rate
-RATE_CASES=workload`` gives 4,384 for stripes 1 to 3 but 4,625 for stripes 2 to 4,
-against 4,386 and 4,390 before. Both runs end with a stripe of 512 x 16. Scratch
-monitors show the cause in the inverse. Its tail passes of a stripe wait at most 63
-cycles for the next stripe's first column, to share their walk with it. The late
-pass of a stream's last stripe starts only when that stripe's reference arrives,
-after the end of the current stream. On the old RTL the first column of the last
-stripe came 38 cycles after the tail was due. On the new RTL the current stream
-ended about 56 cycles later, since the engine held its input for 59 cycles on a full
-level-2 job queue in rows 6 and 7 of the last stripe, where the old RTL's z2 test
-had held it earlier. The wait ran out, the tail passes ran alone and the last stripe
-left about 870 cycles later. A scratch copy with a wait of 127 cycles gave 4,408
-for stripes 2 to 4. We left the inverse unchanged. The rate run's stripes of 512 x 64
-and the other shapes above are not affected, since their window ending in the last
-stripe passes.
+With the two changes above, ``bench_cycles`` of the workload run rose by 867, and
+``make bench-rate RATE_CASES=workload`` gave 4,384 for stripes 1 to 3 but 4,625 for
+stripes 2 to 4, against 4,386 and 4,390 on main. Both windows end in a stripe of
+512 x 16.
+
+The inverse's tail and final passes of a stripe share their walk with the top and
+second passes of the next stripe, and the tail pass waits at most 63 cycles for the
+next stripe's first column. With stripes of 16 rows that column needs the next
+stripe's reference rows 0 to 3, which the reference lag admits only after the whole
+current stripe. So the column of the last stripe came 94 cycles after the tail pass
+of stripe 3 was due, since the current of stripe 4 ended 56 cycles later than on
+main. The wait ran out, the tail pass ran alone, and the last stripe left about 870
+cycles late. A scratch copy with a wait of 127 cycles, and one that waited without a
+limit once the next stripe's current had ended, both joined the passes and gave
+4,408, still over the limit, because the last stripe itself was late.
+
+Scratch monitors traced the late current to the coarse engine. In rows 6 and 7 of
+stripe 4 the engine held its input for 119 cycles on a full level-2 job queue (main
+held it 37 cycles on the z2 test instead). A level-2 fetch, and the state write-back
+34 cycles (17 grant cycles) after it, both use ``u_sram_delay_0`` or
+``u_sram_delay_1``. Fetches that keep one parity of grant cycles never meet their
+write-backs, but the old test let a fetch take the next grant cycle after any lost
+one, so the fetches that followed met the write-backs of the fetches before and were
+each moved again. In that window the lattice made 250 fetches in 565 grant cycles
+against 282 possible, and the two-entry job queue filled.
+
+Two changes follow.
+
+- ``uele_engine_l23``. Fetches of both levels take only every other grant cycle,
+  always the same ones: ``fetch_skip`` now toggles in each grant cycle instead of
+  following the last fetch. A fetch already needed two grant cycles, so the rate of
+  fetches is unchanged, and an assertion checks that every write-back falls in a
+  skipped cycle. No flop is added.
+- ``uele_inv_column``. The inverse counts the stripes that have entered on the
+  current link and not yet started their final pass. With no later stripe entered,
+  the tail and final passes start at once. A stripe's first column needs at least
+  16 rows of 64 current samples, so the old wait could never end in a join there,
+  and the last stripe of a frame or stream no longer waits twice for 63 cycles.
+  Between stripes that follow each other the 63-cycle wait stays. Assertions check
+  that the count neither underflows nor overflows. This adds four flops.
+
+We did not make the wait longer or tie it to the arrival of input. A scratch copy
+that waited while samples arrived on either link held the tail of a 64-wide stripe
+for about 8,900 cycles in the rate run on the ``narrow_wide`` cases, while the next
+stripe of another width streamed in, and then refused the join for the width. The
+next stripe's first column depends on its input, so an open wait would let a source
+that pauses within the next stripe hold the last rows of the one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``rate`` cases, stripes 1 to 3 and 2 to 4
+     - ``workload`` cases, stripes 1 to 3 and 2 to 4
+   * - main, 66996c2
+     - 4,414 and 4,412, fail
+     - 4,386 and 4,390, pass
+   * - b2b721c
+     - 4,394 and 4,385, pass
+     - 4,384 and 4,625, fail
+   * - engine fetch parity (e74fe5f)
+     - 4,387 and 4,388, pass
+     - 4,388 and 4,387, pass
+   * - inverse start with no later stripe (3dc2a50)
+     - 4,387 and 4,388, pass
+     - 4,388 and 4,387, pass
+
+In the workload run the next stripe's first column now comes 7 cycles after the tail
+pass is due, as it does between the other stripes, and the engine holds its input
+for no cycle after cycle 30,000.
+
+The other case sets run with ``make bench-rate RATE_CASES=...`` give the following.
+None of them is a rate case, and each fails on main and on this RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - main, 66996c2
+     - This RTL
+   * - ``backpressure`` (128 x 16)
+     - 6,403
+     - 6,393
+   * - ``stall_idle`` (128 x 16)
+     - 5,974
+     - 5,952
+   * - ``framing`` (64 x 16)
+     - 7,375
+     - 7,341, and a status check fails
+   * - ``odd_height`` (64 x 20)
+     - 5,428
+     - 5,341, and a status check fails
+   * - ``narrow_wide``
+     - not finished in the run's cycle limit
+     - not finished in the run's cycle limit
+   * - ``bist``, ``wrap`` (2 stripes), ``chroma``, ``profile_commit``, ``reset_pix``,
+       ``reset_ring`` (3 stripes)
+     - too few stripes for the window
+     - too few stripes for the window
+
+The BIST run's selects at a stripe's end missed mutant 31 of the draw of this RTL,
+which holds the inverse's busy flag low. On this RTL the inverse is the only busy
+unit for four cycles before its tail rows leave, about 270 samples before the end of
+the bench's 64 x 16 stripes, where the selects had not started. The selects now
+start at the middle of the output and 48 stripes move them in steps of three cycles.
+With the mutant in a scratch copy the BIST run fails, and on this RTL it passes.
 
 Not done
 --------
 
 - The new test paths were neither synthesized in the full design nor timed. The z2
-  test adds a 5-bit compare behind the registered group count, and the write queue
-  test an OR of a second release test behind registered inputs.
-- Stripes of 512 x 256 and taller were not run on this RTL.
-- The inverse's wait at the last stripe stays as described above.
+  test adds a 5-bit compare behind the registered group count, the write queue test
+  an OR of a second release test behind registered inputs, and the inverse's wait a
+  compare of a 3-bit count. The fetch parity reuses the ``fetch_skip`` flop.
+- Stripes of 512 x 256 and taller were not run, and the scratch shapes above were
+  not run again after the fetch parity and the inverse change.
+- Between stripes that follow each other the inverse still waits at most 63 cycles
+  for the next stripe's first column. A column later than that still costs the next
+  stripe about 870 cycles.

@@ -22,11 +22,11 @@ not run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, cb615ca |
-| Throughput, `line_cycles` | at most 4,400 | 4,384 (five 512 x 16 stripes) | bench (`make bench`), Tall stripe slot release, fe441b8 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,394 at five stripes of 512 x 64; on scratch cases 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256; 512 x 256 and taller not run on this RTL | rate run (`make bench-rate`), Tall stripe slot release, fe441b8 |
+| Throughput, `line_cycles` | at most 4,400 | 4,388 (five 512 x 16 stripes), and 4,388 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, Tall stripe slot release, 3dc2a50 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,388 at five stripes of 512 x 64; on scratch cases of fe441b8 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256; 512 x 256 and taller not run | rate run (`make bench-rate`), Tall stripe slot release, 3dc2a50 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
-| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | `make coverage-mutants`, Tall stripe slot release, fe441b8 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Tall stripe slot release, fe441b8 |
+| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | `make coverage-mutants`, Tall stripe slot release, 3dc2a50 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% of all and 85% in control logic, pass | `make coverage-mutants`, Tall stripe slot release, 3dc2a50 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
@@ -126,13 +126,16 @@ Closed:
 - The specification, the interface and the review table, with the requirements
   conflict of the nested inverse stated with its figures.
 - The bit-exact model and its checks, the full RTL of every unit, and the bench with
-  all twelve runs passing, the workload at 4,384 cycles per 4,350 samples.
+  all twelve runs passing, the workload at 4,388 cycles per 4,350 samples.
 - The row count tests across stripes, with the bench's wrap run in CI.
-- The rate of stripes taller than the workload's, 4,394 cycles per 4,350 samples
+- The rate of stripes taller than the workload's, 4,388 cycles per 4,350 samples
   at 512 x 64 by `make bench-rate`, now in CI, with no added storage. The coarse
   engine hands each z2 slot to the next row group by group as the side information
-  reads it, and the store writes a queued word once its fetch has read the old one
-  (run record "Tall stripe slot release").
+  reads it, the store writes a queued word once its fetch has read the old one, and
+  the engine's lattice fetches keep one parity of grant cycles, so they never meet a
+  state write-back. The rate run on the workload's stripes gives 4,388 as well, and
+  the inverse no longer waits for a next stripe at the end of a stream (run record
+  "Tall stripe slot release").
 - Coverage and mutants by the sign-off command's checks, in CI. Survivors 91 and 94
   change nothing at any output (run record "Mutant survivors 91 and 94"), and
   neither does 30 at the design's clock ratio (run record "Mutant survivors 13 and
@@ -174,10 +177,10 @@ Open, each in `signoff/pending` or the run records:
   found (run record "ECO route on changed nets only").
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
-- The last stripe of a stream of 16-row stripes leaves about 870 cycles late, since
-  the inverse's tail passes wait only 63 cycles for it to join them. `make
-  bench-rate RATE_CASES=workload` gives 4,625 cycles per 4,350 samples in its window
-  that ends in that stripe (run record "Tall stripe slot release").
+- Between stripes that follow each other the inverse's tail passes still wait at
+  most 63 cycles for the next stripe to join them, and a later first column costs
+  that stripe about 870 cycles. In the rate and workload runs the column comes 7
+  cycles after the tail pass is due (run record "Tall stripe slot release").
 - The drop with one feed point a bump, the bound beside the 16 um pad model, is
   2.80% on VDD on the layout of 414a197, over the 2.4% that the pad model meets
   with 1.98%.
