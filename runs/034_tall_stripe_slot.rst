@@ -259,7 +259,10 @@ branches and the same three points uncovered. Its draw differs, since the source
 moved. Mutants were 26 of 30 caught (86.7%, two others proved equivalent) and 17 of
 20 in control logic (85%). Survivors 13, 14, 30, 91, 94 and 104 are those above and
 in earlier records. Survivor 31 was new, and the BIST run now catches it, as the
-next section describes.
+next section describes. With that bench change, ``make coverage-mutants`` on the
+same RTL passed in 13 minutes 1 second at a peak of 2.3 GB, with the same coverage,
+27 of 30 mutants caught (90%, two others proved equivalent, mutant 31 caught by the
+BIST run) and 17 of 20 in control logic (85%).
 
 The last stripe of the workload
 -------------------------------
@@ -369,7 +372,10 @@ which holds the inverse's busy flag low. On this RTL the inverse is the only bus
 unit for four cycles before its tail rows leave, about 270 samples before the end of
 the bench's 64 x 16 stripes, where the selects had not started. The selects now
 start at the middle of the output and 48 stripes move them in steps of three cycles.
-With the mutant in a scratch copy the BIST run fails, and on this RTL it passes.
+With the mutant in a scratch copy the BIST run of the bench with assertions stops
+on an assertion of the inverse macro wrapper, the sign-off mutants check now counts
+the mutant as caught by the BIST run, and on this RTL the BIST run passes in both
+builds (``make bench``, ``make bench-assert``).
 
 Not done
 --------
