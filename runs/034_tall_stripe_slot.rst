@@ -93,11 +93,11 @@ exact.
      - 4,414
      - 4,412
      - BENCH FAIL
-   * - z2 groups (111c9a8)
+   * - z2 groups (3d00e98)
      - 4,397
      - 4,401
      - BENCH FAIL
-   * - z2 groups and write queue release (fe441b8)
+   * - z2 groups and write queue release (2885ae6)
      - 4,394
      - 4,385
      - BENCH PASS
@@ -171,10 +171,10 @@ Results
      - 117 warnings
      - 117 warnings, the same ones, no error
 
-On b2b721c, before the changes of the next section, ``make bench`` gave
+On 6b5525e, before the changes of the next section, ``make bench`` gave
 ``line_cycles`` 4,384 and ``bench_cycles`` 61,842, and ``make bench-wrap`` 30, 28
 and 2 cycles in 1,228,706 pixel cycles. The rate run's cases generated for other
-shapes with the functions of ``tests/gen_cases.py``, in a scratch copy of fe441b8,
+shapes with the functions of ``tests/gen_cases.py``, in a scratch copy of 2885ae6,
 gave the following. Stripes 512 wide and
 256 or more tall do not fit the bench's sample arrays.
 
@@ -253,7 +253,7 @@ every walk start loads it with 0. The mutant therefore changes no output, and no
 bench run can catch it. We did not prove this with a miter. The reset stays, so
 that the count is never unknown in a four-state simulation.
 
-After the changes of the next section, ``make coverage-mutants`` on 3dc2a50 passed
+After the changes of the next section, ``make coverage-mutants`` on 9798026 passed
 in 14 minutes 13 seconds at a peak of 2.3 GB, with 99.96% of lines and 99.84% of
 branches and the same three points uncovered. Its draw differs, since the sources
 moved. Mutants were 26 of 30 caught (86.7%, two others proved equivalent) and 17 of
@@ -324,13 +324,13 @@ that pauses within the next stripe hold the last rows of the one before.
    * - main, 66996c2
      - 4,414 and 4,412, fail
      - 4,386 and 4,390, pass
-   * - b2b721c
+   * - 6b5525e
      - 4,394 and 4,385, pass
      - 4,384 and 4,625, fail
-   * - engine fetch parity (e74fe5f)
+   * - engine fetch parity (01a5da5)
      - 4,387 and 4,388, pass
      - 4,388 and 4,387, pass
-   * - inverse start with no later stripe (3dc2a50)
+   * - inverse start with no later stripe (9798026)
      - 4,387 and 4,388, pass
      - 4,388 and 4,387, pass
 

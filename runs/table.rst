@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B and 031 C
+Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C and 035 A
 reached the GDS. The setup figure of run 031 A is
 the resizer's own view at the end of setup repair.
 
@@ -440,6 +440,16 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - Full run with scan input branches
+   * - 035 A
+     - 414a197
+     - ECO round, second route, GDS
+     - -168.6
+     - -7.38
+     - -3.2
+     -
+     - 0
+     -
+     - ECO round with a whole second route
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

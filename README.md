@@ -22,11 +22,11 @@ not run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, cb615ca |
-| Throughput, `line_cycles` | at most 4,400 | 4,388 (five 512 x 16 stripes), and 4,388 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, Tall stripe slot release, 3dc2a50 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,388 at five stripes of 512 x 64; on scratch cases of fe441b8 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256; 512 x 256 and taller not run | rate run (`make bench-rate`), Tall stripe slot release, 3dc2a50 |
+| Throughput, `line_cycles` | at most 4,400 | 4,388 (five 512 x 16 stripes), and 4,388 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, Tall stripe slot release, 9798026 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,388 at five stripes of 512 x 64; on scratch cases of 2885ae6 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256; 512 x 256 and taller not run | rate run (`make bench-rate`), Tall stripe slot release, 9798026 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
-| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | `make coverage-mutants`, Tall stripe slot release, 3dc2a50 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Tall stripe slot release, 3dc2a50 |
+| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | `make coverage-mutants`, Tall stripe slot release, 9798026 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Tall stripe slot release, 9798026 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
@@ -38,12 +38,12 @@ not run yet.
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
-| Clock slew, extracted | 60 ps | fail, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over; the clocks check passes 21 of 24 items | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Clock slew, extracted | 60 ps | fail before the ECO round, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over, the clocks check passing 21 of 24 items; after the round's clock net split no clock pin over 60 ps at TT in our own timing of the sign-off parasitics, the clocks check not yet reported | Whole sign-off run of the layout of 414a197, 0a16c5d; ECO round with a whole second route, e2efd3c |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
-| Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB | Full run with scan input branches, 414a197 |
-| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 52 of 63 items: setup -138.8 ps at SS in func and bist (324 of 101,947 endpoints, TNS -7.50 ns), +90.2 ps at TT and +163.9 ps at FF, passing in shift; hold -3.6 ps at SS (1 endpoint), -5.2 ps at TT (8) and -32.1 ps at FF (100) in every mode; on the layout of 98c3ac6 setup was -172.7 ps | Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items: 287 pins over the slew limit at SS, the worst 0.604 ns at a register of `u_engine.u_vertical`, 97 at TT and 103 at FF; two hold buffer outputs at up to 25.5 fF against 23.04 fF; on the layout of 98c3ac6 402 pins at SS | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB; the ECO round's whole second route 0 violations after 12 iterations, 1 hour 18 minutes at 29.6 GB | Full run with scan input branches, 414a197; ECO round with a whole second route, e2efd3c |
+| Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 52 of 63 items after the ECO round: setup -168.6 ps at SS in func and bist (405 of 101,968 endpoints) behind HB1xp67 wire buffers of the round's design repair, +84.6 ps at TT and +158.0 ps at FF; hold -3.2 ps at SS (2 endpoints), -7.7 ps at TT (8) and -23.1 ps at FF (23) in every mode; before the round setup -138.8 ps at SS and hold -32.1 ps at FF (100 endpoints) | ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items after the ECO round: 268 pins over the slew limit at SS, the worst 0.737 ns behind an HB1xp67 wire buffer, 139 at TT and 134 at FF; five pins over the capacitance limit, the worst 36.0 fF against 23.04 fF; before the round 287 pins at SS | ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Static IR drop at peak workload | 2.4% per rail | 1.98% (13.8 mV) on VDD and 1.90% on VSS with 16 um bump pads, pass; 2.80% (19.6 mV) on VDD with one feed point a bump, the bound | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Power at peak workload | reported | 190.5 mW, macros 29.3 mW, clock network 52.8 mW | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 194,296 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing pass, 6 of 6 items | Whole sign-off run of the layout of 414a197, 0a16c5d |
@@ -77,14 +77,16 @@ global and detailed routing, fill and GDS), runs the project's own checks, the
 whole sign-off run and the single-feed drop analysis. It runs outside CI. The
 global route stage repairs slew, capacitance, setup and hold with global-route
 parasitics and routes the changed nets again incrementally. An ECO round on the
-routed database (`make eco`) extracts the layout, repairs at SS, TT and FF and
-routes the changed nets again, in three sessions. Its detailed route reports
-millions of violations from 20% of its first iteration, so it stays outside the
-chain to the GDS (run record "ECO route on
-changed nets only"). The stages last ran on the RTL of commit 414a197 (run record
-"Full run with scan input branches"), and the whole sign-off command last ran on
-that layout in a checkout of commit 0a16c5d (run record "Whole sign-off run of the
-layout of 414a197"). Flow stages rerun when the content of their inputs changes, which
+routed database (`make eco`) extracts the layout, splits clock nets whose sinks
+see too slow an edge, repairs at SS, TT and FF, and routes the whole block again
+from the guides, in three sessions, and the final stage fills and streams its
+database (run record "ECO round with a whole second route"). The stages last ran
+on the RTL of commit 414a197 (run record "Full run with scan input branches"), the
+ECO round and its sign-off checks on that layout with the flow of e2efd3c, and the
+whole sign-off command last ran on the layout before the round in a checkout of
+commit 0a16c5d (run record "Whole sign-off run of the layout of 414a197"). The RTL
+changes of record "Tall stripe slot release" came after that layout and have not
+been synthesized as a whole or laid out. Flow stages rerun when the content of their inputs changes, which
 `flow/flow.mk` keeps as checksums under `build/uele_dnr/stamps`.
 
 The project needs the machine's `signoff` command. It is the project's sign-off.
@@ -120,7 +122,10 @@ command ran on the routed layout of the RTL of commit 414a197 and ended with
 `SIGNOFF FAIL`: 25 checks passed, clocks and record failed, and size, slack and
 electrical are open (run record "Whole sign-off run of the layout of 414a197").
 The record check failed only for want of `runs/signoff.csv`, which is now
-committed. Setup at SS, hold, slew and clock slew still miss.
+committed. The ECO round then routed the layout again with 23 clock nets split;
+on its layout the drc, lvs, equiv and placement checks pass, and setup at SS, hold
+and slew still miss (run record "ECO round with a whole second route"). Setup at
+SS, hold, slew and the clocks check are open.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -158,23 +163,20 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- Setup at SS on the routed layout. The layout of 414a197 fails by -138.8 ps in
-  func and bist at 324 endpoints and passes at TT and FF. Its worst path has a net
-  that the global router took 59 um beyond its pins, and about 1,100 nets reach
-  over 20 um beyond their cells on this layout and on that of 98c3ac6.
-- Hold at every corner. The layout of 414a197 misses by -3.6 ps at SS at one scan
-  input, by -5.2 ps at TT at 8 endpoints and by -32.1 ps at FF at 100. The global
-  route stage's hold repair stayed at one scan input for about 2,500 iterations.
-- Slew and capacitance: 287 pins over the slew limit at SS on the layout of
-  414a197, the worst 0.604 ns at a register of `u_engine.u_vertical`, and two hold
-  buffer outputs over the capacitance limit.
-- Clock slew at TT: 142.7 ps against 60 ps at a register of `u_engine.u_vertical`,
-  36 clock pins over. The same unit carries the worst data slew and the worst hold
-  miss at FF; the cause is not yet traced.
-- The ECO round, which reached +4.5 ps setup at SS before its second route, now
-  keeps guides only on the nets it changed, but its detailed route still reports
-  2.6 million violations at 20% of the first iteration, as before. The cause is not
-  found (run record "ECO route on changed nets only").
+- Setup at SS on the routed layout. After the ECO round the layout of 414a197 fails
+  by -168.6 ps in func and bist at 405 endpoints, behind 37 HB1xp67 delay cells
+  that the round's design repair put on long wires before its dont-use list was
+  set; the round now sets the list first, and its second run has not yet been
+  measured by sign-off. About 1,100 nets reach over 20 um beyond their cells.
+- Hold at every corner. After the ECO round the layout misses by -3.2 ps at SS at
+  2 endpoints, by -7.7 ps at TT at 8 and by -23.1 ps at FF at 23. The round's hold
+  repair stops at -2.0 ps in its own view, at a register of `u_bus_pipe`.
+- Slew and capacitance: 268 pins over the slew limit at SS and five over the
+  capacitance limit after the ECO round, most of the worst behind its HB1xp67 wire
+  buffers.
+- The clocks check. The ECO round's split leaves no clock pin over 60 ps at TT in
+  our own timing, but the sign-off command's clocks check has not yet reported on
+  that layout.
 - The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
   50,000.
 - Between stripes that follow each other the inverse's tail passes still wait at
