@@ -471,17 +471,17 @@ session of its own, overflowed 60 times on the netlist of 48355bc (run record
 timing worse than before repair (run record "Timing repair at global route").
 Detailed routing runs at ten threads.
 
-An ECO round on the routed database runs as ``make eco``, outside the chain to the
-GDS, in three sessions. The first extracts the layout with the platform's rules,
-reads the result at SS, TT and FF, repairs slew and capacitance, setup with a 5 ps
-margin and hold with an 8 ps margin, legalizes as above, removes the wires of every
-net of a repaired or moved cell and of every net whose pins changed, and routes
-those nets globally again. Only those nets keep their guides, since the detailed
-router routes every net with guides again over its old wire. The second session
-runs the detailed route alone, and the third extracts the result. The round's
-detailed route reports millions of violations from 20% of its first iteration on
-the layout of 414a197, for a cause not yet found, so the final stage reads the
-routed database directly (run record "ECO route on changed nets only").
+An ECO round on the routed database runs as ``make eco`` in three sessions, and
+the final stage reads its database. The first session extracts the layout with the
+platform's rules and reads the result at SS, TT and FF. It splits each clock net
+whose sinks see more than 70 ps of slew at the worst corner, giving a copy of the
+driver to the farther of two clusters of sinks. It then repairs slew and
+capacitance with the resizer's dont-use list set, setup with a 5 ps margin and hold
+with an 8 ps margin, legalizes as above, and routes the changed nets globally
+again. Last it destroys every signal and clock wire, since the detailed router,
+given the routed wires, reported millions of violations on the layout of 414a197.
+The second session routes the whole block from the guides, and the third extracts
+the result (run record "ECO round with a whole second route").
 
 The final stage places fillers of each threshold
 flavor, writes the database, DEF and netlist, and streams the GDS with KLayout from
