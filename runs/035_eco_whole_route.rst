@@ -117,7 +117,8 @@ not report.
      - not reported, stopped
 
 Our own timing of the sign-off command's TT parasitics of this layout, with the
-func constraints, finds no clock pin over 60 ps, against 63 before the round. This
+func constraints, finds no clock pin over 60 ps, against 63 before the round; the
+largest is 51.8 ps, behind the clock gate clone ``u_fwd_ref.clk_advance_clone127``. This
 is a probe, not the clocks check, which must still pass.
 
 Hold at FF improved from -32.1 ps at 100 endpoints to -23.1 ps at 23, and the

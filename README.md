@@ -38,7 +38,7 @@ not run yet.
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
-| Clock slew, extracted | 60 ps | fail before the ECO round, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over, the clocks check passing 21 of 24 items; after the round's clock net split no clock pin over 60 ps at TT in our own timing of the sign-off parasitics, the clocks check not yet reported | Whole sign-off run of the layout of 414a197, 0a16c5d; ECO round with a whole second route, e2efd3c |
+| Clock slew, extracted | 60 ps | fail before the ECO round, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over, the clocks check passing 21 of 24 items; after the round's clock net split no clock pin over 60 ps at TT in our own timing of the sign-off parasitics (largest 51.8 ps), the clocks check not yet reported | Whole sign-off run of the layout of 414a197, 0a16c5d; ECO round with a whole second route, e2efd3c |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
 | Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB; the ECO round's whole second route 0 violations after 12 iterations, 1 hour 18 minutes at 29.6 GB | Full run with scan input branches, 414a197; ECO round with a whole second route, e2efd3c |
