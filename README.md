@@ -30,7 +30,7 @@ not run yet.
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 185,130 on the final netlist of the RTL of 414a197, buffers and ties aside | CI run, cb615ca; Full run with scan input branches, 414a197 |
+| Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 185,130 on the final netlist of the RTL of 414a197, buffers and ties aside; 184,549 in flat synthesis of the RTL of be9016a | CI run, cb615ca; Full run with scan input branches, 414a197; CI run, be9016a |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 384.26 x 276.48 um (1.39) at 52%, die 388.58 x 280.80 um (109,114 um2) | Full run with scan input branches, 414a197 |
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | +0.1 ps after the resizer stage (TNS 0), -180.8 ps before it | Full run with scan input branches, 414a197 |
@@ -68,7 +68,8 @@ checks that no z2 row of the coarse engine overwrites a slot group still to be
 read, and CI runs all three. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
 `.ci/run` on a clean clone with an empty `HOME` passed in 38 minutes on commit
-cb615ca while sign-off runs shared the machine, and in 31 minutes on commit 04b7108
+cb615ca while sign-off runs shared the machine, in 34 minutes on commit be9016a
+beside an ECO route, and in 31 minutes on commit 04b7108
 beside a global route stage. The aim of 20 minutes is missed. The mutants check
 takes 12 minutes, and synthesis and placement of 185,000 cells take most of the rest.
 
