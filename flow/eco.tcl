@@ -99,13 +99,10 @@ if {$step eq "repair"} {
     incr split_count
   }
 
-  # The resizer's list comes ahead of repair_design, which otherwise buffered long
-  # wires of the layout of 414a197 with 37 HB1xp67 delay cells, one of them
-  # driving 32.7 fF with a slew of 636 ps at SS.
-  set_dont_use $resizer_dont_use
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_dont_use $resizer_dont_use
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_setup_passes \
     -max_iterations $eco_setup_iterations -skip_last_gasp -verbose
   unset_dont_use $hold_delay_cells
