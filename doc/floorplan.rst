@@ -476,7 +476,7 @@ the final stage reads its database. The first session extracts the layout with t
 platform's rules and reads the result at SS, TT and FF. It splits each clock net
 whose sinks see more than 70 ps of slew at the worst corner, giving a copy of the
 driver to the farther of two clusters of sinks. It then repairs slew and
-capacitance with the resizer's dont-use list set, setup with a 5 ps margin and hold
+capacitance, setup with a 5 ps margin and hold
 with an 8 ps margin, legalizes as above, and routes the changed nets globally
 again. Last it destroys every signal and clock wire, since the detailed router,
 given the routed wires, reported millions of violations on the layout of 414a197.

@@ -76,7 +76,7 @@ which the round's ``repair_design`` inserted on long wires (166 ps each, slews o
 636 ps. The round set the resizer's dont-use list only after ``repair_design``, so
 the resizer took the smallest buffer it found, and 37 of its 46 new wire buffers
 are HB1xp67. The route stage sets the list in the same place, but its layout has
-no such cell. The round now sets the list ahead of ``repair_design``.
+no such cell. Round 2 below tried the list ahead of ``repair_design``.
 
 The scan shift simulation passes on all 32 chains of the round's final netlist
 (chain 0 with 240 flops, chains 1 to 31 with 1,554 to 1,557).
@@ -133,13 +133,47 @@ Round 2
 The round with the dont-use list ahead of ``repair_design`` (commit c9c206d) ran
 again from the routed database of run 031 C as run 035 B. Its repair session split
 the same 23 clock nets, inserted 56 buffers in design repair and 183 hold buffers,
-and moved 5,248 cells. Its detailed route had not finished when this record was
-committed, so it has no figure here.
+and moved 5,248 cells. Its detailed route ended with no violation after 13
+iterations in 1 hour 40 minutes; the router was held stopped for about 16 minutes
+of that while the sign-off run above needed the memory. The round's own extraction
+then read far worse slack than round 1.
+
+.. list-table:: Slack of the round's own extraction, in ps
+   :header-rows: 1
+
+   * - Check
+     - Round 1
+     - Round 2
+   * - setup, SS
+     - -168.6
+     - -315.8
+   * - setup, TT
+     - +84.6
+     - -92.1
+   * - setup, FF
+     - +158.0
+     - +32.2
+   * - hold, SS
+     - -3.2
+     - -63.5
+   * - hold, TT
+     - -7.7
+     - -69.2
+   * - hold, FF
+     - -23.1
+     - -86.0
+
+At the worst hold endpoint at FF, ``u_engine.state_read[96]_reg``, the launching
+register's clock arrives at 300.5 ps and the capturing register's at 570.1 ps, so a
+clock branch moved by about 270 ps. We have not traced it. The flow therefore
+returns to round 1's order, with the list set after ``repair_design``, and the
+HB1xp67 wire buffers stay a known cause of round 1's setup miss.
 
 Open
 ----
 
 - Setup at SS, hold at every corner, slew and capacitance on the layout of round 1.
+- The clock branch that moved by 270 ps in round 2.
 - The repair view after legalization reads the moved and reconnected nets without
   parasitics, so its figures (setup +4.5 ps at SS, hold -27.9 ps at FF) do not
   predict the routed ones.

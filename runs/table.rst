@@ -450,6 +450,16 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - ECO round with a whole second route
+   * - 035 B
+     - 414a197
+     - ECO round with dont-use first, second route, GDS
+     - -315.8
+     - -18.33
+     - -63.5
+     -
+     - 0
+     -
+     - ECO round with a whole second route
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

@@ -166,9 +166,11 @@ Closed:
 Open, each in `signoff/pending` or the run records:
 - Setup at SS on the routed layout. After the ECO round the layout of 414a197 fails
   by -168.6 ps in func and bist at 405 endpoints, behind 37 HB1xp67 delay cells
-  that the round's design repair put on long wires before its dont-use list was
-  set; the round now sets the list first, and its second run has not yet been
-  measured by sign-off. About 1,100 nets reach over 20 um beyond their cells.
+  that the round's design repair put on long wires. A second run with the
+  resizer's dont-use list set first read -315.8 ps at SS and -86.0 ps of hold at
+  FF after a clock branch moved by 270 ps, for a cause not yet traced, so the flow
+  keeps the first run's order and this miss stays
+  open. About 1,100 nets reach over 20 um beyond their cells.
 - Hold at every corner. After the ECO round the layout misses by -3.2 ps at SS at
   2 endpoints, by -7.7 ps at TT at 8 and by -23.1 ps at FF at 23. The round's hold
   repair stops at -2.0 ps in its own view, at a register of `u_bus_pipe`.
