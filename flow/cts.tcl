@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/settings/cts.tcl
+source $::env(FLOW_DIR)/repair.tcl
 
 # CORNERS
 # The fakeram macros have only a typical view, which serves both corners.
@@ -182,6 +183,43 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# CLOCK NET SPLIT
+# The layout of 414a197 had 36 clock pins over sign-off's 60 ps at TT. Gate
+# clones with up to 16 registers were estimated here at up to 112 ps at SS, and
+# two leaves held two clumps of registers 38 and 44 um apart, which this estimate
+# put at 50 ps and extraction at up to 143 ps at TT. A net is split when its
+# estimate exceeds clock_split_slew or its registers part in two groups more
+# than clock_split_gap apart.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set split_nets [dict create]
+  foreach net [slow_clock_nets $clock_split_slew] {
+    dict set split_nets $net slew
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [dict exists $split_nets $net]} continue
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] eq "NULL"} {
+        set registers 0
+        break
+      }
+    }
+    if {!$registers} continue
+    set grouping [clock_net_halves $net]
+    if {[llength $grouping] && [clock_net_gap [lindex $grouping 0]] > $clock_split_gap} {
+      dict set split_nets $net gap
+    }
+  }
+  if {![dict size $split_nets]} break
+  dict for {net reason} $split_nets {
+    puts "cts: split for $reason"
+    split_clock_net $net
+  }
+  puts "cts: pass $pass split [dict size $split_nets] clock nets"
+  detailed_placement -max_displacement $detail_max_displacement
+  estimate_parasitics -placement
+}
 
 # SKEW TRIM
 # The leaves still end up over 100 ps apart, the late ones at the far end of

@@ -23,7 +23,7 @@ $(FLOW_OUT)/5_1_scan.v: $(FLOW_OUT)/5_1_scan.odb ;
 scan: $(FLOW_OUT)/5_1_scan.odb
 
 # CLOCK TREE
-CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clone_clock_gates.tcl $(FLOW_DIR)/trim_clock_skew.tcl scripts/clock_report.tcl \
+CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clone_clock_gates.tcl $(FLOW_DIR)/trim_clock_skew.tcl scripts/clock_report.tcl \
   $(LATE_CTS_SETTINGS) $(FLOW_DIR)/check_mode.tcl $(FLOW_LIBRARY) $(FLOW_SDC)
 $(call content_stamp,5_2_cts,$(CTS_INPUTS))
 

@@ -151,15 +151,15 @@ proc branch_scan_inputs {margin delay_cell} {
 # the driver. The groups come from two-means clustering of the sink locations,
 # started from the extremes of the wider spread, so that two clumps part at the
 # gap between them.
-proc split_clock_net {net} {
-  set block [ord::get_db_block]
-  set output [$net getFirstOutput]
-  set driver [$output getInst]
+proc clock_net_halves {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    return {}
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -183,7 +183,6 @@ proc split_clock_net {net} {
       lset halves $side [concat [lindex $halves $side] [list $sink]]
     }
     if {![llength [lindex $halves 0]] || ![llength [lindex $halves 1]]} {
-      puts "split: [$net getName] has its sinks in one place and stays whole"
       return {}
     }
     set centres [lmap half $halves {
@@ -191,6 +190,34 @@ proc split_clock_net {net} {
         [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 2}]] / [llength $half]}]
     }]
   }
+  return [list $halves $centres]
+}
+
+# Shortest distance in microns between a sink of one half and a sink of the other.
+proc clock_net_gap {halves} {
+  set gap ""
+  foreach near [lindex $halves 0] {
+    foreach far [lindex $halves 1] {
+      set distance [expr {hypot([lindex $near 1] - [lindex $far 1], [lindex $near 2] - [lindex $far 2])}]
+      if {$gap eq "" || $distance < $gap} {
+        set gap $distance
+      }
+    }
+  }
+  return [micron $gap]
+}
+
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set output [$net getFirstOutput]
+  set driver [$output getInst]
+  set grouping [clock_net_halves $net]
+  if {![llength $grouping]} {
+    puts "split: [$net getName] has its sinks in one place and stays whole"
+    return {}
+  }
+  lassign $grouping halves centres
+  set sinks [concat {*}$halves]
 
   # FAR HALF
   lassign [$output getAvgXY] found driver_x driver_y
@@ -200,12 +227,19 @@ proc split_clock_net {net} {
   set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
 
   # COPY
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  # A net split in an earlier stage keeps its copy's name taken.
+  set suffix _split
+  set index 1
+  while {[$block findInst "[$driver getName]$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {
+    set suffix _split$index
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]$suffix"]
   foreach iterm [$driver getITerms] {
     if {![$iterm isInputSignal]} continue
     [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
   }
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
   $copy_net setSigType CLOCK
   [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
   foreach sink [lindex $halves $far] {

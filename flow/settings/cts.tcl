@@ -40,6 +40,10 @@ set clock_gate_pattern ICG*
 set clock_gate_max_sinks 16
 set clock_gate_max_span 20.0
 set clock_gate_drive 4
+# Clock nets split after the tree, by the slew estimate at SS and by the gap
+# between two groups of registers.
+set clock_split_slew 60.0
+set clock_split_gap 30.0
 # Leaves earlier than the 95th percentile of all registers by a whole step get
 # one delay buffer for each step, in two passes.
 set clock_trim_buffer BUFx4_ASAP7_75t_L
