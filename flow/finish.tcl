@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/settings/route.tcl
-load_stage 6_3_eco
+load_stage $::env(FLOW_FINAL_FROM)
 
 # FILL
 filler_placement $filler_cells

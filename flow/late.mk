@@ -1,8 +1,10 @@
 SCAN_FROM ?= 5_resize
 SCAN_NETLIST ?= $(FLOW_OUT)/5_1_scan.v
 SCAN_BROKEN_CHAIN ?= 7
+FINAL_FROM ?= 6_3_eco
 
 export FLOW_SCAN_FROM := $(SCAN_FROM)
+export FLOW_FINAL_FROM := $(FINAL_FROM)
 export FLOW_PYTHON
 
 .PHONY: scan cts global-route route eco final picture scan-shift scan-shift-fault
@@ -73,10 +75,11 @@ $(FLOW_OUT)/reports/6_3_eco_routed.txt: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6
 eco: $(FLOW_OUT)/reports/6_3_eco_routed.txt
 
 # FILL AND FINAL VIEWS
+# FINAL_FROM=6_2_route fills and streams the first route, without the ECO round.
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
 $(call content_stamp,6_final,$(FINAL_INPUTS))
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/$(FINAL_FROM).odb $(FLOW_STAMPS)/6_final.sha256 | $(FINAL_INPUTS)
 	$(FLOW_OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/6_final.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_final.log; false)
 
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
