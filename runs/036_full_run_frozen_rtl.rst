@@ -1,0 +1,99 @@
+Full run of the frozen RTL with clock net split
+===============================================
+
+We ran the RTL of commit be9016a, which holds the changes of record "Tall stripe
+slot release" and which we freeze, from synthesis to the GDS with the flow of
+commit 427982a. That flow changes two stages against the flow of record "Full
+run with scan input branches".
+
+- The clock tree stage splits clock nets once the tree is built, before the skew
+  trim, in two passes. A net is split when the slew estimate at SS of one of its
+  clock pins exceeds 60 ps, or when its registers part in two groups more than
+  30 um apart. A copy of the net's driver takes the group farther from the
+  driver, as in the ECO round of record "ECO round with a whole second route".
+- Design repair at global route keeps 40% of Liberty's slew limit and 20% of its
+  capacitance limit as margin.
+
+SS corner, four threads, detailed routing ten. Build folder outside the
+repository, started empty.
+
+Calibration of the split
+------------------------
+
+On the clock tree database of the RTL of 414a197 we compared the slew estimate of
+the clock tree stage with the extraction of the routed layout. The clock gate
+clones that the ECO round split read 70 to 112 ps at SS in the estimate, and 36
+clock nets exceeded 60 ps. The two leaves that sign-off found at 142.7 ps and
+69.4 ps at TT read only 50.4 and 48.0 ps in the estimate, since their wires
+were longer once routed. Their registers form two groups 44.3 and 38.1 um apart,
+and 15 register leaves of that tree have such a gap over 30 um. One pass of the
+split on that database split 51 nets (36 by slew, 15 by gap) and left three over
+60 ps in the estimate.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Other figures
+   * - Synthesis
+     -
+     -
+     -
+     - 184,549 cells
+   * - Floorplan
+     -
+     -
+     -
+     - die 388.368 x 280.800 um, core 384.048 x 276.480 um at 52%
+   * - Placement, before the resizer
+     - -153.9
+     - -64.10
+     - -52.4
+     - 273,704 instances, 64,787 um2
+   * - Resizer stage
+     - -54.3
+     - -0.21
+     - -52.4
+     - 273,673 instances, 64,784 um2
+   * - Clock tree stage
+     - -7.5
+     - -0.08
+     - -24.4
+     - 312,286 instances, 69,457 um2
+
+After the resizer stage 11 endpoints fail. The five worst are clock gate enables
+driven by ``column_valid_reg``, at up to -54.3 ps with ideal clocks. The clock tree
+stage clones the gates and builds their enable trees, and it ends at -7.5 ps. The
+placement target of -42 ps after the resizer, which the RTL of 414a197 met with
++0.1 ps, is missed here by 12.3 ps.
+
+Clock tree
+----------
+
+The split took 56 nets in its first pass (41 by slew, 15 by gap) and 9 in its
+second. The stage's clock report at SS gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL of 414a197, no split
+     - This run
+   * - ``clk_pix`` register arrival, SS (ps)
+     - 603.8 to 678.2
+     - 611.1 to 689.9
+   * - Register skew, SS (ps)
+     - 74.4
+     - 78.8
+   * - Port registers, SS (ps)
+     - 604.4 to 636.5
+     - 618.7 to 683.0
+   * - Largest clock pin slew, SS estimate (ps)
+     - 95.8
+     - 59.7

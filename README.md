@@ -116,9 +116,28 @@ sign-off run.
 - `runs/signoff.csv`: the main figures that the sign-off command's record check
   compares, written by `signoff run --record`.
 
+## RTL freeze
+
+The RTL is frozen at commit be9016a. The RTL, the bench and the model have not
+changed since that commit. The last RTL changes were those that runs asked for.
+
+| Change | Report line that asked for it | Run record |
+|---|---|---|
+| Macro arbitration of the coarse engine shortened | worst setup path at SS from `u_engine.u_bins_pack.fill[36]_reg` to `u_engine.client_chosen[13]_reg`, 36 cells in 878 ps, on the globally routed layout | Client choice |
+| Column issue of `u_fwd_low` and selects of `u_inverse` | the 30 worst register paths at SS without wires, in these two units, short of the 150 ps of slack set as the target | Lowpass and inverse path timing |
+| z2 slots and write queue words released as they are read, lattice fetch parity, inverse tail passes | `make bench-rate`: 4,414 cycles per 4,350 samples at 512 x 64, against 4,400 | Tall stripe slot release |
+
+At the freeze, coverage is 99.96% of lines and 99.84% of branches, and the
+mutants check kills 90% of all mutants and 85% in control logic (record "Tall
+stripe slot release"). The floorplan of this RTL gives a die of 388.368 x
+280.800 um (109,054 um2) and a core of 384.048 x 276.480 um at 52% utilization
+(run record "Full run of the frozen RTL with clock net split"). The size stays
+open at 184,549 cells in flat synthesis against the sign-off limit of 150,000, as
+`signoff/pending` states with its cause.
+
 ## Status
 
-The design is not signed off. RTL freeze is not declared. The whole sign-off
+The design is not signed off. RTL freeze is declared at commit be9016a. The whole sign-off
 command ran on the routed layout of the RTL of commit 414a197 and ended with
 `SIGNOFF FAIL`: 25 checks passed, clocks and record failed, and size, slack and
 electrical are open (run record "Whole sign-off run of the layout of 414a197").
