@@ -76,7 +76,7 @@ if {$step eq "global"} {
   # then leaves their nets alone, although sign-off judges their slew, which
   # reached 6.1 ns at the clock gate clones' SE pins. Repair runs with them free.
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
   reroute_nets [legalize_repaired design]
@@ -99,7 +99,7 @@ if {$step eq "global"} {
   # A hold buffer on a long scan hop drove 47.3 fF with a slew of 1.19 ns on the
   # layout of 98c3ac6, and no later step mends it.
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   global_route -start_incremental
   reroute_nets [legalize_repaired timing]

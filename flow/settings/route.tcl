@@ -15,12 +15,6 @@ set congestion_iterations 30
 set route_setup_iterations 300
 set route_buffer_percent 1
 set scan_branch_cell HB1xp67_ASAP7_75t_R
-# Design repair at global route keeps this margin, in percent, below Liberty's
-# slew and capacitance limits. Without it the routed layout of 414a197 had 287
-# pins over the slew limit at SS in sign-off, most behind hold and placement
-# buffers whose nets the extraction found longer than the global route.
-set route_slew_margin 40
-set route_cap_margin 20
 # Logic cells this close to a repaired cell, in microns, may move to make room.
 set legal_window 5.0
 
