@@ -97,3 +97,19 @@ second. The stage's clock report at SS gives the following.
    * - Largest clock pin slew, SS estimate (ps)
      - 95.8
      - 59.7
+
+Design repair margin at global route
+------------------------------------
+
+The first global route stage of this run, with the flow of commit 427982a, gave
+``repair_design`` 40% of the slew limit and 20% of the capacitance limit as
+margin, since the routed layout of 414a197 had 287 pins over the slew limit at SS
+in sign-off, most behind hold and placement buffers whose extracted nets were
+longer than their global routes. The global route had no overflow. The repair
+found 687 slew and 55 capacitance violations and inserted 1,439 buffers in 669
+nets, and legalization moved 5,769 cells, 171 of them over 10 um. Setup repair
+then started from -284.8 ps at SS at a register of
+``u_store.u_current_buffers``, against -108.2 ps at the same point on the layout
+of 414a197. It was still at -159.7 ps over its last 30 iterations and stopped at
+its 300th with an assertion in ``dbDatabase::commitEco``. We reverted the margin
+(commit f10903a) and ran the stage again from the same clock tree database.

@@ -30,14 +30,14 @@ not run yet.
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 185,176 cells in flat synthesis of cb615ca, which keeps the register arrays' names, against 177,428 before the client choice and datapath timing changes; the size check reads 185,130 on the final netlist of the RTL of 414a197, buffers and ties aside; 184,549 in flat synthesis of the RTL of be9016a | CI run, cb615ca; Full run with scan input branches, 414a197; CI run, be9016a |
+| Size | about 50,000 cells (sign-off allows 150,000) | 184,549 cells in flat synthesis of the frozen RTL, open; 185,130 by the size check on the final netlist of the RTL of 414a197, buffers and ties aside | Full run of the frozen RTL with clock net split, be9016a; Full run with scan input branches, 414a197 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
-| Outline | about 1.4:1 at 52% | core 384.26 x 276.48 um (1.39) at 52%, die 388.58 x 280.80 um (109,114 um2) | Full run with scan input branches, 414a197 |
-| Placed setup at SS, 842 ps | worst slack -42 ps or better | +0.1 ps after the resizer stage (TNS 0), -180.8 ps before it | Full run with scan input branches, 414a197 |
-| SLVT share | at most 32% of cells | 0.4% at placement (1,165 of 260,189 cells) | `scripts/check_floorplan.py`, Full run with scan input branches, 414a197 |
+| Outline | about 1.4:1 at 52% | core 384.05 x 276.48 um (1.39) at 52%, die 388.368 x 280.800 um (109,054 um2) | Full run of the frozen RTL with clock net split, be9016a |
+| Placed setup at SS, 842 ps | worst slack -42 ps or better | fail, -54.3 ps after the resizer stage (11 endpoints, TNS -0.21 ns) at clock gate enables with ideal clocks, -153.9 ps before it; -7.5 ps after the clock tree stage; on the RTL of 414a197 +0.1 ps | Full run of the frozen RTL with clock net split, be9016a |
+| SLVT share | at most 32% of cells | 0.5% at placement (1,199 of 259,943 cells) | `scripts/check_floorplan.py`, CI run, 64521fd |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Clock tree at SS | balanced tree | `clk_pix` registers 603.8 to 678.2 ps (74.4 ps), port registers 604.4 to 636.5 ps, largest clock pin slew 95.8 ps; setup -4.7 ps and hold -33.9 ps after the stage's repair | Full run with scan input branches, 414a197 |
+| Clock tree at SS | balanced tree | `clk_pix` registers 611.1 to 689.9 ps (78.8 ps), port registers 618.7 to 683.0 ps, largest clock pin slew 59.7 ps in the estimate after the clock net split (95.8 ps on the tree of 414a197 without it); setup -7.5 ps and hold -24.4 ps after the stage's repair | Full run of the frozen RTL with clock net split, be9016a |
 | Clock slew, extracted | 60 ps | fail before the ECO round, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over, the clocks check passing 21 of 24 items; after the round's clock net split no clock pin over 60 ps at TT in our own timing of the sign-off parasitics (largest 51.8 ps), the clocks check not yet reported | Whole sign-off run of the layout of 414a197, 0a16c5d; ECO round with a whole second route, e2efd3c |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
