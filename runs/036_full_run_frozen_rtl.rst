@@ -113,3 +113,37 @@ then started from -284.8 ps at SS at a register of
 of 414a197. It was still at -159.7 ps over its last 30 iterations and stopped at
 its 300th with an assertion in ``dbDatabase::commitEco``. We reverted the margin
 (commit f10903a) and ran the stage again from the same clock tree database.
+
+Clocks check on the ECO round's layout
+--------------------------------------
+
+We ran ``signoff run --only clocks`` on the layout of round 1 of record "ECO round
+with a whole second route" (RTL of 414a197, flow of e2efd3c), with its own output
+folder, beside this run. It took 3 hours 10 minutes and passed 24 of its 25
+items. The one failure is the pending row ``uele_dnr:clocks``, under which
+nothing failed any longer, so we removed the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Measured
+   * - Clock slew at TT, every mode
+     - 60 ps
+     - 51.1 ps at ``u_store.current_rotate_replica[0]_reg/CLK``, 0 of 48,421
+       pins over
+   * - Port register skew, ``clk_pix``, SS, func and bist
+     - 42.1 ps
+     - 35.7 ps
+   * - Port register skew, ``clk_ring``, SS
+     - 500 ps
+     - 12.5 ps
+   * - Mean ``clk_pix`` arrival, SS, TT, FF
+     -
+     - 576.5, 422.4 and 335.2 ps
+
+Our own timing of the sign-off parasitics of that layout had found 51.8 ps at TT
+(record "ECO round with a whole second route"), and our own extraction of it in this
+session gave the sign-off command's setup and hold figures at every corner to the
+tenth of a picosecond.

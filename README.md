@@ -38,7 +38,7 @@ not run yet.
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 611.1 to 689.9 ps (78.8 ps), port registers 618.7 to 683.0 ps, largest clock pin slew 59.7 ps in the estimate after the clock net split (95.8 ps on the tree of 414a197 without it); setup -7.5 ps and hold -24.4 ps after the stage's repair | Full run of the frozen RTL with clock net split, be9016a |
-| Clock slew, extracted | 60 ps | fail before the ECO round, 142.7 ps at TT at a register of `u_engine.u_vertical`, 36 of 48,421 clock pins over, the clocks check passing 21 of 24 items; after the round's clock net split no clock pin over 60 ps at TT in our own timing of the sign-off parasitics (largest 51.8 ps), the clocks check not yet reported | Whole sign-off run of the layout of 414a197, 0a16c5d; ECO round with a whole second route, e2efd3c |
+| Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
 | Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
 | Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB; the ECO round's whole second route 0 violations after 12 iterations, 1 hour 18 minutes at 29.6 GB | Full run with scan input branches, 414a197; ECO round with a whole second route, e2efd3c |
@@ -143,9 +143,10 @@ command ran on the routed layout of the RTL of commit 414a197 and ended with
 electrical are open (run record "Whole sign-off run of the layout of 414a197").
 The record check failed only for want of `runs/signoff.csv`, which is now
 committed. The ECO round then routed the layout again with 23 clock nets split;
-on its layout the drc, lvs, equiv and placement checks pass, and setup at SS, hold
-and slew still miss (run record "ECO round with a whole second route"). Setup at
-SS, hold, slew and the clocks check are open.
+on its layout the drc, lvs, equiv, placement and clocks checks pass, and setup at
+SS, hold and slew still miss (run records "ECO round with a whole second route" and
+"Full run of the frozen RTL with clock net split"). Setup at SS, hold and slew are
+open.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
@@ -196,11 +197,10 @@ Open, each in `signoff/pending` or the run records:
 - Slew and capacitance: 268 pins over the slew limit at SS and five over the
   capacitance limit after the ECO round, most of the worst behind its HB1xp67 wire
   buffers.
-- The clocks check. The ECO round's split leaves no clock pin over 60 ps at TT in
-  our own timing, but the sign-off command's clocks check has not yet reported on
-  that layout.
-- The size, 185,176 cells against the sign-off limit of 150,000 and the plan's
-  50,000.
+- The clocks check passes on the ECO round's layout of 414a197 but has not run on
+  a layout of the frozen RTL.
+- The size, 184,549 cells in flat synthesis of the frozen RTL against the
+  sign-off limit of 150,000 and the plan's 50,000.
 - Between stripes that follow each other the inverse's tail passes still wait at
   most 63 cycles for the next stripe to join them, and a later first column costs
   that stripe about 870 cycles. In the rate and workload runs the column comes 7
