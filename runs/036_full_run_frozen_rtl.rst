@@ -147,3 +147,48 @@ Our own timing of the sign-off parasitics of that layout had found 51.8 ps at TT
 (record "ECO round with a whole second route"), and our own extraction of it in this
 session gave the sign-off command's setup and hold figures at every corner to the
 tenth of a picosecond.
+
+Global route stage
+------------------
+
+The stage ran again without the margin (flow of commit f10903a) from the same clock
+tree database. The first global route had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - RTL of 414a197
+   * - First global route
+     - -107.4
+     - -8.67
+     - -37.5
+     - -175.1 / -134.8
+   * - Setup repair, start and end, own view
+     - -112.7 to +0.1
+     -
+     -
+     - -108.2 to +0.1
+   * - After the stage, 0 overflow
+     - -152.5
+     - -7.71
+     - +6.1
+     - -119.2 / -17.5
+
+Design repair inserted 223 buffers in 111 nets, and legalization after it moved
+1,597 cells. The stage branched 967 scan inputs, and hold repair reached +4.4 ps
+with no negative total after about 1,070 iterations and then worked on the margin
+of 10 ps until it stopped with RSZ-0064. Legalization after timing repair moved
+9,074 cells, 20 of them over 10 um and none over 22.2 um, and routed 19,548 nets
+again. The stage took about 80 minutes.
+
+The worst setup paths after the stage end at the enables of the clock gate clones
+of ``u_fwd_ref``, from ``u_fwd_ref.advance_reg`` through the enable tree, whose
+last buffer ``wire103099`` drives 48 gates and arrives 347.8 ps after the buffer
+before it, over the long wire between them. The clock net split added twelve
+copies of these gates to that enable net. The ECO
+round on the routed database, which repairs setup with extracted parasitics, did
+not run in this session.

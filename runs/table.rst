@@ -3,7 +3,7 @@ Run table
 
 Every flow run at the slow corner, four threads, with the record that explains it.
 Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C and 035 A
-reached the GDS. The setup figure of run 031 A is
+reached the GDS. The setup figures of runs 031 A and 036 A are
 the resizer's own view at the end of setup repair.
 
 .. list-table::
@@ -460,6 +460,26 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - ECO round with a whole second route
+   * - 036 A
+     - be9016a
+     - global route stage with design repair margins, stopped in setup repair
+     - -159.7
+     -
+     -
+     - 0
+     -
+     -
+     - Full run of the frozen RTL with clock net split
+   * - 036 B
+     - be9016a
+     - global route stage
+     - -152.5
+     - -7.71
+     - +6.1
+     - 0
+     -
+     - 69,722
+     - Full run of the frozen RTL with clock net split
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and
