@@ -39,8 +39,8 @@ not run yet.
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 611.1 to 689.9 ps (78.8 ps), port registers 618.7 to 683.0 ps, largest clock pin slew 59.7 ps in the estimate after the clock net split (95.8 ps on the tree of 414a197 without it); setup -7.5 ps and hold -24.4 ps after the stage's repair | Full run of the frozen RTL with clock net split, be9016a |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Global route | no overflow | no overflow in the first route; setup -175.1 ps and hold -134.8 ps with its parasitics, before repair | Full run with scan input branches, 414a197 |
-| Repair at global route | no overflow after repair | no overflow; setup -119.2 ps (TNS -1.46 ns) and hold -17.5 ps with global-route parasitics; the worst path has a net that the router took 59 um beyond its pins | Full run with scan input branches, 414a197 |
+| Global route | no overflow | no overflow in the first route; setup -107.4 ps and hold -37.5 ps with its parasitics, before repair | Full run of the frozen RTL with clock net split, be9016a |
+| Repair at global route | no overflow after repair | no overflow; setup -152.5 ps (TNS -7.71 ns) and hold +6.1 ps with global-route parasitics; the worst paths end at the enables of the clock gate clones of `u_fwd_ref`, behind a long enable wire; with 40% slew margin in design repair, setup repair stopped on an assertion at -159.7 ps | Full run of the frozen RTL with clock net split, be9016a |
 | Detailed route | no violation | 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB; the ECO round's whole second route 0 violations after 12 iterations, 1 hour 18 minutes at 29.6 GB | Full run with scan input branches, 414a197; ECO round with a whole second route, e2efd3c |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open, 52 of 63 items after the ECO round: setup -168.6 ps at SS in func and bist (405 of 101,968 endpoints) behind HB1xp67 wire buffers of the round's design repair, +84.6 ps at TT and +158.0 ps at FF; hold -3.2 ps at SS (2 endpoints), -7.7 ps at TT (8) and -23.1 ps at FF (23) in every mode; before the round setup -138.8 ps at SS and hold -32.1 ps at FF (100 endpoints) | ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Slew and capacitance, extracted | Liberty's limits | open, 1 of 19 items after the ECO round: 268 pins over the slew limit at SS, the worst 0.737 ns behind an HB1xp67 wire buffer, 139 at TT and 134 at FF; five pins over the capacitance limit, the worst 36.0 fF against 23.04 fF; before the round 287 pins at SS | ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
