@@ -69,8 +69,9 @@ read, and CI runs all three. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
 `.ci/run` on a clean clone with an empty `HOME` passed in 38 minutes on commit
 cb615ca while sign-off runs shared the machine, in 34 minutes on commit be9016a
-beside an ECO route, and in 31 minutes on commit 04b7108
-beside a global route stage. The aim of 20 minutes is missed. The mutants check
+beside an ECO route, in 31 minutes on commit 04b7108
+beside a global route stage, and in 32 minutes on commit d3ea756 beside a global
+route stage and a sign-off clocks check. The aim of 20 minutes is missed. The mutants check
 takes 12 minutes, and synthesis and placement of 185,000 cells take most of the rest.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
