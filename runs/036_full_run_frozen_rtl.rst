@@ -192,3 +192,55 @@ before it, over the long wire between them. The clock net split added twelve
 copies of these gates to that enable net. The ECO
 round on the routed database, which repairs setup with extracted parasitics, did
 not run in this session.
+
+Detailed route
+--------------
+
+Detailed routing ended with no violation after 13 iterations, in 1 hour 15 minutes of routing (1 hour 26 minutes for the stage) at ten threads, at a
+peak of 29.7 GB, from 86,742 violations after the first iteration. We then
+extracted the routed database with the platform's rules in our own session, as
+the ECO round does, and timed it at SS, TT and FF with the func constraints. On
+the ECO round's layout this session's same script gave the sign-off command's
+setup and hold figures at every corner. The sign-off command's slack, electrical
+and clocks checks have not run on this layout.
+
+.. list-table:: Slack of our own extraction of the routed layout, in ps
+   :header-rows: 1
+
+   * - Check
+     - This run
+     - RTL of 414a197, before the ECO round
+   * - setup, SS
+     - -173.0
+     - -138.8
+   * - setup, TT
+     - +10.2
+     - +90.2
+   * - setup, FF
+     - +121.2
+     - +163.9
+   * - hold, SS
+     - -9.2
+     - -20.4
+   * - hold, TT
+     - -11.7
+     - -12.0
+   * - hold, FF
+     - -17.7
+     - -32.1
+
+Setup TNS is -22.03 ns and hold TNS -0.85 ns. The worst setup paths end at the
+enables of the clock gate clones of ``u_fwd_ref``, as after the global route stage,
+and the worst hold at FF at a register of ``u_engine.u_horizontal``. With the same
+parasitics 323 pins exceed Liberty's slew limit at some corner, the worst
+``u_fwd_ref.u_gate.u_cell_clone48/ENA`` at 701 ps, on the same enable tree.
+
+In a session with only the TT Liberty loaded, no clock pin of the 51,334 exceeds
+60 ps, the largest 48.0 ps at ``u_engine.m2_word[112]_reg/CLK``. The clock net split
+of the clock tree stage thus keeps the clock slew within the specification's limit
+on the first route, where the layout of 414a197 had 142.7 ps before its ECO round.
+The slower setup at SS against that layout comes from the enable tree of the gate
+clones, to which the split added copies.
+
+The final stage filled and streamed this route (``FINAL_FROM=6_2_route``), which
+we ran by hand in the build folder.

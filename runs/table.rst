@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C and 035 A
+Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A and 036 B
 reached the GDS. The setup figures of runs 031 A and 036 A are
 the resizer's own view at the end of setup repair.
 
@@ -472,12 +472,12 @@ the resizer's own view at the end of setup repair.
      - Full run of the frozen RTL with clock net split
    * - 036 B
      - be9016a
-     - global route stage
-     - -152.5
-     - -7.71
-     - +6.1
+     - detailed route, GDS, own extraction
+     - -173.0
+     - -22.03
+     - -9.2
      - 0
-     -
+     - 0
      - 69,722
      - Full run of the frozen RTL with clock net split
 
