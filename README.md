@@ -10,9 +10,10 @@ placed flat in ASAP7 with twelve SRAM macros.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the M2 to M7 shapes of the routed GDS of the RTL of commit
-414a197, with the macro rows north and south (run record "Full run with scan input
-branches").
+The picture shows the M2 to M7 shapes of the routed GDS of the frozen RTL of
+commit be9016a, first route without the ECO round, with the macro rows north and
+south, drawn by `flow/gds_picture.py` (run record "Full run of the frozen RTL with
+clock net split").
 
 ## Targets and results
 
