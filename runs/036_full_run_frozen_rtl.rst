@@ -244,3 +244,7 @@ clones, to which the split added copies.
 
 The final stage filled and streamed this route (``FINAL_FROM=6_2_route``), which
 we ran by hand in the build folder.
+
+The scan shift simulation (``scripts/scan_shift.py`` at SS) passes on the final
+netlist of this layout: every one of the 32 chains, chain 0 with 240 ``clk_ring``
+flops and chains 1 to 31 with up to 1,557, returns its pattern at ``scan_out``.

@@ -37,7 +37,7 @@ not run yet.
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | fail, -54.3 ps after the resizer stage (11 endpoints, TNS -0.21 ns) at clock gate enables with ideal clocks, -153.9 ps before it; -7.5 ps after the clock tree stage; on the RTL of 414a197 +0.1 ps | Full run of the frozen RTL with clock net split, be9016a |
 | SLVT share | at most 32% of cells | 0.5% at placement (1,199 of 259,943 cells) | `scripts/check_floorplan.py`, CI run, 64521fd |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
-| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the frozen RTL, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with up to 1,557; pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Full run of the frozen RTL with clock net split, be9016a; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 611.1 to 689.9 ps (78.8 ps), port registers 618.7 to 683.0 ps, largest clock pin slew 59.7 ps in the estimate after the clock net split (95.8 ps on the tree of 414a197 without it); setup -7.5 ps and hold -24.4 ps after the stage's repair | Full run of the frozen RTL with clock net split, be9016a |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | no overflow in the first route; setup -107.4 ps and hold -37.5 ps with its parasitics, before repair | Full run of the frozen RTL with clock net split, be9016a |
