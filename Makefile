@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-assert coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-assert bench-extra coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
 
-ci: lint model bench bench-wrap bench-rate bench-assert coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
+ci: lint model bench bench-wrap bench-rate bench-assert bench-extra coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
 
 test: ci
 
@@ -72,6 +72,18 @@ bench-assert: $(WRAP_WORK)/obj/bench
 	  $(WRAP_WORK)/obj/bench +test=$$run > $(ASSERT_WORK)/$$run.log 2>&1; status=$$?; \
 	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(ASSERT_WORK)/$$run.log; then echo "$$run: pass"; \
 	  else tail -5 $(ASSERT_WORK)/$$run.log; echo "$$run: fail"; exit 1; fi; \
+	done
+
+# Runs beyond the sign-off bench, each on the assertion build
+EXTRA_WORK := build/bench_extra
+EXTRA_RUNS :=
+
+bench-extra: $(WRAP_WORK)/obj/bench
+	mkdir -p $(EXTRA_WORK)
+	for run in $(EXTRA_RUNS); do \
+	  $(WRAP_WORK)/obj/bench +test=$$run > $(EXTRA_WORK)/$$run.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(EXTRA_WORK)/$$run.log; then echo "$$run: pass"; \
+	  else tail -5 $(EXTRA_WORK)/$$run.log; echo "$$run: fail"; exit 1; fi; \
 	done
 
 coverage-mutants:
