@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-assert bench-extra coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-rate-geometries bench-assert bench-extra coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
 
-ci: lint model bench bench-wrap bench-rate bench-assert bench-extra coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
+ci: lint model bench bench-wrap bench-rate bench-rate-geometries bench-assert bench-extra coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
 
 test: ci
 
@@ -61,6 +61,20 @@ bench-rate: $(WRAP_WORK)/obj/bench
 	$(WRAP_WORK)/obj/bench +test=rate +rate_cases=$(RATE_CASES) > $(RATE_WORK)/run.log; status=$$?; \
 	  cat $(RATE_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/run.log && ! grep -q "BENCH FAIL" $(RATE_WORK)/run.log
+
+# The rate run on stripes of one geometry each, luma from W = 64 and chroma. Every
+# case set runs, and the target fails if any of them fails.
+RATE_GEOMETRIES := rate_luma_64 rate_luma_80 rate_luma_96 rate_luma_112 rate_luma_128 rate_luma_176 \
+  rate_luma_192 rate_luma_400 rate_luma_512 rate_chroma_512x16 rate_chroma_512x64 rate_chroma_256x32
+
+bench-rate-geometries: $(WRAP_WORK)/obj/bench
+	mkdir -p $(RATE_WORK)
+	failed=0; for cases in $(RATE_GEOMETRIES); do \
+	  $(WRAP_WORK)/obj/bench +test=rate +rate_cases=$$cases > $(RATE_WORK)/$$cases.log 2>&1; status=$$?; \
+	  grep -E "^rate: (worst|first)|FAIL" $(RATE_WORK)/$$cases.log; \
+	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/$$cases.log; then echo "$$cases: pass"; \
+	  else tail -3 $(RATE_WORK)/$$cases.log; echo "$$cases: fail"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # The sign-off bench's twelve runs again, with the assertions and the slot check
 ASSERT_WORK := build/bench_assert

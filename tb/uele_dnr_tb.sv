@@ -240,6 +240,7 @@ module uele_dnr_tb;
   int               rate_output_next;
   longint           rate_current_cycle [RECORD_LIMIT];
   longint           rate_output_cycle [RECORD_LIMIT];
+  longint           rate_first_output_cycle [RECORD_LIMIT];
 
   // COUNTER WRAP STATE
   int               wrap_width;
@@ -537,6 +538,9 @@ module uele_dnr_tb;
                        output_index, pix_sos, pix_eol, pix_eos));
       end
       row_end = output_index % width == width - 1;
+      if (output_index == 0 && stripes_completed < RECORD_LIMIT) begin
+        rate_first_output_cycle[stripes_completed] = cycle;
+      end
       output_index = output_index + 1;
       output_accepted = output_accepted + 1;
       since_output = 0;
@@ -1375,10 +1379,12 @@ module uele_dnr_tb;
   endtask
 
   // TEST RATE
-  // The workload's grain on stripes taller than its own, 512 x 64 unless +rate_cases
-  // names another case set. Each window runs from the middle of stripe k to the
-  // middle of stripe k + 2 for k from 1, so it crosses two stripe boundaries on the
-  // input and on the output, and the worst window is held to the limit.
+  // The workload's grain on stripes of one geometry, 512 x 64 unless +rate_cases
+  // names another case set, in chroma mode for chroma cases. Each window runs from
+  // the middle of stripe k to the middle of stripe k + 2 for k from 1, so it crosses
+  // two stripe boundaries on the input and on the output, and the worst window is
+  // held to the limit. So is the output from the first sample of stripe 1 to the
+  // first sample of the last stripe.
   task automatic test_rate();
     string cases;
     int samples;
@@ -1389,6 +1395,10 @@ module uele_dnr_tb;
     int line_cycles;
     int worst;
     int worst_first;
+    int span_samples;
+    longint span_cycles;
+    int span_line_cycles;
+    string kind;
     if (!$value$plusargs("rate_cases=%s", cases)) begin
       cases = "rate";
     end
@@ -1399,6 +1409,9 @@ module uele_dnr_tb;
     power_up();
     load_profile(0);
     commit_profile();
+    if (record_chroma[0] != 0) begin
+      set_chroma(1'b1);
+    end
     samples = 0;
     for (int stripe = 0; stripe < record_count; stripe++) begin
       rate_marks[stripe] = samples + samples_of(stripe) / 2;
@@ -1406,8 +1419,9 @@ module uele_dnr_tb;
       void'(start_instance(stripe, record_number[stripe], 1'b1));
     end
     rate_mark_count = record_count;
-    $display("rate: %0d stripes of %0d x %0d from the %s cases", record_count, record_width[0], record_height[0],
-             cases);
+    kind = record_chroma[0] != 0 ? "chroma" : "luma";
+    $display("rate: %0d %s stripes of %0d x %0d from the %s cases", record_count, kind, record_width[0],
+             record_height[0], cases);
     cycle_limit = cycle + 2 * longint'(samples) + 100000;
     wait_drained(2 * samples, "rate stripes");
     if (rate_current_next < rate_mark_count || rate_output_next < rate_mark_count) begin
@@ -1430,9 +1444,21 @@ module uele_dnr_tb;
     end
     $display("rate: worst %0d cycles per 4,350 samples, stripes %0d to %0d, limit %0d", worst, worst_first,
              worst_first + 2, LINE_CYCLES_LIMIT);
+    span_samples = 0;
+    for (int stripe = 1; stripe + 1 < record_count; stripe++) begin
+      span_samples = span_samples + samples_of(stripe);
+    end
+    span_cycles = rate_first_output_cycle[record_count - 1] - rate_first_output_cycle[1];
+    span_line_cycles = int'((span_cycles * LINE_SAMPLES + span_samples - 1) / span_samples);
+    $display("rate: first output samples of stripes 1 to %0d, %0d samples in %0d cycles, %0d per %0d, limit %0d",
+             record_count - 1, span_samples, span_cycles, span_line_cycles, LINE_SAMPLES, LINE_CYCLES_LIMIT);
     finish_checks();
     if (worst > LINE_CYCLES_LIMIT) begin
       fail($sformatf("%0d cycles per %0d samples, over %0d", worst, LINE_SAMPLES, LINE_CYCLES_LIMIT));
+    end
+    if (span_line_cycles > LINE_CYCLES_LIMIT) begin
+      fail($sformatf("%0d cycles per %0d samples from stripe 1 to stripe %0d, over %0d", span_line_cycles, LINE_SAMPLES,
+                     record_count - 1, LINE_CYCLES_LIMIT));
     end
   endtask
 

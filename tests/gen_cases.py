@@ -375,8 +375,37 @@ def rate(grain_bins):
     return cases
 
 
+def rate_geometry(grain_bins, name, seed, width, rows, count, chroma):
+    # The workload's grain and profile on count stripes of one geometry, three scenes in turn
+    rng = np.random.default_rng(seed)
+    cases = CaseSet(name, grain_bins)
+    blocks = [cases.block(*stripe_pair(rng, rows, width, 700, 600), chroma=chroma) for _ in range(3)]
+    profile = full_profile(rng, grain_bins, 160, 255)
+    profile[:, ::5] = 255
+    cases.profiles.append(profile_writes(profile))
+    for block in blocks:
+        cases.expect(block, profile)
+    for number in range(count):
+        cases.stripe(blocks[number % 3], number)
+    return cases
+
+
+# Stripes of one geometry for the rate at narrow widths and in chroma: name, width, rows, stripes, chroma
+RATE_GEOMETRIES = [("rate_luma_64", 64, 16, 6, False), ("rate_luma_80", 80, 16, 6, False),
+                   ("rate_luma_96", 96, 16, 6, False), ("rate_luma_112", 112, 16, 6, False),
+                   ("rate_luma_128", 128, 16, 6, False), ("rate_luma_176", 176, 16, 6, False),
+                   ("rate_luma_192", 192, 16, 6, False), ("rate_luma_400", 400, 16, 6, False),
+                   ("rate_luma_512", 512, 16, 6, False), ("rate_chroma_512x16", 512, 16, 10, True),
+                   ("rate_chroma_512x64", 512, 64, 4, True), ("rate_chroma_256x32", 256, 32, 6, True)]
+
+
+def rate_geometries(grain_bins):
+    return [rate_geometry(grain_bins, name, 1500 + index, width, rows, count, chroma)
+            for index, (name, width, rows, count, chroma) in enumerate(RATE_GEOMETRIES)]
+
+
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, profile_commit, bist, narrow_wide,
-         framing, stall_idle, odd_height, wrap, rate]
+         framing, stall_idle, odd_height, wrap, rate, rate_geometries]
 
 
 def main():
@@ -387,10 +416,11 @@ def main():
     for old in CASES.glob("*.hex"):
         old.unlink()
     for test in TESTS:
-        cases = test(arguments.grain_bins)
-        cases.write()
-        samples = sum(b["current"].size for b in cases.blocks)
-        print(f"{cases.name}: {len(cases.stripes)} stripes, {samples} samples per stream")
+        made = test(arguments.grain_bins)
+        for cases in made if isinstance(made, list) else [made]:
+            cases.write()
+            samples = sum(b["current"].size for b in cases.blocks)
+            print(f"{cases.name}: {len(cases.stripes)} stripes, {samples} samples per stream")
 
 
 if __name__ == "__main__":
