@@ -92,10 +92,11 @@ the reference window and 64 words of the current window.
 
 No line of samples or coefficients lives in flops. The largest state in flops is the
 coarse engine's horizontal lattice state (24 sequences) and the late pass's prefetch
-buffers, each under a few thousand bits. The prefetch buffers hold 2,664 bits in
-all. Each of the 17 buffers has two banks of one chunk, seven samples for the eight
+buffers, each under a few thousand bits. The prefetch buffers hold 3,996 bits in
+all. Each of the 17 buffers has three banks of one chunk, seven samples for the eight
 current positions and reference lines 4 to 8, five samples for reference lines 0 to
-3.
+3. The third bank takes the next row's first chunk while a short last chunk of a row
+is read, so the late pass starts the next block row without waiting for it.
 
 Coarse engine storage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -150,12 +151,17 @@ W = 512 it uses 381 of the 384 words in the upper halves of ``u_sram_delay_3`` t
 Row lifetimes set the slot counts. Only level 3 reads whole S values. It reads S
 rows 4k to 4k + 3 while the early pass delivers lowpass rows 8k + 8 and 8k + 9,
 before S row 4k + 4 is written, so S row n sits in slot n mod 4 and the engine holds
-its input while level 3 has not read S row n - 4. The side information and the
-level-2 requests use only the bin of S, which the engine computes as the shrinkage
-does and writes beside the S row. Bins row i is freed after the late pass has used
-it near current row 2i + 21. With H = D the late pass of a stripe waits at its start
-for reference row 4, so it runs up to ten S rows behind the engine, and bins row n
-sits in slot n mod 11. A level-2 record row n lives from about current row 4n + 4 to
+its input while level 3 has not read S row n - 4. Level 3 starts once S rows 4k to
+4k + 2 and the first word of S row 4k + 3 are written, and reads each later word of
+row 4k + 3 after it is written. Its fetches go before the reads of the two walks
+while the input waits for S row slot n - 4, and while the groups it has left, at
+eight cycles each and 32 cycles more, would outlast lowpass rows 8k + 8 and 8k + 9.
+So level 3 fits between the level-2 rows of a stripe 64 samples wide. The side
+information and the level-2 requests use only the bin of S, which the engine
+computes as the shrinkage does and writes beside the S row. Bins row i is freed
+after the late pass has used it near current row 2i + 21. With H = D the late pass of
+a stripe waits at its start for reference row 4, so it runs up to ten S rows behind
+the engine, and bins row n sits in slot n mod 11. A level-2 record row n lives from about current row 4n + 4 to
 4n + 23, which needs five. The level-2 parents of level-1 block row i are ready
 about five rows before the late pass needs them.
 
@@ -635,9 +641,11 @@ saves the inverter.
   cycle late. A block row's context is planned a cycle ahead of its prepare, from
   registered mirrored distances and bases. The store takes eight copies of its reset
   straight from the synchronizer, so it leaves reset with the other units. Its
-  reference ready is formed from registers and drops for one cycle after each
-  reference row end, and the reference window requests leave flops one cycle after
-  they are chosen.
+  reference ready is formed from registers, also for the next row's first word at a
+  row end, and drops for one cycle after each reference stripe end. The reference
+  window requests leave flops one cycle after they are chosen. The current write
+  queue holds three words and the reference write queue two, so the short last word
+  of a row waits beside the full word before it and neither link stops at a row end.
 - Level-1 forward passes. Every register holds the proven range of its value,
   which interval arithmetic over all 12-bit inputs gives as 13 bits for the vertical
   d, 14 bits for the vertical s and h and 15 bits for every horizontal value. The
@@ -777,15 +785,18 @@ Known weaknesses
   above 4,088 rows, whose completed height does not fit the 12-bit row count, were
   not tested.
 - Stripes taller than the workload's keep the rate with little margin. The rate
-  run takes 4,388 cycles per 4,350 samples at 512 x 64 and the workload's stripes
-  4,388. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
+  run takes 4,362 cycles per 4,350 samples at 512 x 64 and the workload's stripes
+  4,370. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
   at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
   do not fit the bench's sample arrays (run record "Tall stripe slot release").
-- With stripes of 16 rows (H = D) the late pass sets the rate. A block row takes
-  about 1,030 cycles instead of 1,024, most of the difference at its start, where the
-  sample delay's buffers wait for the new row's first chunk because the last chunk
-  of a 512-sample row holds one sample and a bank. The workload run stays within
-  4,400 cycles per 4,350 samples.
+- Stripes of 16 rows (H = D) keep the rate with the least margin. The rate runs on
+  stripes of one geometry (``make bench-rate-geometries``) take 4,365 to 4,399
+  cycles per 4,350 samples on luma stripes of 16 rows at the nine widths from 64 to
+  512 that they run, the most at W = 112, and 4,365 to 4,395 on chroma stripes of
+  512 x 16, 512 x 64 and 256 x 32, the most at 512 x 16. The reference of a stripe
+  of 16 rows may start only once its current stripe is complete, so at the start of
+  each stripe the late pass waits a few cycles for the reference rows it reads. The
+  other legal widths were not run.
 - Between stripes that follow each other the inverse's tail passes wait at most 63
   cycles for the next stripe to join them. If the next stripe's first column comes
   later, the tail passes run alone and the next stripe leaves about 870 cycles late.

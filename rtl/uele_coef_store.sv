@@ -235,18 +235,24 @@ module uele_coef_store (
   end
 
   // CURRENT WRITE QUEUE
-  logic [251:0] current_queue_data [2];
-  logic [5:0]   current_queue_macro [2];        // one-hot macro of the word's slot
-  logic [7:0]   current_queue_address [2];
-  logic [8:0]   current_queue_global [2];
-  logic [7:0]   current_queue_release_block [2]; // last reader of the slot's previous row
-  logic [9:0]   current_queue_word_end [2];      // columns up to the word's end
-  logic         current_queue_row_end [2];
-  logic         current_queue_head;
-  logic [3:0]   current_queue_head_replica;   // current_queue_head, one copy per 63 data bits
-  logic         current_queue_tail;
+  // Three entries, so that the short last word of a row and the full word before it can both wait for
+  // their writes while the next row's first word is assembled.
+  logic [251:0] current_queue_data [3];
+  logic [5:0]   current_queue_macro [3];        // one-hot macro of the word's slot
+  logic [7:0]   current_queue_address [3];
+  logic [8:0]   current_queue_global [3];
+  logic [7:0]   current_queue_release_block [3]; // last reader of the slot's previous row
+  logic [9:0]   current_queue_word_end [3];      // columns up to the word's end
+  logic         current_queue_row_end [3];
+  logic [1:0]   current_queue_head;
+  logic [1:0]   current_queue_head_replica [4]; // current_queue_head, one copy per 63 data bits
+  logic [1:0]   current_queue_tail;
   logic [1:0]   current_queue_count;
   logic [1:0]   current_queue_count_next;
+
+  function automatic logic [1:0] queue_following(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
   logic         current_write_issue;
   logic         current_write_wanted;
   logic [5:0]   current_write_macro;
@@ -287,7 +293,7 @@ module uele_coef_store (
 
   assign current_queue_count_next = current_queue_count + {1'b0, current_complete} - {1'b0, current_write_issue};
 
-  logic [1:0] current_queue_released;
+  logic [2:0] current_queue_released;
 
   assign current_write_macro = current_queue_macro[current_queue_head];
   assign current_write_address = current_queue_address[current_queue_head];
@@ -295,7 +301,7 @@ module uele_coef_store (
   // Both entries are checked, and the head chooses the result. The word is free once the delay group has
   // read the slot's previous row past it, which comes before the late pass takes those columns.
   always_comb begin
-    for (int q = 0; q < 2; q++)
+    for (int q = 0; q < 3; q++)
       current_queue_released[q] = released(current_queue_release_block[q], current_queue_word_end[q],
                                            late_block, late_taken) |
                                   (progress_valid & released(current_queue_release_block[q], current_queue_word_end[q],
@@ -306,17 +312,19 @@ module uele_coef_store (
 
   always_ff @(posedge clk) begin
     if (reset_replica[1]) begin
-      current_queue_head <= 1'b0;
-      current_queue_head_replica <= 4'd0;
-      current_queue_tail <= 1'b0;
+      current_queue_head <= 2'd0;
+      for (int k = 0; k < 4; k++)
+        current_queue_head_replica[k] <= 2'd0;
+      current_queue_tail <= 2'd0;
       current_queue_count <= 2'd0;
       current_written <= 9'd0;
     end else begin
       if (current_complete)
-        current_queue_tail <= ~current_queue_tail;
+        current_queue_tail <= queue_following(current_queue_tail);
       if (current_write_issue) begin
-        current_queue_head <= ~current_queue_head;
-        current_queue_head_replica <= ~current_queue_head_replica;
+        current_queue_head <= queue_following(current_queue_head);
+        for (int k = 0; k < 4; k++)
+          current_queue_head_replica[k] <= queue_following(current_queue_head_replica[k]);
         if (current_queue_row_end[current_queue_head])
           current_written <= current_queue_global[current_queue_head] + 9'd1;
       end
@@ -412,7 +420,7 @@ module uele_coef_store (
     if (reset_replica[1])
       cur_ready <= 1'b0;
     else
-      cur_ready <= (current_queue_count_next != 2'd2) & (current_active | ~stripe_valid[current_entry]);
+      cur_ready <= (current_queue_count_next != 2'd3) & (current_active | ~stripe_valid[current_entry]);
   end
 
   // REFERENCE WRITER
@@ -434,6 +442,7 @@ module uele_coef_store (
   logic [3:0]   reference_line_following;
   logic [8:0]   reference_global;
   logic [7:0]   reference_release_block;      // last reader of the line's previous row
+  logic [7:0]   reference_release_block_following; // the same for the next row
   logic         reference_settled;            // reference_global and reference_release_block are current
   logic         reference_window;             // line 0 to 3, ten samples a word
   logic         reference_last_column;
@@ -560,6 +569,7 @@ module uele_coef_store (
   always_ff @(posedge clk) begin
     reference_global <= reference_global_next;
     reference_release_block <= 8'((reference_global_next - 9'd6) >> 1);
+    reference_release_block_following <= 8'((reference_global_next - 9'd5) >> 1);
     if (reset_replica[2])
       reference_settled <= 1'b0;
     else
@@ -576,6 +586,8 @@ module uele_coef_store (
   end
 
   // REFERENCE WRITE QUEUE
+  // The head is written to the macros. A word completed while the head waits goes to the spare entry, which
+  // moves to the head when the head is written, so the short last word of a row does not hold the link.
   logic [251:0] reference_queue_data;
   logic [3:0]   reference_queue_line;
   logic [5:0]   reference_queue_macro;       // one-hot delay macro of lines 4 to 8, 0 for the window
@@ -584,28 +596,52 @@ module uele_coef_store (
   logic [9:0]   reference_queue_columns;     // columns of the row written with this word
   logic         reference_queue_row_end;
   logic         reference_queue_full;
-  logic         reference_queue_kept;        // full and not written in this cycle
+  logic [251:0] reference_spare_data;
+  logic [3:0]   reference_spare_line;
+  logic [5:0]   reference_spare_word;
+  logic [8:0]   reference_spare_global;
+  logic [9:0]   reference_spare_columns;
+  logic         reference_spare_row_end;
+  logic         reference_spare_full;
+  logic         reference_queue_kept;        // both entries full and the head not written in this cycle
+  logic         reference_queue_one_kept;    // one entry full after this cycle, before a completion
+  logic         reference_head_load;         // the head takes a word in this cycle
+  logic         reference_head_from_spare;
   logic         reference_write_issue;
   logic [8:0]   reference_written;            // row being written
   logic [9:0]   reference_written_columns;    // its columns in the macros
 
+  assign reference_queue_kept = reference_spare_full & ~reference_write_issue;
+  assign reference_queue_one_kept = reference_spare_full | (reference_queue_full & ~reference_write_issue);
+  assign reference_head_from_spare = reference_spare_full & reference_write_issue;
+  assign reference_head_load = reference_head_from_spare |
+                               (reference_complete & (~reference_queue_full | reference_write_issue));
+
   always_ff @(posedge clk) begin
-    if (reference_complete) begin
-      reference_queue_data <= reference_completed_word;
-      reference_queue_line <= reference_line;
-      reference_queue_macro <= reference_window ? 6'd0 : 6'd1 << (reference_line - 4'd4);
-      reference_queue_word <= reference_word;
-      reference_queue_global <= reference_global;
-      reference_queue_columns <= reference_column_following;
-      reference_queue_row_end <= reference_last_column;
+    if (reference_head_load) begin
+      reference_queue_data <= reference_head_from_spare ? reference_spare_data : reference_completed_word;
+      reference_queue_line <= reference_head_from_spare ? reference_spare_line : reference_line;
+      reference_queue_macro <= (reference_head_from_spare ? reference_spare_line < 4'd4 : reference_window) ? 6'd0 :
+                               6'd1 << ((reference_head_from_spare ? reference_spare_line : reference_line) - 4'd4);
+      reference_queue_word <= reference_head_from_spare ? reference_spare_word : reference_word;
+      reference_queue_global <= reference_head_from_spare ? reference_spare_global : reference_global;
+      reference_queue_columns <= reference_head_from_spare ? reference_spare_columns : reference_column_following;
+      reference_queue_row_end <= reference_head_from_spare ? reference_spare_row_end : reference_last_column;
+    end
+    if (reference_complete && !(reference_head_load && !reference_head_from_spare)) begin
+      reference_spare_data <= reference_completed_word;
+      reference_spare_line <= reference_line;
+      reference_spare_word <= reference_word;
+      reference_spare_global <= reference_global;
+      reference_spare_columns <= reference_column_following;
+      reference_spare_row_end <= reference_last_column;
     end
   end
-
-  assign reference_queue_kept = reference_queue_full & ~reference_write_issue;
 
   always_ff @(posedge clk) begin
     if (reset_replica[2]) begin
       reference_queue_full <= 1'b0;
+      reference_spare_full <= 1'b0;
       reference_written <= 9'd0;
       reference_written_columns <= 10'd0;
     end else begin
@@ -618,19 +654,24 @@ module uele_coef_store (
           reference_written_columns <= reference_queue_columns;
         end
       end
-      reference_queue_full <= reference_queue_kept | reference_complete;
+      reference_queue_full <= (reference_queue_full & ~reference_write_issue) | reference_head_load;
+      reference_spare_full <= reference_queue_kept | (reference_complete & ~reference_head_load) |
+                              (reference_complete & reference_head_from_spare);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_replica[2] && reference_complete)
       assert (!reference_queue_kept);
+    if (!reset_replica[2] && reference_write_issue)
+      assert (reference_queue_full);
   end
 
   // REFERENCE READY
   // The ready register looks at the position after this cycle. Within a row that position is the current
-  // one or the next column, so both cases are formed from registers and the take chooses between them.
-  // After the last column of a row the ready drops for a cycle, and the new row's values settle.
+  // one or the next column, and after the last column of a row it is the next row's first column, so each
+  // case is formed from registers and the take chooses between them. After the last row of a stripe the
+  // ready drops for a cycle, and the next stripe's geometry settles.
   logic       reference_lag;
   logic       reference_free;
   logic       reference_free_following;
@@ -641,6 +682,9 @@ module uele_coef_store (
   logic [9:0] reference_word_end;
   logic [9:0] reference_following_end;
   logic       reference_following_last_column;
+  logic       reference_lag_row_following;
+  logic       reference_free_row_following;
+  logic [9:0] reference_row_following_end;
 
   // Row q waits for current row q + 15 of its stripe, or the stripe's end
   assign reference_lag = geometry_height_known |
@@ -658,9 +702,21 @@ module uele_coef_store (
 
   assign reference_stay_ready = reference_settled & geometry_valid & reference_lag & reference_free &
                                 (~reference_queue_kept | ~reference_may_complete);
-  assign reference_step_ready = reference_settled & geometry_valid & reference_lag & ~reference_last_column &
-                                (reference_complete ? reference_free_following : reference_free) &
-                                (~(reference_queue_kept | reference_complete) | ~reference_step_may_complete);
+  // The next row's first word, for a take of the last column
+  assign reference_lag_row_following = geometry_height_known |
+                                       ((reference_entry == current_entry) & (current_rows > reference_row_lag));
+  assign reference_row_following_end = (reference_line_following < 4'd4) ? 10'd10 : 10'd21;
+  assign reference_free_row_following = released(reference_release_block_following, reference_row_following_end,
+                                                 late_block, late_taken);
+
+  assign reference_step_ready = reference_settled & geometry_valid &
+                                (reference_last_column ? ~reference_last_row & reference_lag_row_following &
+                                                         reference_free_row_following
+                                                       : reference_lag &
+                                                         (reference_complete ? reference_free_following
+                                                                             : reference_free)) &
+                                (~(reference_queue_kept | (reference_complete & reference_queue_one_kept)) |
+                                 ~reference_step_may_complete);
 
   always_ff @(posedge clk) begin
     if (reset_replica[2])
@@ -1779,7 +1835,7 @@ module uele_coef_store (
 
   // BUSY
   always_comb begin
-    busy = current_active | (current_queue_count != 2'd0) | reference_queue_full | column_valid;
+    busy = current_active | (current_queue_count != 2'd0) | reference_queue_full | reference_spare_full | column_valid;
     for (int k = 0; k < 4; k++)
       busy = busy | stripe_valid[k];
   end

@@ -82,7 +82,8 @@ module uele_engine_l23 #(
   // The level-2 requests keep the coarse requests going, and with them the rate of
   // stripes taller than 16 rows. Their group read needs macros 3 to 5 at once, so
   // it comes before the side signal read, and both request reads come before the
-  // level-3 fetch.
+  // level-3 fetch. All four yield to the level-3 fetch while level 3 is
+  // urgent (see the level-3 rows).
   localparam int CLIENT_SIDE_GROUP = 9;
   localparam int CLIENT_REQUEST_GROUP = 10;
   localparam int CLIENT_SIDE_SIGNAL = 11;
@@ -509,10 +510,14 @@ module uele_engine_l23 #(
   // ==========================================================================
   // LEVEL-3 ROWS
   // ==========================================================================
-  // Level-3 row k runs down S rows 4k to 4k + 3 once they are written, tree a
-  // on rows 4k and 4k + 2, tree b on 4k + 1 and 4k + 3, group by group of four
-  // S columns with the two trees interleaved. It starts only when the level-2
-  // requests have read the m3' row two rows back, whose buffer it overwrites.
+  // Level-3 row k runs down S rows 4k to 4k + 3, tree a on rows 4k and 4k + 2,
+  // tree b on 4k + 1 and 4k + 3, group by group of four S columns with the two
+  // trees interleaved. It starts when the level-2 requests have read the m3' row
+  // two rows back, whose buffer it overwrites, and S rows 4k to 4k + 2 and the
+  // first word of S row 4k + 3 are written. A tree-b fetch waits for the word of
+  // row 4k + 3 that it reads, and the last group for the whole row, so the row
+  // counts never pass each other. The level-3 row then overlaps the end of the
+  // level-2 row, which stripes 64 samples wide need to keep the rate.
   logic        level3_active;
   logic [1:0]  level3_entry;
   logic [5:0]  level3_group;
@@ -526,6 +531,10 @@ module uele_engine_l23 #(
   logic        level3_start;
   logic        level3_advance;
   logic [11:0] level3_lead;             // level2_rows_written - 4 level3_row
+  logic [4:0]  s_words_written;         // words of the S row in progress written
+  logic        level3_priority;         // the level-3 fetch goes before the walks' reads
+  logic        walks_yield;
+  logic        level3_words_ready;      // the S row 4k + 3 words of the group are written
   logic [11:0] level3_gap;              // 2 level3_row - request_rows_done
   logic [1:0]  level3_records;
   logic        level3_last_group;
@@ -536,7 +545,29 @@ module uele_engine_l23 #(
   logic [9:0]  level3_location [4];
 
   assign level3_local = 12'({level3_row, 2'b00}) - stripe_base[level3_entry];
-  assign level3_start = !level3_active && level3_lead >= 12'd4 && level3_gap <= 12'd2;
+  assign level3_start = !level3_active && level3_gap <= 12'd2 &&
+                        (level3_lead >= 12'd4 || (level3_lead == 12'd3 && s_words_written != 5'd0));
+  // Level 3 is urgent while the input waits for the S row slot, and when its
+  // remaining groups, at eight cycles each and a margin, would outlast the
+  // input's rows without level-2 fetches. The level-3 row's width stands for
+  // the input's, which only moves the priority.
+  logic [10:0] level3_cycles_needed;
+  logic [10:0] level3_cycles_left;
+
+  assign level3_cycles_needed = {1'b0, 7'(level3_groups - {1'b0, level3_group}), 3'b000} + 11'd32;
+  assign level3_cycles_left = (input_next_row[0] ? {1'b0, level3_groups, 3'b000} : {level3_groups, 4'b0000}) -
+                              {2'b00, input_next_column};
+
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_FETCH])
+      level3_priority <= 1'b0;
+    else
+      level3_priority <= level3_active && !level3_advance &&
+                         (input_next_row[1] ? level3_row_lead >= 12'(S_SLOTS) : level3_cycles_needed >= level3_cycles_left);
+  end
+
+  assign level3_words_ready = level3_lead >= 12'd4 ||
+                              (!level3_last_group && s_words_written > {1'b0, level3_group[5:2]});
   assign level3_advance = client_grant[CLIENT_FETCH_3] && level3_tree && level3_last_group;
   assign level3_last_group = {1'b0, level3_group} == level3_groups - 7'd1;
   assign level3_records = !level3_tree ? 2'd0 : (!level3_chroma ? 2'd1 : (level3_group[0] ? 2'd2 : 2'd0));
@@ -577,6 +608,9 @@ module uele_engine_l23 #(
         level3_groups <= 7'(stripe_width[level3_entry] >> 3);
         level3_chroma <= stripe_chroma[level3_entry];
         level3_first_row <= level3_local == 12'd0;
+        level3_last_row <= stripe_complete[level3_entry] && level3_local + 12'd4 == stripe_rows[level3_entry];
+      end else if (level3_active) begin
+        // The stripe's height may become known after an early start
         level3_last_row <= stripe_complete[level3_entry] && level3_local + 12'd4 == stripe_rows[level3_entry];
       end
       if (client_grant[CLIENT_FETCH_3]) begin
@@ -657,8 +691,9 @@ module uele_engine_l23 #(
   logic level2_quiet;
   assign level2_quiet = !input_next_row[1] || !lowpass_valid || !lowpass_ready;
   assign fetch_want_3 = !fetch_skip && fetch_free && job_count == 2'd0 && !job_push && level3_active && level3_credit &&
-                        level2_quiet;
+                        level2_quiet && (!level3_tree || level3_words_ready);
   assign fetch_go = client_grant[CLIENT_FETCH] || client_grant[CLIENT_FETCH_3];
+  assign walks_yield = level3_priority && !fetch_skip;
   assign job_pop = client_grant[CLIENT_FETCH];
 
   logic [MACROS-1:0] fetch_mask;
@@ -1331,6 +1366,17 @@ module uele_engine_l23 #(
 
   always_ff @(posedge clk) begin
     s_base <= s_base_next;
+  end
+
+  // Words of the row in progress, counted at their grants. The count of a
+  // row ends with its row_done, two cycles after its last grant.
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_S])
+      s_words_written <= 5'd0;
+    else if (s_row_done)
+      s_words_written <= client_grant[CLIENT_S_WRITE] ? 5'd1 : 5'd0;
+    else if (client_grant[CLIENT_S_WRITE])
+      s_words_written <= s_words_written + 5'd1;
   end
 
   uele_engine_pack #(
@@ -2663,15 +2709,15 @@ module uele_engine_l23 #(
     client_mask[CLIENT_M2_WRITE] = {2'b00, 6'(6'b001000 << m2_macro)};
     client_request[CLIENT_FETCH] = fetch_want;
     client_mask[CLIENT_FETCH] = fetch_mask;
-    client_request[CLIENT_SIDE_GROUP] = side_walk_group;
+    client_request[CLIENT_SIDE_GROUP] = side_walk_group && !walks_yield;
     client_mask[CLIENT_SIDE_GROUP] = 8'b0011_1000;
-    client_request[CLIENT_SIDE_SIGNAL] = side_walk_signal;
+    client_request[CLIENT_SIDE_SIGNAL] = side_walk_signal && !walks_yield;
     client_mask[CLIENT_SIDE_SIGNAL] = {2'b00, 6'(6'b001000 << side_signal_macro)};
     client_request[CLIENT_FETCH_3] = fetch_want_3;
     client_mask[CLIENT_FETCH_3] = fetch_mask_3;
-    client_request[CLIENT_REQUEST_GROUP] = request_walk_group;
+    client_request[CLIENT_REQUEST_GROUP] = request_walk_group && !walks_yield;
     client_mask[CLIENT_REQUEST_GROUP] = 8'b0011_1000;
-    client_request[CLIENT_REQUEST_SIGNAL] = request_walk_signal;
+    client_request[CLIENT_REQUEST_SIGNAL] = request_walk_signal && !walks_yield;
     client_mask[CLIENT_REQUEST_SIGNAL] = {2'b00, 6'(6'b001000 << request_signal_macro)};
     client_request[CLIENT_PARENT_READ] = parent_request;
     client_mask[CLIENT_PARENT_READ] = 8'b1000_0000;

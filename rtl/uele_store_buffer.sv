@@ -1,4 +1,4 @@
-// Prefetch buffers of stored rows read in step: two chunk banks per lane filled in turn, one sample a column.
+// Prefetch buffers of stored rows read in step: three chunk banks per lane filled in turn, one sample a column.
 module uele_store_buffer #(
   parameter int SIZE = 7,                     // samples in one chunk
   parameter int LANES = 1                     // rows consumed together
@@ -14,29 +14,34 @@ module uele_store_buffer #(
   output logic [LANES-1:0]                       low      // may take the next chunk
 );
 
+  localparam int BANKS = 3;
   localparam int COUNT_WIDTH = $clog2(SIZE + 1);
   localparam int INDEX_WIDTH = $clog2(SIZE);
   localparam int SELECT_COPIES = (LANES + 3) / 4;   // one per four lanes
 
-  logic [11:0]            bank [LANES][2][SIZE];
-  logic                   bank_full [LANES][2];
-  logic                   write_bank [LANES];
-  logic [COUNT_WIDTH-1:0] bank_count [2];
-  logic                   read_bank;
+  function automatic logic [1:0] bank_following(input logic [1:0] b);
+    return (b == 2'(BANKS - 1)) ? 2'd0 : b + 2'd1;
+  endfunction
+
+  logic [11:0]            bank [LANES][BANKS][SIZE];
+  logic                   bank_full [LANES][BANKS];
+  logic [1:0]             write_bank [LANES];
+  logic [COUNT_WIDTH-1:0] bank_count [BANKS];
+  logic [1:0]             read_bank;
   logic [INDEX_WIDTH-1:0] read_index;
   logic                   read_last;
-  logic [SELECT_COPIES-1:0][2*SIZE-1:0] read_position_replica;
+  logic [SELECT_COPIES-1:0][BANKS*SIZE-1:0] read_position_replica;
 
   // The lanes consume together and load the same chunk sequence, so the k-th chunk of every lane sits in
-  // bank k mod 2 with the same count, and one read position serves all lanes. It is kept decoded, bit
+  // bank k mod 3 with the same count, and one read position serves all lanes. It is kept decoded, bit
   // SIZE * read_bank + read_index, in one copy per four lanes. Each copy has a process of its own, so that
   // synthesis keeps the copies apart.
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_position_copy
     always_ff @(posedge clk) begin
       if (reset)
-        read_position_replica[c] <= (2*SIZE)'(1);
+        read_position_replica[c] <= (BANKS*SIZE)'(1);
       else if (consume && read_last)
-        read_position_replica[c] <= read_bank ? (2*SIZE)'(1) : (2*SIZE)'(1) << SIZE;
+        read_position_replica[c] <= (BANKS*SIZE)'(1) << (SIZE * 32'(bank_following(read_bank)));
       else if (consume)
         read_position_replica[c] <= read_position_replica[c] << 1;
     end
@@ -46,7 +51,7 @@ module uele_store_buffer #(
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       head[12*i +: 12] = 12'd0;
-      for (int j = 0; j < 2; j++)
+      for (int j = 0; j < BANKS; j++)
         for (int k = 0; k < SIZE; k++)
           head[12*i +: 12] = head[12*i +: 12] | ({12{read_position_replica[i / 4][SIZE*j + k]}} & bank[i][j][k]);
       available[i] = bank_full[i][read_bank];
@@ -57,7 +62,8 @@ module uele_store_buffer #(
   assign read_last = COUNT_WIDTH'(read_index) + COUNT_WIDTH'(1) == bank_count[read_bank];
 
   // BANKS
-  // A short last chunk of a row is followed by the next row's first chunk in the other bank, so rows follow
+  // A short last chunk of a row holds too few samples to cover the fetch of the chunk after it. With three
+  // banks the next row's first chunk is fetched while the row's last two chunks are read, so rows follow
   // each other without a gap.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++)
@@ -72,23 +78,23 @@ module uele_store_buffer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int i = 0; i < LANES; i++) begin
-        bank_full[i][0] <= 1'b0;
-        bank_full[i][1] <= 1'b0;
-        write_bank[i] <= 1'b0;
+        for (int j = 0; j < BANKS; j++)
+          bank_full[i][j] <= 1'b0;
+        write_bank[i] <= 2'd0;
       end
-      read_bank <= 1'b0;
+      read_bank <= 2'd0;
       read_index <= '0;
     end else begin
       for (int i = 0; i < LANES; i++)
         if (load[i]) begin
           bank_full[i][write_bank[i]] <= 1'b1;
-          write_bank[i] <= ~write_bank[i];
+          write_bank[i] <= bank_following(write_bank[i]);
         end
       if (consume) begin
         if (read_last) begin
           for (int i = 0; i < LANES; i++)
             bank_full[i][read_bank] <= 1'b0;
-          read_bank <= ~read_bank;
+          read_bank <= bank_following(read_bank);
           read_index <= '0;
         end else begin
           read_index <= read_index + INDEX_WIDTH'(1);
@@ -108,7 +114,7 @@ module uele_store_buffer #(
     end
     for (int c = 0; c < SELECT_COPIES; c++)
       if (!reset && consume)
-        assert (read_position_replica[c] == (2*SIZE)'(1) << (SIZE * 32'(read_bank) + 32'(read_index)));
+        assert (read_position_replica[c] == (BANKS*SIZE)'(1) << (SIZE * 32'(read_bank) + 32'(read_index)));
   end
 
 endmodule
