@@ -239,12 +239,12 @@ Reference lag
 -------------
 
 The reference stream runs D = 16 rows behind the current stream. A reference sample
-of row q of a stripe is accepted only after row q + D - 1 of the current stripe has
-been accepted, or after the whole current stripe has been accepted. So ``ref_ready``
-stays low for the first D rows of each stripe after reset, and the reference of one
-stripe overlaps the current stream of the next. Each stripe finishes by itself. After
-``cur_eos`` the block accepts the rest of the reference stripe and delivers the whole
-output stripe without further current input.
+of row q of a stripe is accepted only at a clock edge after the one that accepted
+the last sample of row q + D - 1 of the current stripe, or of the whole current
+stripe. So ``ref_ready`` stays low for the first D rows of each stripe after reset,
+and the reference of one stripe overlaps the current stream of the next. Each stripe
+finishes by itself. After ``cur_eos`` the block accepts the rest of the reference
+stripe and delivers the whole output stripe without further current input.
 
 Pass-through bus
 ----------------
@@ -288,7 +288,8 @@ A node passes every word that is a response, or a request for another node, to
 performed and leaves on ``ring_out`` as a response with the same node, address and
 write bit. A read response carries the register's value. A write response echoes
 the write data. The node takes one request at a time. While it is performing one,
-``ring_in_ready`` is low.
+``ring_in_ready`` is low. Words leave ``ring_out`` in the order they were taken, a
+response in the place of its request.
 
 .. list-table::
    :header-rows: 1
@@ -332,24 +333,26 @@ domain and are reached through the crossing.
      - ``CONTROL``
      - RW
      - 0
-     - [0] chroma: 0 for luma, 1 for interleaved 4:2:2 chroma
+     - [0] chroma: 0 for luma, 1 for interleaved 4:2:2 chroma, read with each
+       stripe's first current sample; a stripe keeps its mode
    * - 0x005
      - ``STATUS``
      - R, W1C
      - 0
      - [0] current framing error, [1] reference framing error, [2] stripe number
-       mismatch, [3] write refused, [4] shadow write during commit
+       mismatch, [3] ``BIST_CONTROL`` write refused, [4] shadow write during commit
    * - 0x006
      - ``COMMIT``
      - RW
      - 0
      - write [0] = 1 to commit the shadow profile. Reads [0] pending, [3:1] level
-       already switched
+       already switched, bit n for level n, 0 while no commit is pending
    * - 0x008
      - ``BIST_CONTROL``
      - RW
      - 0
-     - [0] start (reads 0), [1] select: memories under BIST
+     - [0] start (reads 0), [1] select: memories under BIST. start is ignored during a
+       run and in a write of select 0; writing select 0 aborts a run
    * - 0x009
      - ``BIST_STATUS``
      - R
@@ -359,17 +362,18 @@ domain and are reached through the crossing.
      - ``BIST_PASS``
      - R
      - 0
-     - [11:0] one bit per macro, set when its March C- passed
+     - [11:0] one bit per macro, set when its March C- passed, all together with done
    * - 0x00B
      - ``BIST_FAIL``
      - R
      - 0
-     - [11:0] one bit per macro, set when its March C- failed
+     - [11:0] one bit per macro, set when its March C- failed, as errors are found
    * - 0x00C
      - ``STRIPES``
      - R
      - 0
-     - [15:0] output stripes completed, [19:16] number of the last one
+     - [15:0] output stripes whose ``pix_eos`` has been taken, [19:16] number of the
+       last one
    * - 0x100 + 64 l + b
      - ``PROFILE_SHADOW``
      - RW
@@ -383,6 +387,22 @@ domain and are reached through the crossing.
 
 Macro numbers for the BIST registers are listed in the plan, section Storage and latency budget.
 
+A write to a read-only register changes nothing and is answered with status 0. Bits
+not listed read 0 and ignore writes.
+
+Each stream input holds up to two samples in a buffer behind its ``ready``.
+``CONTROL[0]`` is read as the first current sample of a stripe leaves this buffer,
+at or after its transfer, and the whole stripe is processed in that mode. A write
+answered before the transfer of ``cur_sos`` applies to that stripe.
+
+A stream error sets its ``STATUS`` bit at most two ``clk_pix`` cycles after the
+transfer that shows it, three for bit 1, not counting cycles in which that link's
+valid or ready is low. Bits 3 and 4 are set before the response to the refused write
+leaves ``ring_out``.
+
+After an aborted BIST run, busy and done read 0. ``BIST_PASS`` and ``BIST_FAIL`` keep
+their values until the next start or a pixel reset.
+
 Resets
 ------
 
@@ -393,11 +413,12 @@ A reset of ``rst_pix_n`` alone clears the pixel domain. Both stream links and th
 pixel output go idle (``cur_ready``, ``ref_ready`` and ``pix_valid`` low) within
 three cycles of the pin falling, and stay idle until the synchronizer releases. Every
 sample in flight is dropped. The profile (shadow and working), ``CONTROL``,
-``STATUS``, ``COMMIT`` and the BIST registers return to their reset values. After
+``STATUS``, ``COMMIT``, ``STRIPES`` and the BIST registers return to their reset values. After
 release, the current link accepts samples again and discards them up to the next
-``cur_sos``. The reference link discards samples until it sees a ``ref_sos`` whose
-``ref_stripe`` equals the number of the first current stripe accepted after the
-reset. A ring access to a pixel-domain register while the pixel domain is in reset,
+``cur_sos``. ``ref_ready`` stays low until the lag rule allows row 0 of the first
+current stripe accepted after the reset. The reference link then discards samples
+until it sees a ``ref_sos`` whose ``ref_stripe`` equals the number of that stripe.
+A ring access to a pixel-domain register while the pixel domain is in reset,
 or within the flush time after it, completes with status 1. The ring node and the
 bus are not affected.
 
@@ -409,7 +430,9 @@ never performs an access that it did not receive before the reset.
 The handshake between the domains clears both of its halves when either domain is
 reset, through synchronized copies of each reset, and requests are blocked until its
 synchronizers have flushed. So neither reset alone, nor both at power-up, can create
-a request or an acknowledge.
+a request or an acknowledge. The flush time ends at most seven ``clk_ring`` cycles
+after the reset pin rises, the later pin when both were low. An access to a
+pixel-domain register taken within the flush time completes with status 1.
 
 Conflicts
 ---------
@@ -428,20 +451,36 @@ Conflicts
        stripe that reaches that level's shrinkage, so every stripe is shrunk with
        one whole profile at every level. The commit stays pending until all three
        levels have switched
-   * - ``BIST_CONTROL`` start or select while a stripe is in flight
+   * - A ``BIST_CONTROL`` write with start or select set while a stripe is in flight
      - refused with status 2, ``STATUS[3]`` set; the stripe carries on
    * - BIST and the streams on a macro
      - while select is 1 the macros belong to BIST, and ``cur_ready`` and ``ref_ready``
        are low
    * - A ring access during a pixel reset
      - status 1, nothing done
-   * - Reference row ends that differ from the current stripe's geometry
+   * - Reference row ends that differ from the current stripe's geometry, a ``ref_eos``
+       away from the end of the reference stripe, or a ``ref_sos`` inside it
      - the reference is read in the current stripe's geometry, sample by sample, and
        ``STATUS[1]`` is set
    * - A ``ref_sos`` whose number differs from the current stripe's
      - the reference stripe is discarded up to the next ``ref_sos``, ``STATUS[2]`` set
-   * - A current row whose ``cur_eol`` is misplaced
-     - the row is taken at width W, ``STATUS[0]`` set
+   * - A first current row whose ``cur_eol`` gives an illegal width, or that has no
+       ``cur_eol`` within 512 samples
+     - the row ends at the first legal width past its ``cur_eol``, or after 512
+       samples, and that is W; ``STATUS[0]`` set
+   * - A later current row whose ``cur_eol`` is misplaced, or a ``cur_eos`` before the
+       end of its row
+     - the row is taken at width W, sample by sample, ``STATUS[0]`` set
+   * - A ``cur_sos`` inside an open stripe
+     - the sample is taken as the next one of that stripe and its ``cur_stripe`` is
+       ignored, ``STATUS[0]`` set
    * - A stripe whose height breaks the limits
      - ``STATUS[0]`` set; the output stripe keeps its framing, its samples are not
        specified
+   * - A ring request whose status field is not 0
+     - the field is ignored; a request for this node is performed as usual, one for
+       another node passes unchanged
+
+A stripe is in flight from the clock edge after the transfer of its ``cur_sos`` until
+the transfer of its ``pix_eos``. A stripe of illegal height stays in flight after its
+``pix_eos`` until the rows added to it have been dropped.
