@@ -226,7 +226,7 @@ A stripe has a width W and a height H with these limits.
    * - W
      - 64 to 512, a multiple of 16
    * - H
-     - 16 or more, a multiple of 8
+     - 16 to 4,088, a multiple of 8
 
 The width is taken from the first row of the current stripe. Later rows of both
 streams are counted against it. The stripe ends at the end of the row that carries
@@ -442,6 +442,7 @@ Conflicts
      - the reference stripe is discarded up to the next ``ref_sos``, ``STATUS[2]`` set
    * - A current row whose ``cur_eol`` is misplaced
      - the row is taken at width W, ``STATUS[0]`` set
-   * - A stripe whose height breaks the limits
+   * - A stripe whose height breaks the limits, a stripe of more than 4,088 rows
+       included
      - ``STATUS[0]`` set; the output stripe keeps its framing, its samples are not
        specified

@@ -693,6 +693,17 @@ input ends the reference stripe at the real height and adds the same rows, and t
 pixel output drops them again, so the output stripe keeps the real height and its
 framing. The real heights reach both through a small queue of stripe heights.
 
+The row counts of the units are 12 bits wide. The current stream input therefore ends
+a stripe after 4,088 rows, sets ``STATUS[0]``, and takes the rows after them as the
+next part, a new stripe of the same number that starts without ``cur_sos``. Every
+other unit sees parts of at most 4,088 rows as stripes, and a last part of illegal
+height is completed as above. A part's height reaches the queue of stripe heights as 4,095 (height - 1 all
+ones), which no other stripe has. The reference input then ends the reference stripe
+after the same rows and starts the next part without ``ref_sos``, and the pixel
+output drops the part's end and the next part's start from the framing. The
+reference lag holds as in one stripe, because the store allows the last 15 reference
+rows of a part only as the current stream input takes the rows of the next part.
+
 Clocks, resets and modes
 ------------------------
 
@@ -773,9 +784,11 @@ Known weaknesses
   mode the reset comes straight from the pin.
 - Flat synthesis merges the twelve wrappers' copies of the BIST controls into one
   set, so the copies no longer shorten the BIST nets.
-- A stripe of illegal height is completed with copies of its last sample. Heights
-  above 4,088 rows, whose completed height does not fit the 12-bit row count, were
-  not tested.
+- A stripe of illegal height is completed with copies of its last sample, and a
+  stripe of more than 4,088 rows is processed as parts of 4,088 rows, so the output
+  of either is not the function of the whole stripe. The tall stripe run
+  (``make bench-extra``) checks stripes of 4,096 and 4,104 rows, which have two
+  parts. Stripes of three or more parts are not in the bench.
 - Stripes taller than the workload's keep the rate with little margin. The rate
   run takes 4,388 cycles per 4,350 samples at 512 x 64 and the workload's stripes
   4,388. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398

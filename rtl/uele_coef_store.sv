@@ -18,6 +18,7 @@ module uele_coef_store (
   input  logic          cur_last_row,
   input  logic [3:0]    cur_stripe,
   input  logic          cur_chroma,
+  input  logic          cur_continues,        // the current stripe goes on in another part
   output logic          cur_ready,
 
   // REFERENCE SAMPLES
@@ -146,6 +147,7 @@ module uele_coef_store (
   logic        stripe_height_known [4];
   logic [8:0]  stripe_width_last [4];       // width - 1
   logic [11:0] stripe_height_last [4];      // height - 1
+  logic        stripe_continued [4];        // a part of a taller stripe, which the next entry continues
   logic [3:0]  stripe_number [4];
   logic        stripe_chroma [4];
   logic [8:0]  stripe_row_base [4];
@@ -336,6 +338,7 @@ module uele_coef_store (
   logic        stripe_height_known_next [4];
   logic [8:0]  stripe_width_last_next [4];
   logic [11:0] stripe_height_last_next [4];
+  logic        stripe_continued_next [4];
   logic [3:0]  stripe_number_next [4];
   logic        stripe_chroma_next [4];
   logic [8:0]  stripe_row_base_next [4];
@@ -352,6 +355,7 @@ module uele_coef_store (
       stripe_height_known_next[k] = stripe_height_known[k];
       stripe_width_last_next[k] = stripe_width_last[k];
       stripe_height_last_next[k] = stripe_height_last[k];
+      stripe_continued_next[k] = stripe_continued[k];
       stripe_number_next[k] = stripe_number[k];
       stripe_chroma_next[k] = stripe_chroma[k];
       stripe_row_base_next[k] = stripe_row_base[k];
@@ -373,6 +377,7 @@ module uele_coef_store (
         if (stripe_height_write) begin
           stripe_height_known_next[k] = 1'b1;
           stripe_height_last_next[k] = cur_row;
+          stripe_continued_next[k] = cur_continues;
         end
       end
       if (late_stripe_done && late_entry == 2'(k))
@@ -391,6 +396,7 @@ module uele_coef_store (
     stripe_height_known <= stripe_height_known_next;
     stripe_width_last <= stripe_width_last_next;
     stripe_height_last <= stripe_height_last_next;
+    stripe_continued <= stripe_continued_next;
     stripe_number <= stripe_number_next;
     stripe_chroma <= stripe_chroma_next;
     stripe_row_base <= stripe_row_base_next;
@@ -672,12 +678,25 @@ module uele_coef_store (
   // LAG LIMIT
   // Reference rows q < lag_rows of the stripe due after this cycle may be accepted at the link. The limit
   // counts the current row completed in this cycle, which saves a cycle of reference latency per row.
+  // The last rows of a part of a taller stripe wait for the rows of the next part, which the current
+  // writer is taking, as in one stripe.
+  localparam logic [11:0] PART_ROWS = 12'd4088;
+
   logic [11:0] lag_rows_now;
   logic [11:0] lag_rows_following;
+  logic [11:0] lag_part_now;
+  logic [11:0] lag_part_following;
+  logic        part_stay;                     // the entry due is a part continued in the current entry
+  logic        part_step;
   logic        current_row_end;
 
   assign lag_rows_now = (current_rows >= 12'd16) ? current_rows - 12'd15 : 12'd0;
   assign lag_rows_following = (current_rows >= 12'd15) ? current_rows - 12'd14 : 12'd0;
+  assign lag_part_now = !current_active ? PART_ROWS - 12'd15
+                      : (current_rows >= 12'd15) ? PART_ROWS : current_rows + PART_ROWS - 12'd15;
+  assign lag_part_following = (current_rows >= 12'd14) ? PART_ROWS : current_rows + PART_ROWS - 12'd14;
+  assign part_stay = stripe_continued_next[stay_entry] & (stay_entry + 2'd1 == current_entry);
+  assign part_step = stripe_continued_next[step_entry] & (step_entry + 2'd1 == current_entry);
   assign current_row_end = cur_take & cur_last_column & ~cur_first;
 
   // The first sample of a stripe never ends it, so the height known after this cycle covers the current
@@ -687,14 +706,24 @@ module uele_coef_store (
       lag_rows <= 12'd0;
       lag_all_rows <= 1'b0;
     end else begin
-      lag_all_rows <= reference_stripe_end ? stripe_valid_next[step_entry] & stripe_height_known_next[step_entry]
-                                           : stripe_valid_next[stay_entry] & stripe_height_known_next[stay_entry];
-      if ((reference_stripe_end ? step_entry != current_entry : stay_entry != current_entry) || (cur_take && cur_first))
+      lag_all_rows <= reference_stripe_end
+                      ? stripe_valid_next[step_entry] & stripe_height_known_next[step_entry] & ~part_step
+                      : stripe_valid_next[stay_entry] & stripe_height_known_next[stay_entry] & ~part_stay;
+      if (reference_stripe_end ? part_step : part_stay) begin
+        if (cur_take && cur_first)
+          lag_rows <= PART_ROWS - 12'd15;
+        else if (current_row_end)
+          lag_rows <= lag_part_following;
+        else
+          lag_rows <= lag_part_now;
+      end else if ((reference_stripe_end ? step_entry != current_entry : stay_entry != current_entry) ||
+                   (cur_take && cur_first)) begin
         lag_rows <= 12'd0;
-      else if (current_row_end)
+      end else if (current_row_end) begin
         lag_rows <= lag_rows_following;
-      else
+      end else begin
         lag_rows <= lag_rows_now;
+      end
     end
   end
 

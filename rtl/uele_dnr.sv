@@ -222,6 +222,7 @@ module uele_dnr #(
   logic        cur_stripe_error;
   logic        current_end;
   logic [11:0] current_height_last;
+  logic        current_continues;
 
   logic        geometry_valid;
   logic [8:0]  geometry_width_last;
@@ -272,7 +273,8 @@ module uele_dnr #(
     .current_end           (1'b0),
     .current_height_last   (12'd0),
     .stripe_end            (current_end),
-    .stripe_height_last    (current_height_last)
+    .stripe_height_last    (current_height_last),
+    .stripe_continues      (current_continues)
   );
 
   // Both the sample delay and the early pass take every current sample.
@@ -296,6 +298,9 @@ module uele_dnr #(
   logic        reference_active;
   logic        reference_end;
   logic [11:0] reference_height_last;
+  // verilator lint_off UNUSEDSIGNAL
+  logic        reference_continues;   // only the current link splits a stripe
+  // verilator lint_on UNUSEDSIGNAL
 
   uele_stream_in #(
     .REFERENCE (1'b1)
@@ -337,7 +342,8 @@ module uele_dnr #(
     .current_end           (current_end),
     .current_height_last   (current_height_last),
     .stripe_end            (reference_end),
-    .stripe_height_last    (reference_height_last)
+    .stripe_height_last    (reference_height_last),
+    .stripe_continues      (reference_continues)
   );
 
   assign ref_take = ref_sample_valid & store_ref_ready;
@@ -391,6 +397,7 @@ module uele_dnr #(
     .cur_last_row          (cur_sample_last_row),
     .cur_stripe            (cur_sample_stripe),
     .cur_chroma            (cur_sample_chroma),
+    .cur_continues         (current_continues),
     .cur_ready             (store_cur_ready),
     .ref_valid             (ref_sample_valid),
     .ref_data              (ref_sample_data),

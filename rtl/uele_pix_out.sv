@@ -37,13 +37,17 @@ module uele_pix_out #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  // ADDED ROWS
+  // ADDED ROWS AND PARTS
   // The current link completes a stripe of illegal height with added rows, and the inverse delivers
   // them. Rows after the real height are dropped here, and the last real row ends the stripe.
+  // A stripe taller than the current link's part reaches the inverse as several parts. Its part ends
+  // carry a height - 1 of all ones, and the output shows neither their ends nor the next parts' starts.
   logic        real_height_known;
   logic [11:0] real_height_last;
   logic [11:0] row_number;               // 0 for the first row of a stripe
   logic        real_end;
+  logic        part_end;
+  logic        continuing;               // the inverse delivers the next part of a stripe
   logic        dropping;
   logic        keep;
   logic        end_of_stripe;
@@ -62,15 +66,18 @@ module uele_pix_out #(
 
   assign real_end = pixel_end_of_row && real_height_known && row_number == real_height_last;
   assign keep = pixel_valid && !dropping;
-  assign end_of_stripe = pixel_end_of_stripe || real_end;
+  assign part_end = real_height_known && real_height_last == 12'hfff;
+  assign end_of_stripe = (pixel_end_of_stripe && !part_end) || real_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_number <= 12'd0;
       dropping <= 1'b0;
+      continuing <= 1'b0;
     end else if (pixel_valid && pixel_end_of_stripe) begin
       row_number <= 12'd0;
       dropping <= 1'b0;
+      continuing <= part_end;
     end else if (pixel_valid && pixel_end_of_row) begin
       row_number <= row_number + 12'd1;
       if (real_end)
@@ -111,7 +118,7 @@ module uele_pix_out #(
 
   always_ff @(posedge clk) begin
     if (keep) begin
-      entry[write_pointer] <= {pixel_data, pixel_first, pixel_end_of_row, end_of_stripe, pixel_stripe};
+      entry[write_pointer] <= {pixel_data, pixel_first && !continuing, pixel_end_of_row, end_of_stripe, pixel_stripe};
     end
   end
 

@@ -53,8 +53,15 @@ module uele_stream_in #(
   input  logic [11:0] current_height_last,
   // verilator lint_on UNUSEDSIGNAL
   output logic        stripe_end,             // current only: a stripe ended at the link, with its height - 1
-  output logic [11:0] stripe_height_last
+  output logic [11:0] stripe_height_last,
+  output logic        stripe_continues        // current only: the stripe goes on after a part of PART_ROWS rows
 );
+
+  // A stripe taller than PART_ROWS is taken in parts of that many rows and a last part of the rest, so that
+  // no row count passes 12 bits. The current link ends each part but the last one as a stripe and reports
+  // its height - 1 as PART_MARK, which no other stripe has.
+  localparam logic [11:0] PART_ROWS = 12'd4088;
+  localparam logic [11:0] PART_MARK = 12'hfff;
 
   // SKID BUFFER
   logic [18:0] fifo_entry [2];
@@ -111,6 +118,7 @@ module uele_stream_in #(
   logic        overrun;                        // first row passed an illegal end of line
   logic        ending;                         // end of stripe seen in this row
   logic        padding;                        // adding rows after an illegal stripe height
+  logic        continuing;                     // the stripe goes on in another part
   logic [8:0]  width_last;                     // width - 1
   logic [8:0]  column;
   logic [11:0] row;
@@ -151,6 +159,8 @@ module uele_stream_in #(
   logic        step;
   logic        stripe_finish;
   logic        end_of_stripe;
+  logic        part_last_row;
+  logic        part_end;
 
   // Position of the head sample, restarted by a stripe start. The increments are formed from the counters
   // and chosen afterwards, which keeps the carries out of the select path.
@@ -166,6 +176,7 @@ module uele_stream_in #(
   assign head_ending = ~stripe_start & ending;
   assign height = row_following;
   assign height_illegal = (height < 12'd16) | (height[2:0] != 3'd0);
+  assign part_last_row = ~REFERENCE & (head_row == PART_ROWS - 12'd1);
 
   // Added rows repeat the last sample taken and pop nothing from the link
   assign pad_step = padding & output_free;
@@ -215,15 +226,18 @@ module uele_stream_in #(
                          (head_row != geometry_height_last);
       assign pad_end = pad_step & last_column & (head_row == geometry_height_last);
       assign stripe_finish = stripe_end_now;
+      assign part_end = stripe_end_now & real_height_known & (real_height_last == PART_MARK);
       assign stripe_end = 1'b0;
       assign stripe_height_last = 12'd0;
+      assign stripe_continues = 1'b0;
 
       assign last_column = stripe_start ? (geometry_width_last == 9'd0) : (column == width_last);
       // A sample that ends the stripe in the reference geometry is only recognised at its take.
       assign stripe_end_now = sample_take & sample_last_column & geometry_last_row;
-      assign stripe_start = ~active & head_sos & geometry_valid & (head_stripe == geometry_stripe);
-      assign stripe_mismatch = ~active & head_sos & geometry_valid & (head_stripe != geometry_stripe);
-      assign discard = ~active & (~head_sos | stripe_mismatch);
+      // The next part of a stripe starts without a stripe start
+      assign stripe_start = ~active & geometry_valid & (continuing | head_sos & (head_stripe == geometry_stripe));
+      assign stripe_mismatch = ~active & ~continuing & head_sos & geometry_valid & (head_stripe != geometry_stripe);
+      assign discard = ~active & ~continuing & (~head_sos | stripe_mismatch);
       assign pop = head_present & ~stripe_end_now & ~padding &
                    (discard | (output_free & (active | stripe_start)));
       assign framing_now = sample_take & ~out_added &
@@ -246,6 +260,7 @@ module uele_stream_in #(
       logic        port_last_column;
       logic        port_last_row;
       logic        port_match;                  // the offered sample starts the due stripe
+      logic [11:0] port_end_row;
       logic        port_done_held;              // port_done after this cycle, without an end at the link
       logic        port_idle_allowed;
       logic        first_row_allowed;
@@ -253,8 +268,10 @@ module uele_stream_in #(
       logic        following_row_allowed;
 
       assign port_last_column = port_column == port_column_end;
-      assign port_last_row = real_height_known & (port_row == real_height_last);
-      assign port_match = in_sos & geometry_valid & (in_stripe == geometry_stripe);
+      assign port_end_row = (real_height_last == PART_MARK) ? PART_ROWS - 12'd1 : real_height_last;
+      assign port_last_row = real_height_known & (port_row == port_end_row);
+      // The first sample of a part is accepted only after the part before has ended at the output
+      assign port_match = geometry_valid & (continuing | in_sos & (in_stripe == geometry_stripe));
       assign port_done_held = port_done & ~stripe_end_now;
       assign first_row_allowed = lag_all_rows | (lag_rows != 12'd0);
       assign row_allowed = lag_all_rows | (port_row < lag_rows);
@@ -322,9 +339,9 @@ module uele_stream_in #(
       assign legal_width = (head_column[3:0] == 4'hf) & (head_column >= 9'd63);
       assign last_column = head_width_known ? (head_column == width_last)
                                             : (legal_width & (head_eol | head_overrun)) | (head_column == 9'd511);
-      assign stripe_start = ~active & head_sos;
+      assign stripe_start = ~active & (head_sos | continuing);
       assign stripe_mismatch = 1'b0;
-      assign discard = ~active & ~head_sos;
+      assign discard = ~active & ~head_sos & ~continuing;
       assign pop = head_present & ~padding & (discard | output_free);
       assign framing_now = 1'b0;
       assign port_held_allowed = 1'b1;
@@ -335,6 +352,8 @@ module uele_stream_in #(
       assign pad_start = end_of_stripe & height_illegal;
       assign pad_end = pad_step & last_column & ~height_illegal;
       assign stripe_finish = (end_of_stripe & ~height_illegal) | pad_end;
+      assign part_end = end_of_stripe & ~head_ending & ~head_eos;
+      assign stripe_continues = continuing;
 
       always_ff @(posedge clk) begin
         if (reset)
@@ -345,7 +364,7 @@ module uele_stream_in #(
 
       always_ff @(posedge clk) begin
         if (end_of_stripe)
-          stripe_height_last <= head_row;
+          stripe_height_last <= part_end ? PART_MARK : head_row;
       end
     end
   endgenerate
@@ -353,7 +372,7 @@ module uele_stream_in #(
   logic        current_framing;
 
   assign take_sample = pop & ~discard;
-  assign end_of_stripe = take_sample & last_column & (head_ending | head_eos) & ~REFERENCE;
+  assign end_of_stripe = take_sample & last_column & (head_ending | head_eos | part_last_row) & ~REFERENCE;
 
   // Framing faults of the current stream, judged when the head sample is taken
   always_comb begin
@@ -374,6 +393,8 @@ module uele_stream_in #(
           current_framing = 1'b1;
         if (end_of_stripe && height_illegal)
           current_framing = 1'b1;
+        if (part_end)
+          current_framing = 1'b1;
       end
     end
   end
@@ -387,6 +408,7 @@ module uele_stream_in #(
       overrun <= 1'b0;
       ending <= 1'b0;
       padding <= 1'b0;
+      continuing <= 1'b0;
       width_last <= 9'd0;
       column <= 9'd0;
       row <= 12'd0;
@@ -421,6 +443,11 @@ module uele_stream_in #(
         end
       end
 
+      if (part_end)
+        continuing <= 1'b1;
+      else if (REFERENCE ? pop & stripe_start : end_of_stripe)
+        continuing <= 1'b0;
+
       if (pad_start)
         padding <= 1'b1;
       if (pad_end)
@@ -449,10 +476,10 @@ module uele_stream_in #(
       sample_row_complement <= ~head_row;
       sample_first_complement <= ~stripe_start;
       sample_last_column_complement <= ~last_column;
-      last_row_complement <= ~((padding | head_ending | head_eos) & ~height_illegal);
+      last_row_complement <= ~((padding | head_ending | head_eos | part_last_row) & ~height_illegal);
     end
     if (output_free && take_sample) begin
-      if (stripe_start) begin
+      if (stripe_start && !continuing) begin
         sample_stripe_complement <= ~head_stripe;
         sample_chroma_complement <= ~(REFERENCE ? geometry_chroma : chroma);
       end

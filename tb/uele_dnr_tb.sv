@@ -3,9 +3,10 @@
 module uele_dnr_tb;
 
   localparam int DELAY_ROWS = 16;
+  localparam int HEIGHT_LIMIT = 4088;
   localparam logic [3:0] NODE_ID = 4'd5;
   localparam logic [3:0] OTHER_NODE = 4'd3;
-  localparam int SAMPLE_LIMIT = 131072;              // three stripes of 512 x 64 in the rate run
+  localparam int SAMPLE_LIMIT = 262656;              // stripes of 64 x 4,088 and 64 x 16 in the tall stripe run
   localparam int RECORD_LIMIT = 16;
   localparam int INSTANCE_LIMIT = 256;
   localparam int PROFILE_LIMIT = 1024;
@@ -486,7 +487,7 @@ module uele_dnr_tb;
 
   // OUTPUT CHECK
   function automatic int output_rule(input int record);
-    if (record_height[record] < 16 || record_height[record] % 8 != 0) begin
+    if (record_height[record] < 16 || record_height[record] % 8 != 0 || record_height[record] > HEIGHT_LIMIT) begin
       return OUTPUT_FRAMING;
     end
     if (record_fault[record] == FAULT_EOL_MOVED && record_fault_row[record] == 0) begin
@@ -1374,6 +1375,41 @@ module uele_dnr_tb;
     finish_checks();
   endtask
 
+  // TEST TALL STRIPE
+  // A stripe taller than the height limit must leave whole with its framing and set
+  // STATUS[0], and the legal stripe that follows it at once must be exact. Then a
+  // stripe of the largest legal height and a legal one after it must both be exact.
+  task automatic test_tall_stripe();
+    int samples;
+    load_cases("tall");
+    if (record_height[0] != HEIGHT_LIMIT || record_height[1] != 16 || record_count != 4
+        || record_height[2] <= HEIGHT_LIMIT || record_height[3] <= HEIGHT_LIMIT) begin
+      fail("tall cases are not a stripe at the limit, a legal one and two above the limit");
+    end
+    power_up();
+    load_profile(0);
+    commit_profile();
+    samples = 0;
+    for (int record = 0; record < record_count; record++) begin
+      samples = samples + samples_of(record) + samples_of(1);
+    end
+    cycle_limit = cycle + 2 * longint'(samples) + 100000;
+    for (int record = 2; record < record_count; record++) begin
+      void'(start_instance(record, record_number[record], 1'b1));
+      void'(start_instance(1, record_number[record] + 8, 1'b1));
+      wait_drained(2 * (samples_of(record) + samples_of(1)), $sformatf("stripe of %0d rows and a legal one",
+                                                                      record_height[record]));
+      ring_expect(ADDRESS_STATUS, 32'h1F, 32'h1);
+      ring_write(ADDRESS_STATUS, 32'h1, RING_DONE);
+      $display("tall_stripe: stripe of %0d rows and one of %0d left by pixel cycle %0d", record_height[record],
+               record_height[1], cycle);
+    end
+    void'(start_instance(0, record_number[0], 1'b1));
+    void'(start_instance(1, record_number[1], 1'b1));
+    wait_drained(2 * (samples_of(0) + samples_of(1)), "stripe of the largest legal height and a legal one");
+    finish_checks();
+  endtask
+
   // TEST RATE
   // The workload's grain on stripes taller than its own, 512 x 64 unless +rate_cases
   // names another case set. Each window runs from the middle of stripe k to the
@@ -2001,6 +2037,7 @@ module uele_dnr_tb;
       "odd_height": test_odd_height();
       "wrap": test_wrap();
       "rate": test_rate();
+      "tall_stripe": test_tall_stripe();
       default: fail("unknown +test name");
     endcase
     pass();

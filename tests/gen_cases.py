@@ -119,8 +119,11 @@ class CaseSet:
         self.blocks.append(block)
         return block
 
-    def stripe(self, block, number, reference_row_width=0, fault=FAULT_NONE, fault_row=NO_ROW, fault_column=0):
-        rows, width = block["current"].shape
+    def stripe(self, block, number, reference_row_width=0, fault=FAULT_NONE, fault_row=NO_ROW, fault_column=0,
+               rows=None):
+        # A stripe of more rows than its block reads on into the blocks after it
+        block_rows, width = block["current"].shape
+        rows = block_rows if rows is None else rows
         self.stripes.append([width, rows, int(block["chroma"]), number % 16, block["offset"],
                              reference_row_width, fault, fault_row, fault_column])
 
@@ -140,6 +143,10 @@ class CaseSet:
         for block in self.blocks:
             if "expected" not in block:
                 raise AssertionError(f"{self.name}: block {block['index']} has no expected output")
+        samples = sum(b["current"].size for b in self.blocks)
+        for width, rows, _, _, offset, *_ in self.stripes:
+            if offset + width * rows > samples:
+                raise AssertionError(f"{self.name}: a stripe of {width} x {rows} reads past the samples")
         profile_words = []
         for entries in self.profiles:
             profile_words.append(len(entries))
@@ -375,8 +382,26 @@ def rate(grain_bins):
     return cases
 
 
+def tall(grain_bins):
+    # A stripe of 4,088 rows, the largest legal height, and a legal one of 16 rows.
+    # Stripes of 4,096 and 4,104 rows read both blocks and break the limit.
+    rng = np.random.default_rng(2020)
+    cases = CaseSet("tall", grain_bins)
+    highest = cases.block(*stripe_pair(rng, 4088, 64, 300))
+    plain = cases.block(*stripe_pair(rng, 16, 64, 300))
+    profile = sparse_profile(rng, [highest, plain], grain_bins)
+    cases.profiles.append(profile_writes(profile))
+    cases.expect(highest, profile)
+    cases.expect(plain, profile)
+    cases.stripe(highest, 0)
+    cases.stripe(plain, 1)
+    cases.stripe(highest, 2, rows=4096)
+    cases.stripe(highest, 3, rows=4104)
+    return cases
+
+
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, profile_commit, bist, narrow_wide,
-         framing, stall_idle, odd_height, wrap, rate]
+         framing, stall_idle, odd_height, wrap, rate, tall]
 
 
 def main():
