@@ -226,7 +226,7 @@ A stripe has a width W and a height H with these limits.
    * - W
      - 64 to 512, a multiple of 16
    * - H
-     - 16 or more, a multiple of 8
+     - 16 to 4,088, a multiple of 8
 
 The width is taken from the first row of the current stripe. Later rows of both
 streams are counted against it. The stripe ends at the end of the row that carries
@@ -474,7 +474,8 @@ Conflicts
    * - A ``cur_sos`` inside an open stripe
      - the sample is taken as the next one of that stripe and its ``cur_stripe`` is
        ignored, ``STATUS[0]`` set
-   * - A stripe whose height breaks the limits
+   * - A stripe whose height breaks the limits, a stripe of more than 4,088 rows
+       included
      - ``STATUS[0]`` set; the output stripe keeps its framing, its samples are not
        specified
    * - A ring request whose status field is not 0
