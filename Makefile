@@ -77,6 +77,7 @@ bench-assert: $(WRAP_WORK)/obj/bench
 # Runs beyond the sign-off bench, each on the assertion build
 EXTRA_WORK := build/bench_extra
 EXTRA_RUNS :=
+EXTRA_RUNS += chroma_widths
 
 bench-extra: $(WRAP_WORK)/obj/bench
 	mkdir -p $(EXTRA_WORK)

@@ -174,6 +174,17 @@ data is registered three cycles after the grant. Lattice states read from
 ``u_sram_delay_0`` to ``u_sram_delay_2`` pass one select into a single 256-bit
 register.
 
+Five packs (S, bins, z2, m2' and m3') gather the engine's records into whole macro
+words. None of them can hold back its input, so each word must be written before
+a record meets the pack full. A pack lets the word written in a cycle leave before
+it appends that cycle's record. The z2 pack takes a record every two cycles in odd
+level-2 rows, so its write comes first among the clients of the upper halves of
+``u_sram_delay_3`` to ``u_sram_delay_5`` and is granted when it asks. The m2' pack
+takes a record at most every six cycles and normally waits behind the record
+reads. Once it has no room for another record, its write comes second, where only
+the z2 write can refuse it. The S and bins writes follow. The m3' pack writes
+coarse 1, where only a state write-back comes before it.
+
 Both lattices have a latency of 23 cycles. A level-2 group reaches the vertical
 lattice five cycles after its fetch, its fourth column leaves 31 cycles after the
 fetch, and its states are written back 34 cycles after the fetch. Fetches of both
@@ -598,16 +609,17 @@ saves the inverter.
   reaches the m2' and m3' packs one cycle later than it leaves the shrinkage. The
   pack controls of the horizontal lattice and magnitude outputs are decoded a cycle
   early from the register before each output, and each pack registers its insert
-  position. Each pack also forms its write request and macro a cycle ahead, from
-  its next fill count, the next cycle's input flags and the grant, and registers
-  them. The two walks register the row tests of their starts from the next
-  cycle's row counts, and the parent reader registers its room test for both
-  outcomes of the next cycle's take. The macro choice therefore starts at flops.
+  position. Each pack also forms its write request, its flag of no room for
+  another record and its macro a cycle ahead, from its next fill count, the next
+  cycle's input flags and the grant, and registers them. The two walks register the
+  row tests of their starts from the next cycle's row counts, and the parent reader
+  registers its room test for both outcomes of the next cycle's take. The macro
+  choice therefore starts at flops.
   A client whose request names at most one macro takes it exactly when it asks,
   because it is refused only for a macro already taken, so the choice takes the
   macros used before each client from those clients' requests and from the
   choices of the six clients with several macros. That leaves a serial chain of
-  six clients instead of 15, and the engine asserts that its choice equals the
+  six clients instead of 16, and the engine asserts that its choice equals the
   serial one in every cycle. The level-3 start test reads two row distances kept
   in counters rather than subtracting the row counts. The lowpass ready is worked out for every position the next sample can
   have, from registers and the row and column of the sample taken, and the distances
@@ -768,6 +780,11 @@ Known weaknesses
   them and with the z2 slot check bound into the coarse engine, and runs the wrap
   run, the rate run and the twelve sign-off runs on it (``make bench-wrap``,
   ``make bench-rate`` and ``make bench-assert``).
+- No proof covers the room of the coarse engine's packs. Each pack asserts that no
+  record meets it full, and the assertion build checks that in every run. The S
+  and bins writes can be refused by the z2 write and the urgent m2' write, and the
+  room they keep for that rests on the spacing of their records, which the runs
+  measure but nothing proves.
 - The working profile copy is loaded from the shadow during a pixel reset, which
   must last two clock edges. The synchronizer guarantees that in ``func``; in test
   mode the reset comes straight from the pin.

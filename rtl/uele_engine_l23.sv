@@ -69,26 +69,34 @@ module uele_engine_l23 #(
   // Macro numbers in request masks: 0 to 5 are the upper halves of the delay
   // macros, 6 is coarse 0, 7 is coarse 1.
   localparam int MACROS = 8;
-  localparam int CLIENTS = 15;
+  localparam int CLIENTS = 16;
   localparam int CLIENT_STATE_WRITE = 0;
   localparam int CLIENT_PENDING_WRITE = 1;
-  localparam int CLIENT_S_WRITE = 2;
-  localparam int CLIENT_BINS_WRITE = 3;
-  localparam int CLIENT_Z_WRITE = 4;
-  localparam int CLIENT_RECORD_READ = 5;
-  localparam int CLIENT_M3_WRITE = 6;
-  localparam int CLIENT_M2_WRITE = 7;
-  localparam int CLIENT_FETCH = 8;
+  // The packs cannot hold back their records, so no client may delay a pack's
+  // write until a record meets the pack full. The z2 pack takes a record every
+  // two cycles in odd rows, so its write comes before every other client of
+  // macros 3 to 5 and is granted when it asks. The m2' pack takes a record at
+  // most every six cycles and waits behind the record reads, but once it has no
+  // room for another record its write comes next, where only the z2 write can
+  // refuse it.
+  localparam int CLIENT_Z_WRITE = 2;
+  localparam int CLIENT_M2_URGENT = 3;
+  localparam int CLIENT_S_WRITE = 4;
+  localparam int CLIENT_BINS_WRITE = 5;
+  localparam int CLIENT_RECORD_READ = 6;
+  localparam int CLIENT_M3_WRITE = 7;
+  localparam int CLIENT_M2_WRITE = 8;
+  localparam int CLIENT_FETCH = 9;
   // The level-2 requests keep the coarse requests going, and with them the rate of
   // stripes taller than 16 rows. Their group read needs macros 3 to 5 at once, so
   // it comes before the side signal read, and both request reads come before the
   // level-3 fetch.
-  localparam int CLIENT_SIDE_GROUP = 9;
-  localparam int CLIENT_REQUEST_GROUP = 10;
-  localparam int CLIENT_SIDE_SIGNAL = 11;
-  localparam int CLIENT_REQUEST_SIGNAL = 12;
-  localparam int CLIENT_FETCH_3 = 13;
-  localparam int CLIENT_PARENT_READ = 14;
+  localparam int CLIENT_SIDE_GROUP = 10;
+  localparam int CLIENT_REQUEST_GROUP = 11;
+  localparam int CLIENT_SIDE_SIGNAL = 12;
+  localparam int CLIENT_REQUEST_SIGNAL = 13;
+  localparam int CLIENT_FETCH_3 = 14;
+  localparam int CLIENT_PARENT_READ = 15;
 
   // Coarse 1: m3' rows of even and odd level-3 rows, then bit 16 of the
   // level-3 vertical states.
@@ -1333,6 +1341,8 @@ module uele_engine_l23 #(
     s_base <= s_base_next;
   end
 
+  // Only the m2' pack's write takes its urgency, and S rows carry no user bits
+  /* verilator lint_off PINCONNECTEMPTY */
   uele_engine_pack #(
     .UNIT (16), .RECORD (16), .WORD (256), .PACK (320), .MACROS (3), .USER (1)
   ) u_s_pack (
@@ -1350,6 +1360,7 @@ module uele_engine_l23 #(
     .in_address      (s_base[7:0]),
     .in_user         (1'b0),
     .request         (s_request),
+    .urgent          (),
     .request_macro   (s_macro),
     .grant_macro     (s_grant_macro),
     .request_address (s_address),
@@ -1359,6 +1370,7 @@ module uele_engine_l23 #(
     .row_user        (),
     .empty           (s_empty)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Signal bins, one cycle behind the S values
   // The pack holds eight bins beyond a word, which leaves at least 16 cycles
@@ -1411,6 +1423,7 @@ module uele_engine_l23 #(
     .in_address      (bins_base[7:0]),
     .in_user         (1'b0),
     .request         (bins_request),
+    .urgent          (),
     .request_macro   (bins_macro),
     .grant_macro     (bins_grant_macro),
     .request_address (bins_address),
@@ -1781,6 +1794,8 @@ module uele_engine_l23 #(
     end
   end
 
+  // The z2 write comes first and needs no urgency
+  /* verilator lint_off PINCONNECTEMPTY */
   uele_engine_pack #(
     .UNIT (32), .RECORD (96), .WORD (256), .PACK (512), .MACROS (3), .USER (1)
   ) u_z_pack (
@@ -1798,6 +1813,7 @@ module uele_engine_l23 #(
     .in_address      ({1'b0, z_in_zslot, 4'd0}),
     .in_user         (z_in_odd),
     .request         (z_request),
+    .urgent          (),
     .request_macro   (z_macro),
     .grant_macro     (z_grant_macro),
     .request_address (z_address),
@@ -1807,6 +1823,7 @@ module uele_engine_l23 #(
     .row_user        (z_row_odd),
     .empty           (z_empty)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // LEVEL-3 REQUESTS
@@ -2210,6 +2227,8 @@ module uele_engine_l23 #(
   logic         m3_row_done;
   logic         m3_empty;
   logic         m2_request;
+  logic         m2_urgent;
+  logic         m2_grant;
   logic [1:0]   m2_macro;
   logic [1:0]   m2_grant_macro;
   logic [7:0]   m2_address;
@@ -2245,6 +2264,7 @@ module uele_engine_l23 #(
     .in_address      (result_slot[0] ? PARENT_BASE_ODD : 8'd0),
     .in_user         (1'b0),
     .request         (m3_request),
+    .urgent          (),
     .request_macro   (),
     .grant_macro     (),
     .request_address (m3_address),
@@ -2254,6 +2274,8 @@ module uele_engine_l23 #(
     .row_user        (),
     .empty           (m3_empty)
   );
+
+  assign m2_grant = client_grant[CLIENT_M2_URGENT] || client_grant[CLIENT_M2_WRITE];
 
   uele_engine_pack #(
     .UNIT (32), .RECORD (96), .WORD (256), .PACK (512), .MACROS (3), .USER (1)
@@ -2272,11 +2294,12 @@ module uele_engine_l23 #(
     .in_address      ({1'b0, result_slot, 4'd0}),
     .in_user         (1'b0),
     .request         (m2_request),
+    .urgent          (m2_urgent),
     .request_macro   (m2_macro),
     .grant_macro     (m2_grant_macro),
     .request_address (m2_address),
     .word            (m2_word),
-    .grant           (client_grant[CLIENT_M2_WRITE]),
+    .grant           (m2_grant),
     .row_done        (m2_row_done),
     .row_user        (),
     .empty           (m2_empty)
@@ -2623,6 +2646,7 @@ module uele_engine_l23 #(
   // remain in a serial chain.
   localparam logic [CLIENTS-1:0] SINGLE_MACRO = (CLIENTS'(1) << CLIENT_PENDING_WRITE) | (CLIENTS'(1) << CLIENT_S_WRITE) |
                                                 (CLIENTS'(1) << CLIENT_BINS_WRITE) | (CLIENTS'(1) << CLIENT_Z_WRITE) |
+                                                (CLIENTS'(1) << CLIENT_M2_URGENT) |
                                                 (CLIENTS'(1) << CLIENT_M3_WRITE) | (CLIENTS'(1) << CLIENT_M2_WRITE) |
                                                 (CLIENTS'(1) << CLIENT_SIDE_SIGNAL) |
                                                 (CLIENTS'(1) << CLIENT_REQUEST_SIGNAL) | (CLIENTS'(1) << CLIENT_PARENT_READ);
@@ -2659,6 +2683,8 @@ module uele_engine_l23 #(
     client_mask[CLIENT_RECORD_READ] = 8'b0011_1000;
     client_request[CLIENT_M3_WRITE] = m3_request;
     client_mask[CLIENT_M3_WRITE] = 8'b1000_0000;
+    client_request[CLIENT_M2_URGENT] = m2_urgent;
+    client_mask[CLIENT_M2_URGENT] = {2'b00, 6'(6'b001000 << m2_macro)};
     client_request[CLIENT_M2_WRITE] = m2_request;
     client_mask[CLIENT_M2_WRITE] = {2'b00, 6'(6'b001000 << m2_macro)};
     client_request[CLIENT_FETCH] = fetch_want;
@@ -2683,11 +2709,24 @@ module uele_engine_l23 #(
     end
   end
 
+  // The z2 write is never refused, and the urgent m2' write never twice in a row
+  logic m2_urgent_refused;
+
+  always_ff @(posedge clk) begin
+    if (reset_replica[RESET_GRANT])
+      m2_urgent_refused <= 1'b0;
+    else if (engine_slot)
+      m2_urgent_refused <= client_request[CLIENT_M2_URGENT] && !client_choice[CLIENT_M2_URGENT];
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_replica[RESET_GRANT]) begin
       for (int c = 0; c < CLIENTS; c++)
         assert (!SINGLE_MACRO[c] || $countones(client_mask[c]) <= 1);
       assert (client_choice == serial_choice(client_request, client_mask));
+      assert (!(engine_slot && client_request[CLIENT_Z_WRITE] && !client_choice[CLIENT_Z_WRITE]));
+      assert (!(engine_slot && m2_urgent_refused && client_request[CLIENT_M2_URGENT] &&
+                !client_choice[CLIENT_M2_URGENT]));
     end
   end
 
@@ -2761,7 +2800,7 @@ module uele_engine_l23 #(
         coarse1_ce <= 1'b1;
         coarse1_we <= 1'b1;
       end
-      if (client_grant[CLIENT_M2_WRITE]) begin
+      if (m2_grant) begin
         engine_ce[3 + int'(m2_grant_macro)] <= 1'b1;
         engine_we[3 + int'(m2_grant_macro)] <= 1'b1;
       end
@@ -2844,7 +2883,7 @@ module uele_engine_l23 #(
       coarse1_address <= m3_address;
       coarse1_source <= 1'b1;
     end
-    if (client_grant[CLIENT_M2_WRITE]) begin
+    if (m2_grant) begin
       for (int m = 3; m < 6; m++) begin
         if (m2_grant_macro == 2'(m - 3))
           engine_address[7*m +: 7] <= m2_address[6:0];

@@ -21,6 +21,7 @@ module uele_engine_pack #(
   input  logic [7:0]        in_address,
   input  logic [USER-1:0]   in_user,
   output logic              request,         // a word is ready in the next cycle
+  output logic              urgent,          // and no room for another record
   output logic [1:0]        request_macro,   // its macro, in the next cycle
   output logic [1:0]        grant_macro,     // macro of the word granted in this cycle
   output logic [7:0]        request_address,
@@ -34,6 +35,7 @@ module uele_engine_pack #(
   localparam int UNITS = PACK / UNIT;
   localparam int WORD_UNITS = WORD / UNIT;
   localparam int RECORD_UNITS = RECORD / UNIT;
+  localparam int URGENT_UNITS = (UNITS - RECORD_UNITS + 1 > WORD_UNITS) ? UNITS - RECORD_UNITS + 1 : WORD_UNITS;
 
   // Fill after appending a row's last record, rounded up to a whole word
   function automatic int rounded_fill(input int fill_units);
@@ -88,16 +90,19 @@ module uele_engine_pack #(
   logic [USER-1:0]      tail_user;
 
   logic [UNITS:0]       insert_at;
-  logic [UNITS:0]       fill_appended;
+  logic [UNITS:0]       fill_shifted;
   logic [UNITS:0]       fill_next;
   logic [2:0]           appended_words;
-  logic [PACK-1:0]      pack_appended;
+  logic [PACK-1:0]      pack_shifted;
   logic [PACK-1:0]      pack_next;
   logic [1:0]           macro_next;
   logic [2:0]           tail_words_next;
   logic                 next_valid_next;
   logic [1:0]           next_macro_next;
+  // Only the fill counts of a whole word and of no room are read from the fill ahead
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [UNITS:0]       fill_ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 request_ahead;
   logic [1:0]           macro_ahead;
 
@@ -110,13 +115,15 @@ module uele_engine_pack #(
   assign empty = fill[0] && (tail_words == 3'd0);
 
   // FILL COUNT
-  // A row ends on a word boundary so that the next row starts a new word.
+  // A row ends on a word boundary so that the next row starts a new word. The
+  // word written in a cycle leaves before that cycle's record is appended, so a
+  // record meets the room of a whole word more when its write is granted late.
   always_comb begin
-    fill_appended = appended_fill(fill, in_valid, in_last);
-    fill_next = writing ? (fill_appended >> WORD_UNITS) : fill_appended;
+    fill_shifted = writing ? (fill >> WORD_UNITS) : fill;
+    fill_next = appended_fill(fill_shifted, in_valid, in_last);
     appended_words = '0;
     for (int f = 0; f <= UNITS; f++)
-      if (fill_appended[f])
+      if (fill_next[f])
         appended_words = appended_words | 3'(f / WORD_UNITS);
   end
 
@@ -125,9 +132,7 @@ module uele_engine_pack #(
   // formed a cycle ahead from the next fill count and row state, the input
   // flags of the next cycle and the grant, which sets the next cycle's write.
   always_comb begin
-    fill_ahead = appended_fill(fill_next, in_valid_next, in_last_next);
-    if (grant)
-      fill_ahead = fill_ahead >> WORD_UNITS;
+    fill_ahead = appended_fill(grant ? (fill_next >> WORD_UNITS) : fill_next, in_valid_next, in_last_next);
     request_ahead = |fill_ahead[UNITS:WORD_UNITS];
     macro_ahead = following_macro(macro_next, grant, tail_words_next, next_valid_next, next_macro_next, in_valid_next,
                                   in_first_next, in_macro_next);
@@ -136,16 +141,18 @@ module uele_engine_pack #(
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
+      urgent <= 1'b0;
       request_macro <= 2'd0;
     end else begin
       request <= request_ahead;
+      urgent <= |fill_ahead[UNITS:URGENT_UNITS];
       request_macro <= macro_ahead;
     end
   end
 
   // APPEND AND SHIFT
-  // The insert position is registered from the next fill count, so that the
-  // record mux starts at a flop.
+  // The insert position is registered from the next fill count after the
+  // next cycle's write, so that the record mux starts at a flop.
   logic [UNITS-1:0]     covered;
   logic [PACK-1:0]      inserted;
 
@@ -153,10 +160,11 @@ module uele_engine_pack #(
     if (reset)
       insert_at <= '0;
     else
-      insert_at <= in_valid_next ? fill_next : '0;
+      insert_at <= in_valid_next ? (grant ? (fill_next >> WORD_UNITS) : fill_next) : '0;
   end
 
   always_comb begin
+    pack_shifted = writing ? (pack >> WORD) : pack;
     covered = '0;
     inserted = '0;
     for (int u = 0; u < UNITS; u++) begin
@@ -164,9 +172,8 @@ module uele_engine_pack #(
         covered[u] = covered[u] | insert_at[u - j];
         inserted[UNIT*u +: UNIT] = inserted[UNIT*u +: UNIT] | (insert_at[u - j] ? in_record[UNIT*j +: UNIT] : '0);
       end
-      pack_appended[UNIT*u +: UNIT] = covered[u] ? inserted[UNIT*u +: UNIT] : pack[UNIT*u +: UNIT];
+      pack_next[UNIT*u +: UNIT] = covered[u] ? inserted[UNIT*u +: UNIT] : pack_shifted[UNIT*u +: UNIT];
     end
-    pack_next = writing ? (pack_appended >> WORD) : pack_appended;
   end
 
   always_ff @(posedge clk) begin
@@ -185,7 +192,7 @@ module uele_engine_pack #(
     if (writing && tail_words != 3'd0)
       tail_words_next = tail_words - 3'd1;
     if (in_valid && in_last)
-      tail_words_next = appended_words - (writing ? 3'd1 : 3'd0);
+      tail_words_next = appended_words;
     next_valid_next = next_valid;
     if (writing && tail_words == 3'd1)
       next_valid_next = 1'b0;
@@ -247,12 +254,13 @@ module uele_engine_pack #(
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(in_valid && fill_appended == '0));
-      assert (insert_at == (in_valid ? fill : '0));
+      assert (!(in_valid && fill_next == '0));
+      assert (insert_at == (in_valid ? fill_shifted : '0));
       assert (!(in_valid && in_last && tail_words != 3'd0 && !(writing && tail_words == 3'd1)));
       assert (!(grant && writing));
       assert (!(grant && macro_next != current_macro));
       assert (request == |fill_next[UNITS:WORD_UNITS]);
+      assert (urgent == |fill_next[UNITS:URGENT_UNITS]);
       assert (request_macro == macro_next);
     end
   end

@@ -5,8 +5,8 @@ module uele_dnr_tb;
   localparam int DELAY_ROWS = 16;
   localparam logic [3:0] NODE_ID = 4'd5;
   localparam logic [3:0] OTHER_NODE = 4'd3;
-  localparam int SAMPLE_LIMIT = 131072;              // three stripes of 512 x 64 in the rate run
-  localparam int RECORD_LIMIT = 16;
+  localparam int SAMPLE_LIMIT = 147456;              // the chroma width run's 30 stripes
+  localparam int RECORD_LIMIT = 32;
   localparam int INSTANCE_LIMIT = 256;
   localparam int PROFILE_LIMIT = 1024;
   localparam int LINE_SAMPLES = 4350;
@@ -1143,6 +1143,26 @@ module uele_dnr_tb;
     finish_checks();
   endtask
 
+  // TEST CHROMA WIDTHS
+  // Chroma stripes of every legal width at full rate, back to back
+  task automatic test_chroma_widths();
+    int samples;
+    load_cases("chroma_widths");
+    power_up();
+    load_profile(0);
+    commit_profile();
+    set_chroma(1'b1);
+    samples = 0;
+    for (int stripe = 0; stripe < record_count; stripe++) begin
+      samples = samples + samples_of(stripe);
+      void'(start_instance(stripe, record_number[stripe], 1'b1));
+    end
+    cycle_limit = cycle + 2 * longint'(samples) + 100000;
+    progress_limit = 20000;
+    wait_drained(2 * samples, "chroma stripes");
+    finish_checks();
+  endtask
+
   // TEST BACKPRESSURE
   task automatic test_backpressure();
     load_cases("backpressure");
@@ -2001,6 +2021,7 @@ module uele_dnr_tb;
       "odd_height": test_odd_height();
       "wrap": test_wrap();
       "rate": test_rate();
+      "chroma_widths": test_chroma_widths();
       default: fail("unknown +test name");
     endcase
     pass();

@@ -375,8 +375,24 @@ def rate(grain_bins):
     return cases
 
 
+def chroma_widths(grain_bins):
+    # Chroma stripes at every legal width, 96 and 416 first, with 416 also at 32 rows.
+    # Every bin is set, so a lost or repeated level-2 record changes the output.
+    rng = np.random.default_rng(1515)
+    cases = CaseSet("chroma_widths", grain_bins)
+    shapes = [(16, 96), (16, 416), (32, 416)]
+    shapes += [(16, width) for width in range(64, 513, 16) if width not in (96, 416)]
+    blocks = [cases.block(*stripe_pair(rng, rows, width, 500), chroma=True) for rows, width in shapes]
+    profile = full_profile(rng, grain_bins, 120, 255)
+    cases.profiles.append(profile_writes(profile))
+    for number, block in enumerate(blocks):
+        cases.expect(block, profile)
+        cases.stripe(block, number)
+    return cases
+
+
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, profile_commit, bist, narrow_wide,
-         framing, stall_idle, odd_height, wrap, rate]
+         framing, stall_idle, odd_height, wrap, rate, chroma_widths]
 
 
 def main():
