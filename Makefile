@@ -78,6 +78,7 @@ bench-assert: $(WRAP_WORK)/obj/bench
 EXTRA_WORK := build/bench_extra
 EXTRA_RUNS :=
 EXTRA_RUNS += tall_stripe
+EXTRA_RUNS += chroma_widths
 
 bench-extra: $(WRAP_WORK)/obj/bench
 	mkdir -p $(EXTRA_WORK)
