@@ -78,8 +78,12 @@ from = ["u_ring.request_write_complement_reg", "u_ring.request_data_complement[*
 reason = "request held in the ring domain, taken by the pixel domain on the synchronized request toggle"
 
 # POWER
+# The power check averages over the workload's full-rate window, which the run
+# prints as figures.
 [power]
 workload = "test=workload"
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"
 
 # FAULTS
 # A stuck bit in the 256x256 model must fail the BIST run (design review, row 5).

@@ -1021,6 +1021,31 @@ module uele_dnr_tb;
     $finish;
   endtask
 
+  // FULL-RATE WINDOW
+  // The workload's full-rate window runs from the rising clk_pix edge of the first
+  // pixel cycle in which both the current and the reference link transfer to that
+  // of the last such cycle. The power check averages over it.
+  realtime          full_rate_from_ns;
+  realtime          full_rate_to_ns;
+  longint           full_rate_first_cycle;
+  longint           full_rate_last_cycle;
+  int               full_rate_cycles;
+
+  task automatic watch_full_rate();
+    forever begin
+      @(posedge clk_pix);
+      if (cur_valid && cur_ready && ref_valid && ref_ready) begin
+        if (full_rate_cycles == 0) begin
+          full_rate_from_ns = $realtime;
+          full_rate_first_cycle = cycle;
+        end
+        full_rate_to_ns = $realtime;
+        full_rate_last_cycle = cycle;
+        full_rate_cycles = full_rate_cycles + 1;
+      end
+    end
+  endtask
+
   // TEST WORKLOAD
   // Maximum-strength grain on 512-sample stripes at full rate. The rate is measured
   // from the middle of stripe 1 to the middle of stripe 3, so the window crosses two
@@ -1039,10 +1064,23 @@ module uele_dnr_tb;
     stripe_samples = samples_of(0);
     mark_start = stripe_samples + stripe_samples / 2;
     mark_end = 3 * stripe_samples + stripe_samples / 2;
+    full_rate_cycles = 0;
+    fork
+      watch_full_rate();
+    join_none
     for (int stripe = 0; stripe < record_count; stripe++) begin
       void'(start_instance(stripe, record_number[stripe], 1'b1));
     end
     wait_drained(200000, "workload");
+    if (full_rate_cycles == 0) begin
+      fail("no pixel cycle in which both the current and the reference link transfer");
+    end else begin
+      $display("workload: both links transfer in %0d of the %0d pixel cycles from %.3f ns to %.3f ns",
+               full_rate_cycles, full_rate_last_cycle - full_rate_first_cycle + 1, full_rate_from_ns,
+               full_rate_to_ns);
+      $display("FIGURE full_rate_from_ns %.3f", full_rate_from_ns);
+      $display("FIGURE full_rate_to_ns %.3f", full_rate_to_ns);
+    end
     if (current_cycle_end == 0 || output_cycle_end == 0) begin
       fail("rate window not reached");
     end

@@ -45,8 +45,8 @@ not run yet.
 | Detailed route | no violation | frozen RTL: 0 router violations after 13 iterations, 1 hour 15 minutes at a peak of 29.7 GB (Full run of the frozen RTL with clock net split, be9016a); RTL of 414a197: 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB; the ECO round's whole second route 0 violations after 12 iterations, 1 hour 18 minutes at 29.6 GB | Full run with scan input branches, 414a197; ECO round with a whole second route, e2efd3c |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open; frozen RTL, first route, our own extraction and timing in func (the sign-off slack check not run): setup -173.0 ps at SS (TNS -22.03 ns) at the enables of the clock gate clones of `u_fwd_ref`, +10.2 ps at TT, +121.2 ps at FF, hold -9.2, -11.7 and -17.7 ps; layout of 414a197 after the ECO round, sign-off: 52 of 63 items after the ECO round: setup -168.6 ps at SS in func and bist (405 of 101,968 endpoints) behind HB1xp67 wire buffers of the round's design repair, +84.6 ps at TT and +158.0 ps at FF; hold -3.2 ps at SS (2 endpoints), -7.7 ps at TT (8) and -23.1 ps at FF (23) in every mode; before the round setup -138.8 ps at SS and hold -32.1 ps at FF (100 endpoints) | Full run of the frozen RTL with clock net split, be9016a; ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Slew and capacitance, extracted | Liberty's limits | open; frozen RTL, first route, our own timing: 323 pins over the slew limit, the worst 701 ps at a clock gate clone enable of `u_fwd_ref`; layout of 414a197 after the ECO round, sign-off: 1 of 19 items after the ECO round: 268 pins over the slew limit at SS, the worst 0.737 ns behind an HB1xp67 wire buffer, 139 at TT and 134 at FF; five pins over the capacitance limit, the worst 36.0 fF against 23.04 fF; before the round 287 pins at SS | Full run of the frozen RTL with clock net split, be9016a; ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Static IR drop at peak workload | 2.4% per rail | 1.98% (13.8 mV) on VDD and 1.90% on VSS with 16 um bump pads, pass; 2.80% (19.6 mV) on VDD with one feed point a bump, the bound | Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Power at peak workload | reported | 190.5 mW, macros 29.3 mW, clock network 52.8 mW | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Static IR drop at peak workload | 2.4% per rail | open; at the power averaged over the whole workload run, 1.98% (13.8 mV) on VDD and 1.90% on VSS with 16 um bump pads; 2.80% (19.6 mV) on VDD with one feed point a bump, the bound; not run over the full-rate window | Whole sign-off run of the layout of 414a197, 0a16c5d |
+| Power at peak workload | reported | open; 190.5 mW averaged over the whole workload run, idle start and drain included, macros 29.3 mW, clock network 52.8 mW; not run over the full-rate window from 12,699.465 ns to 40,467.783 ns of the RTL of be9016a | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | DRC, LVS, antennas, routing | clean | DRC pass, 0 violations, 194,296 markers in rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing pass, 6 of 6 items | Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Gate-level bench | every run on the synthesized and final netlists | pass, 24 of 24 items, every run from three random starts and from all ones | Whole sign-off run of the layout of 414a197, 0a16c5d |
 
