@@ -111,9 +111,10 @@ reset-check-demo: $(FLOW_OUT)/1_synth.v
 	! $(PYTHON) scripts/reset_check.py build/reset/cut_1_synth.v --work build/reset/demo
 
 # FULL RUN
-# Every stage to the GDS, the project's own checks, then the whole sign-off run.
+# Every stage to the GDS and the hand-off views, the project's own checks, then
+# the whole sign-off run.
 # The drop with one feed point a bump follows as the bound beside its figure.
-signoff: final eco reset-check scan-shift check-floorplan
+signoff: final eco views reset-check scan-shift check-floorplan
 	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) --only power,ir -D feed=_single --out build/signoff/ir_single || status=$$?; \
 	  exit $$status

@@ -489,6 +489,15 @@ a copy of the platform's technology file with absolute LEF paths. The fakeram
 macros have no layout in the platform and stay empty cells in the GDS (run record
 "First route").
 
+The views stage (``make views``, in ``make signoff``) writes the hand-off views
+from the final database into ``views`` in the flow's output folder, each kind in
+sessions of its own. One session writes the abstract LEF with every occupied layer
+blocked. One session for each of SS, TT and FF loads that corner alone, reads the
+``func`` constraints with the clock ports undriven, extracts the layout with the
+platform's rules, and writes the SPEF and a Liberty timing model. One session for
+each mode loads all three corners with that SPEF, reads the mode's constraints and
+writes them as a stand-alone SDC. The README lists the files.
+
 ``scripts/check_floorplan.py`` holds the placed database to the plan: utilization
 and aspect at the floorplan, macro halos, orientations and edges, pin sides from the
 interface note, bus halves, pin layers, supply straps and the share of SLVT cells.

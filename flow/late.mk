@@ -7,7 +7,7 @@ export FLOW_SCAN_FROM := $(SCAN_FROM)
 export FLOW_FINAL_FROM := $(FINAL_FROM)
 export FLOW_PYTHON
 
-.PHONY: scan cts global-route route eco final picture scan-shift scan-shift-fault
+.PHONY: scan cts global-route route eco final views picture scan-shift scan-shift-fault
 
 LATE_CTS_SETTINGS := $(FLOW_DIR)/settings/cts.tcl
 LATE_ROUTE_SETTINGS := $(FLOW_DIR)/settings/route.tcl
@@ -85,6 +85,32 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/$(FINAL_FROM).odb $(FLOW_STAMPS)/6_final.sh
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
 
 final: $(FLOW_OUT)/6_final.gds
+
+# HAND-OFF VIEWS
+# An abstract, each corner's parasitics and timing model, and each mode's
+# constraints, from the final database, each kind in sessions of its own.
+VIEWS := $(FLOW_OUT)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift bist
+VIEWS_INPUTS := $(FLOW_DIR)/views.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
+$(call content_stamp,6_views,$(VIEWS_INPUTS))
+
+define views_step
+$(2) FLOW_VIEW=$(1) $(FLOW_OPENROAD) $(FLOW_DIR)/views.tcl > $(FLOW_OUT)/logs/6_views_$(3).log 2>&1 \
+  || (tail -20 $(FLOW_OUT)/logs/6_views_$(3).log; false)
+endef
+
+$(VIEWS)/uele_dnr.lef: $(FLOW_OUT)/6_final.odb $(FLOW_STAMPS)/6_views.sha256 | $(VIEWS_INPUTS)
+	$(call views_step,abstract,,abstract)
+
+$(VIEWS)/uele_dnr_%.spef $(VIEWS)/uele_dnr_%.lib: $(FLOW_OUT)/6_final.odb $(FLOW_STAMPS)/6_views.sha256 | $(VIEWS_INPUTS)
+	$(call views_step,corner,FLOW_VIEW_CORNER=$*,$*)
+
+$(VIEWS)/uele_dnr_%.sdc: $(patsubst %,$(VIEWS)/uele_dnr_%.spef,$(VIEW_CORNERS)) $(FLOW_STAMPS)/6_views.sha256 | $(VIEWS_INPUTS)
+	$(call views_step,constraints,FLOW_MODE=$*,$*)
+
+views: $(VIEWS)/uele_dnr.lef $(patsubst %,$(VIEWS)/uele_dnr_%.lib,$(VIEW_CORNERS)) \
+  $(patsubst %,$(VIEWS)/uele_dnr_%.spef,$(VIEW_CORNERS)) $(patsubst %,$(VIEWS)/uele_dnr_%.sdc,$(VIEW_MODES))
 
 # LAYOUT PICTURE
 # runs/layout.png is a copy of this picture.

@@ -76,7 +76,7 @@ route stage and a sign-off clocks check. The aim of 20 minutes is missed. The mu
 takes 12 minutes, and synthesis and placement of 185,000 cells take most of the rest.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
-global and detailed routing, fill and GDS), runs the project's own checks, the
+global and detailed routing, fill and GDS, and the hand-off views), runs the project's own checks, the
 whole sign-off run and the single-feed drop analysis. It runs outside CI. The
 global route stage repairs slew, capacitance, setup and hold with global-route
 parasitics and routes the changed nets again incrementally. An ECO round on the
@@ -106,6 +106,44 @@ Verilog. The model needs Python with NumPy, and its floating-point check imports
 the dtcwt package from PyPI. The sign-off command's own Python (`/opt/eda`) has no
 NumPy on this machine image, so `.ci/run` installs it there before the first
 sign-off run.
+
+## Hand-off views
+
+`make signoff` writes the views for chip integration. The final stage (`make
+final`) writes the first four below, and the views stage (`make views`) writes the
+abstract, parasitics, timing models and constraints from the final database. They
+go to `build/uele_dnr` unless `FLOW_OUT` names another folder, and the sign-off run
+writes the drop map and the power under `build/signoff/full`.
+
+| View | File | Written by |
+|---|---|---|
+| GDS | `6_final.gds` | final stage, KLayout from the DEF |
+| Netlist, without taps and fillers | `6_final.v` | final stage |
+| Database and DEF | `6_final.odb`, `6_final.def` | final stage |
+| Abstract | `views/uele_dnr.lef` | `write_abstract_lef -bloat_occupied_layers` |
+| Parasitics at SS, TT and FF | `views/uele_dnr_SS.spef`, `_TT`, `_FF` | `extract_parasitics` with the platform's rules |
+| Timing model at SS, TT and FF | `views/uele_dnr_SS.lib`, `_TT`, `_FF` | `write_timing_model` in `func` |
+| Constraints of `func`, `shift` and `bist` | `views/uele_dnr_func.sdc`, `_shift`, `_bist` | `write_sdc` |
+| Drop map | `build/signoff/full/ir/VDD.voltage.csv`, `VSS.voltage.csv` | sign-off's `ir` check |
+| Peak-workload power | `power_mw` in `build/signoff/full/report.json`, each instance in `build/signoff/full/power/instances.tsv` | sign-off's `power` check |
+
+The platform has one set of extraction rules, so the three SPEF files hold the
+same parasitics. Each corner's timing model is written in an OpenROAD session
+with that corner alone, since with several corners loaded the fast model takes
+the slow clock-to-output. The session reads the `func` constraints with the clock
+ports undriven, because `write_timing_model` counts a clock port's driving cell
+into every arc. Each mode's SDC is written in a session with all three corners and
+the extracted parasitics. The port delays, which the constraints set through a
+procedure of the sign-off command, come out as plain `set_input_delay` and
+`set_output_delay` commands against the reference register that the procedure
+picks, so the SDC stands alone. The power check averages over the workload run's
+full-rate window, from the first to the last pixel cycle in which both input links
+transfer, which the run prints as `full_rate_from_ns` and `full_rate_to_ns`.
+
+The views stage has not yet run on a final database, so no abstract, timing model,
+SPEF or stand-alone SDC of a routed layout exists. It has run only on a placed
+database of the frozen RTL, with placement parasitics standing in for the
+extraction.
 
 ## Documents
 
