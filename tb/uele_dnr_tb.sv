@@ -3,10 +3,11 @@
 module uele_dnr_tb;
 
   localparam int DELAY_ROWS = 16;
+  localparam int HEIGHT_LIMIT = 4088;
   localparam logic [3:0] NODE_ID = 4'd5;
   localparam logic [3:0] OTHER_NODE = 4'd3;
-  localparam int SAMPLE_LIMIT = 131072;              // three stripes of 512 x 64 in the rate run
-  localparam int RECORD_LIMIT = 16;
+  localparam int SAMPLE_LIMIT = 262656;              // stripes of 64 x 4,088 and 64 x 16 in the tall stripe run
+  localparam int RECORD_LIMIT = 32;
   localparam int INSTANCE_LIMIT = 256;
   localparam int PROFILE_LIMIT = 1024;
   localparam int LINE_SAMPLES = 4350;
@@ -487,7 +488,7 @@ module uele_dnr_tb;
 
   // OUTPUT CHECK
   function automatic int output_rule(input int record);
-    if (record_height[record] < 16 || record_height[record] % 8 != 0) begin
+    if (record_height[record] < 16 || record_height[record] % 8 != 0 || record_height[record] > HEIGHT_LIMIT) begin
       return OUTPUT_FRAMING;
     end
     if (record_fault[record] == FAULT_EOL_MOVED && record_fault_row[record] == 0) begin
@@ -1025,6 +1026,31 @@ module uele_dnr_tb;
     $finish;
   endtask
 
+  // FULL-RATE WINDOW
+  // The workload's full-rate window runs from the rising clk_pix edge of the first
+  // pixel cycle in which both the current and the reference link transfer to that
+  // of the last such cycle. The power check averages over it.
+  realtime          full_rate_from_ns;
+  realtime          full_rate_to_ns;
+  longint           full_rate_first_cycle;
+  longint           full_rate_last_cycle;
+  int               full_rate_cycles;
+
+  task automatic watch_full_rate();
+    forever begin
+      @(posedge clk_pix);
+      if (cur_valid && cur_ready && ref_valid && ref_ready) begin
+        if (full_rate_cycles == 0) begin
+          full_rate_from_ns = $realtime;
+          full_rate_first_cycle = cycle;
+        end
+        full_rate_to_ns = $realtime;
+        full_rate_last_cycle = cycle;
+        full_rate_cycles = full_rate_cycles + 1;
+      end
+    end
+  endtask
+
   // TEST WORKLOAD
   // Maximum-strength grain on 512-sample stripes at full rate. The rate is measured
   // from the middle of stripe 1 to the middle of stripe 3, so the window crosses two
@@ -1043,10 +1069,23 @@ module uele_dnr_tb;
     stripe_samples = samples_of(0);
     mark_start = stripe_samples + stripe_samples / 2;
     mark_end = 3 * stripe_samples + stripe_samples / 2;
+    full_rate_cycles = 0;
+    fork
+      watch_full_rate();
+    join_none
     for (int stripe = 0; stripe < record_count; stripe++) begin
       void'(start_instance(stripe, record_number[stripe], 1'b1));
     end
     wait_drained(200000, "workload");
+    if (full_rate_cycles == 0) begin
+      fail("no pixel cycle in which both the current and the reference link transfer");
+    end else begin
+      $display("workload: both links transfer in %0d of the %0d pixel cycles from %.3f ns to %.3f ns",
+               full_rate_cycles, full_rate_last_cycle - full_rate_first_cycle + 1, full_rate_from_ns,
+               full_rate_to_ns);
+      $display("FIGURE full_rate_from_ns %.3f", full_rate_from_ns);
+      $display("FIGURE full_rate_to_ns %.3f", full_rate_to_ns);
+    end
     if (current_cycle_end == 0 || output_cycle_end == 0) begin
       fail("rate window not reached");
     end
@@ -1144,6 +1183,26 @@ module uele_dnr_tb;
     set_chroma(1'b0);
     void'(start_instance(2, record_number[2], 1'b1));
     wait_drained(30000, "luma stripe after chroma");
+    finish_checks();
+  endtask
+
+  // TEST CHROMA WIDTHS
+  // Chroma stripes of every legal width at full rate, back to back
+  task automatic test_chroma_widths();
+    int samples;
+    load_cases("chroma_widths");
+    power_up();
+    load_profile(0);
+    commit_profile();
+    set_chroma(1'b1);
+    samples = 0;
+    for (int stripe = 0; stripe < record_count; stripe++) begin
+      samples = samples + samples_of(stripe);
+      void'(start_instance(stripe, record_number[stripe], 1'b1));
+    end
+    cycle_limit = cycle + 2 * longint'(samples) + 100000;
+    progress_limit = 20000;
+    wait_drained(2 * samples, "chroma stripes");
     finish_checks();
   endtask
 
@@ -1375,6 +1434,41 @@ module uele_dnr_tb;
       $display("wrap: current rows %0d to %0d, longest current stall %0d cycles (at row %0d)", lap * WRAP_ROWS,
                lap * WRAP_ROWS + WRAP_ROWS - 1, wrap_stall[lap], wrap_stall_row[lap]);
     end
+    finish_checks();
+  endtask
+
+  // TEST TALL STRIPE
+  // A stripe taller than the height limit must leave whole with its framing and set
+  // STATUS[0], and the legal stripe that follows it at once must be exact. Then a
+  // stripe of the largest legal height and a legal one after it must both be exact.
+  task automatic test_tall_stripe();
+    int samples;
+    load_cases("tall");
+    if (record_height[0] != HEIGHT_LIMIT || record_height[1] != 16 || record_count != 4
+        || record_height[2] <= HEIGHT_LIMIT || record_height[3] <= HEIGHT_LIMIT) begin
+      fail("tall cases are not a stripe at the limit, a legal one and two above the limit");
+    end
+    power_up();
+    load_profile(0);
+    commit_profile();
+    samples = 0;
+    for (int record = 0; record < record_count; record++) begin
+      samples = samples + samples_of(record) + samples_of(1);
+    end
+    cycle_limit = cycle + 2 * longint'(samples) + 100000;
+    for (int record = 2; record < record_count; record++) begin
+      void'(start_instance(record, record_number[record], 1'b1));
+      void'(start_instance(1, record_number[record] + 8, 1'b1));
+      wait_drained(2 * (samples_of(record) + samples_of(1)), $sformatf("stripe of %0d rows and a legal one",
+                                                                      record_height[record]));
+      ring_expect(ADDRESS_STATUS, 32'h1F, 32'h1);
+      ring_write(ADDRESS_STATUS, 32'h1, RING_DONE);
+      $display("tall_stripe: stripe of %0d rows and one of %0d left by pixel cycle %0d", record_height[record],
+               record_height[1], cycle);
+    end
+    void'(start_instance(0, record_number[0], 1'b1));
+    void'(start_instance(1, record_number[1], 1'b1));
+    wait_drained(2 * (samples_of(0) + samples_of(1)), "stripe of the largest legal height and a legal one");
     finish_checks();
   endtask
 
@@ -2027,6 +2121,8 @@ module uele_dnr_tb;
       "odd_height": test_odd_height();
       "wrap": test_wrap();
       "rate": test_rate();
+      "tall_stripe": test_tall_stripe();
+      "chroma_widths": test_chroma_widths();
       default: fail("unknown +test name");
     endcase
     pass();
