@@ -797,8 +797,8 @@ Known weaknesses
 - The sign-off bench builds the RTL without Verilator's ``--assert``, so the RTL's
   assertions are not evaluated there. The Makefile builds the same testbench with
   them and with the z2 slot check bound into the coarse engine, and runs the wrap
-  run, the rate run and the twelve sign-off runs on it (``make bench-wrap``,
-  ``make bench-rate`` and ``make bench-assert``).
+  run, the rate runs and the twelve sign-off runs on it (``make bench-wrap``,
+  ``make bench-rate``, ``make bench-rate-geometries`` and ``make bench-assert``).
 - No proof covers the room of the coarse engine's packs. Each pack asserts that no
   record meets it full, and the assertion build checks that in every run. The S
   and bins writes can be refused by the z2 write and the urgent m2' write, and the
