@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-assert bench-extra coverage-mutants early check-floorplan flow reset-check reset-check-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants early check-floorplan flow reset-check reset-check-demo reset-flush reset-flush-demo signoff
 
-ci: lint model bench bench-wrap bench-rate bench-assert bench-extra coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo
+ci: lint model bench bench-wrap bench-rate bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo reset-flush reset-flush-demo
 
 test: ci
 
@@ -77,6 +77,8 @@ bench-assert: $(WRAP_WORK)/obj/bench
 # Runs beyond the sign-off bench, each on the assertion build
 EXTRA_WORK := build/bench_extra
 EXTRA_RUNS :=
+EXTRA_RUNS += reset_short
+EXTRA_RUNS += reset_phase
 
 bench-extra: $(WRAP_WORK)/obj/bench
 	mkdir -p $(EXTRA_WORK)
@@ -85,6 +87,30 @@ bench-extra: $(WRAP_WORK)/obj/bench
 	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(EXTRA_WORK)/$$run.log; then echo "$$run: pass"; \
 	  else tail -5 $(EXTRA_WORK)/$$run.log; echo "$$run: fail"; exit 1; fi; \
 	done
+
+# RING RESET SKEW
+# A copy of the ring node in which ring_clearing takes the ring reset 0.3 ns after
+# the other flops, as the far end of a buffered reset net would. A ring reset right
+# after a write must still perform that write exactly once.
+RING_WORK := build/ring_skew
+RING_SOURCES := rtl/uele_reset_sync.sv rtl/uele_sync.sv rtl/uele_ring_crossing_pixel.sv
+
+ring-skew:
+	mkdir -p $(RING_WORK)
+	$(PYTHON) tests/ring/skew_ring_reset.py rtl/uele_ring_node.sv $(RING_WORK)/uele_ring_node_skewed.sv 0.3
+	iverilog -g2012 -o $(RING_WORK)/bench.vvp -s uele_ring_node_tb tests/ring/uele_ring_node_tb.sv \
+	  $(RING_WORK)/uele_ring_node_skewed.sv $(RING_SOURCES)
+	vvp -n $(RING_WORK)/bench.vvp > $(RING_WORK)/run.log; status=$$?; cat $(RING_WORK)/run.log; \
+	  test $$status -eq 0 && grep -qx "RING SKEW PASS" $(RING_WORK)/run.log
+
+# The run must fail when the flops take the synchronizer's output directly.
+ring-skew-demo:
+	mkdir -p $(RING_WORK)/demo
+	$(PYTHON) tests/ring/skew_ring_reset.py rtl/uele_ring_node.sv $(RING_WORK)/demo/uele_ring_node_skewed.sv 0.3 --direct
+	iverilog -g2012 -o $(RING_WORK)/demo/bench.vvp -s uele_ring_node_tb tests/ring/uele_ring_node_tb.sv \
+	  $(RING_WORK)/demo/uele_ring_node_skewed.sv $(RING_SOURCES)
+	vvp -n $(RING_WORK)/demo/bench.vvp > $(RING_WORK)/demo/run.log; cat $(RING_WORK)/demo/run.log; \
+	  grep -qx "RING SKEW FAIL" $(RING_WORK)/demo/run.log
 
 coverage-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j 4 --out build/signoff/coverage_mutants
@@ -109,6 +135,17 @@ reset-check-demo: $(FLOW_OUT)/1_synth.v
 	mkdir -p build/reset
 	$(PYTHON) scripts/cut_ring_reset.py $(FLOW_OUT)/1_synth.v build/reset/cut_1_synth.v
 	! $(PYTHON) scripts/reset_check.py build/reset/cut_1_synth.v --work build/reset/demo
+
+# RESET LENGTH
+# Every register that the pixel reset sets by clocking a pipeline must be set
+# before the reset synchronizer releases.
+reset-flush:
+	$(PYTHON) scripts/reset_flush.py --work build/reset/flush
+
+# The check must fail when the reset is one edge shorter than the deepest pipeline.
+reset-flush-demo: reset-flush
+	! $(PYTHON) scripts/reset_flush.py --netlist build/reset/flush/gates.json --hold-cycles 25 \
+	  --work build/reset/flush_demo
 
 # FULL RUN
 # Every stage to the GDS, the project's own checks, then the whole sign-off run.

@@ -207,7 +207,9 @@ Stream links
 The current, reference and pixel links are valid/ready links. A transfer happens in
 every cycle in which both valid and ready are high. A source must not withdraw a
 sample once offered, and must keep the data and framing bits stable until the
-transfer. ``cur_ready``, ``ref_ready`` and ``pix_valid`` come straight from flops.
+transfer. ``cur_ready``, ``ref_ready`` and ``pix_valid`` each come from a flop
+through one AND gate with the pixel reset synchronizer's output, which closes the
+link as soon as ``rst_pix_n`` falls (section Resets).
 
 A stripe is sent row after row, each row from left to right. The framing bits
 travel with the samples.
@@ -387,13 +389,18 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin and released through a reset
-synchronizer. Inside, flops use synchronous reset.
+synchronizer. Inside, flops use synchronous reset. Neither pin needs a minimum pulse
+length. The pixel reset synchronizer releases at the 32nd ``clk_pix`` edge after
+``rst_pix_n`` rises, so a pulse of any length, even one that falls and rises between
+two edges, resets the pixel domain for at least 32 edges. The ring reset
+synchronizer releases at the second ``clk_ring`` edge after ``rst_ring_n`` rises.
 
 A reset of ``rst_pix_n`` alone clears the pixel domain. Both stream links and the
-pixel output go idle (``cur_ready``, ``ref_ready`` and ``pix_valid`` low) within
-three cycles of the pin falling, and stay idle until the synchronizer releases. Every
-sample in flight is dropped. The profile (shadow and working), ``CONTROL``,
-``STATUS``, ``COMMIT`` and the BIST registers return to their reset values. After
+pixel output go idle (``cur_ready``, ``ref_ready`` and ``pix_valid`` low) as soon as
+the pin falls, so no transfer happens at any ``clk_pix`` edge after the fall. They
+stay idle until the pixel domain has left reset. Every sample in flight is dropped.
+The profile (shadow and working), ``CONTROL``, ``STATUS``, ``COMMIT`` and the BIST
+registers return to their reset values. After
 release, the current link accepts samples again and discards them up to the next
 ``cur_sos``. The reference link discards samples until it sees a ``ref_sos`` whose
 ``ref_stripe`` equals the number of the first current stripe accepted after the
@@ -401,7 +408,8 @@ reset. A ring access to a pixel-domain register while the pixel domain is in res
 or within the flush time after it, completes with status 1. The ring node and the
 bus are not affected.
 
-A reset of ``rst_ring_n`` alone clears the ring node. A word in flight through the
+A reset of ``rst_ring_n`` alone clears the ring node. ``ring_in_ready`` and
+``ring_out_valid`` go low as soon as the pin falls, and a word in flight through the
 node is dropped. The pixel domain keeps its registers and traffic. An access that
 was waiting for the pixel domain is dropped without a response, and the pixel side
 never performs an access that it did not receive before the reset.

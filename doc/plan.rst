@@ -634,7 +634,7 @@ saves the inverter.
   group's block row and columns are registered for that test, so it sees them a
   cycle late. A block row's context is planned a cycle ahead of its prepare, from
   registered mirrored distances and bases. The store takes eight copies of its reset
-  straight from the synchronizer, so it leaves reset with the other units. Its
+  straight from the top's reset register, so it leaves reset with the other units. Its
   reference ready is formed from registers and drops for one cycle after each
   reference row end, and the reference window requests leave flops one cycle after
   they are chosen.
@@ -664,7 +664,7 @@ saves the inverter.
 - Profile. The unit registers its reset again, one cycle after its reset input.
   The working copy has no reset of its own. During a pixel reset it copies
   the shadow, which clears at the first reset edge, so a pixel reset must last two
-  clock edges, which the reset synchronizer guarantees in ``func``.
+  clock edges, which the reset synchronizer's 32 edges cover in ``func``.
 
 Stripe ends
 ~~~~~~~~~~~
@@ -738,6 +738,61 @@ LVT is the primary threshold, for the flops and the clock tree. Logic uses RVT a
 SLVT, and SLVT cells are at most 32% of the cells. The floorplan check counts the
 share on the placed database.
 
+Resets
+~~~~~~
+
+Each reset pin is asserted asynchronously and released through its reset
+synchronizer, whose flops are the only ones with an asynchronous clear. The pixel
+synchronizer is a chain of 32 flops, two synchronizing flops and 30 hold stages, all
+cleared by ``rst_pix_n``. A pulse of any length therefore gives a pixel reset of at
+least 32 ``clk_pix`` edges. The ring synchronizer has two flops.
+
+The synchronized pixel reset is registered once, and each unit takes its own copy of
+that register a cycle later. The store makes its eight copies from the register
+itself. The ring node also registers its synchronized reset once, and every ring
+flop takes that register. A synchronizer's output falls asynchronously, so two flops
+that took it directly could take it on different edges, and flops such as the request
+toggle and ``ring_clearing`` of the register crossing must change on the same edge.
+The synchronizer outputs close the links at once instead. ``cur_ready``, ``ref_ready``
+and ``pix_valid`` are ANDed with the pixel synchronizer's output, and
+``ring_in_ready`` and ``ring_out_valid`` with the ring synchronizer's. Each unit sees
+the gated valid or ready, so no link transfers at an edge after its reset pin has
+fallen, and the units count exactly the transfers of their ports.
+
+Some pipelines carry their control without a reset and are cleared by clocking during
+reset, behind registers that the reset sets. The pixel reset must last until the
+deepest of them is clear. ``make reset-flush`` simulates the elaborated design in
+three values from unknown flops, inputs and macro outputs, with the synchronized reset
+held, and counts the edges after which each register that the reset can set holds a
+known value. A gated clock ticks only where its enable is known to be 1. The table
+gives the units that need more than eight edges. The pixel domain needs at most 28,
+against the 32 that the synchronizer gives. Registers that the reset never sets,
+such as data registers and registers written before they are read, are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Edges
+   * - Coarse engine
+     - tags carried beside the 23 registers of each lattice, and the column
+       registers loaded from them
+     - 28
+   * - Late passes (``u_fwd_cur``, ``u_fwd_ref``)
+     - control delays of the three row stages on the gated ``clk_advance``, which
+       the reset opens from its second edge, and the tree selects behind them
+     - 14
+   * - Shrinkage
+     - result flags and sums of the lanes
+     - 14
+   * - Level-1 inverse
+     - control delays of the row steps
+     - 14
+
+In test mode each synchronizer passes its pin straight through, so that scan controls
+the reset.
+
 Size
 ----
 
@@ -768,9 +823,12 @@ Known weaknesses
   them and with the z2 slot check bound into the coarse engine, and runs the wrap
   run, the rate run and the twelve sign-off runs on it (``make bench-wrap``,
   ``make bench-rate`` and ``make bench-assert``).
-- The working profile copy is loaded from the shadow during a pixel reset, which
-  must last two clock edges. The synchronizer guarantees that in ``func``; in test
-  mode the reset comes straight from the pin.
+- A pixel reset must last 28 edges to clear the pipelines without reset, and two for
+  the working profile copy to load the cleared shadow. The synchronizer gives 32 in
+  ``func``. In test mode the reset comes straight from the pin, so a test sequence
+  must hold ``rst_pix_n`` low for 28 edges itself.
+- The 30 hold stages of the pixel reset synchronizer are flops with an asynchronous
+  clear, which have no scan twin, so they stay out of the scan chains.
 - Flat synthesis merges the twelve wrappers' copies of the BIST controls into one
   set, so the copies no longer shorten the BIST nets.
 - A stripe of illegal height is completed with copies of its last sample. Heights

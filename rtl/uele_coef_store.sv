@@ -111,7 +111,7 @@ module uele_coef_store (
   endfunction
 
   // RESET COPIES
-  // The top gives this unit the synchronized reset itself, so these copies act in the same cycle as
+  // The top gives this unit its registered reset itself, so these copies act in the same cycle as
   // the other units' copies. Each group of the unit's registers takes its own copy. Every copy in this
   // unit has a process of its own, because synthesis reduces a vector register whose bits all load the
   // same value to a single flop.

@@ -52,10 +52,17 @@ module uele_dnr #(
 );
 
   // RESET
+  // The synchronizer holds the reset for at least 32 edges, which covers the 28
+  // edges that the deepest pipeline without reset takes to flush (the coarse
+  // engine's lattices, make reset-flush). It is registered once before its copies,
+  // because it falls asynchronously and each copy must take it on the same edge.
   logic reset_pix_n;
   logic reset;
+  logic reset_registered;
 
-  uele_reset_sync u_reset_pix (
+  uele_reset_sync #(
+    .HOLD_CYCLES (30)
+  ) u_reset_pix (
     .clk         (clk_pix),
     .reset_in_n  (rst_pix_n),
     .test_mode   (test_mode),
@@ -64,10 +71,25 @@ module uele_dnr #(
 
   assign reset = ~reset_pix_n;
 
-  // Each unit takes the synchronized reset from a copy of its own one cycle
-  // later, so that the net from the synchronizer spans the die only once and each
-  // copy fans out within its unit. The sample delay makes its own copies from the
-  // synchronized reset, one for each group of its registers. Each copy has a
+  always_ff @(posedge clk_pix) begin
+    reset_registered <= reset;
+  end
+
+  // The stream links close as soon as the pin falls, since the units take the
+  // reset only three edges later. Each unit sees the closed link as well, so that it
+  // counts exactly the transfers that the port makes.
+  logic stream_cur_ready;
+  logic stream_ref_ready;
+  logic output_valid;
+
+  assign cur_ready = stream_cur_ready & reset_pix_n;
+  assign ref_ready = stream_ref_ready & reset_pix_n;
+  assign pix_valid = output_valid & reset_pix_n;
+
+  // Each unit takes the registered reset from a copy of its own one cycle later,
+  // so that the net from the register spans the die only once and each copy fans
+  // out within its unit. The sample delay makes its own copies from the
+  // registered reset, one for each group of its registers. Each copy has a
   // process of its own, because synthesis reduces a vector register whose bits
   // all load the same value to a single flop.
   localparam int RESET_COPIES = 12;
@@ -75,7 +97,7 @@ module uele_dnr #(
 
   for (genvar k = 0; k < RESET_COPIES; k++) begin : g_unit_reset
     always_ff @(posedge clk_pix) begin
-      unit_reset_replica[k] <= reset;
+      unit_reset_replica[k] <= reset_registered;
     end
   end
 
@@ -239,12 +261,12 @@ module uele_dnr #(
     .reset                 (unit_reset_replica[3]),
     .test_mode             (test_mode),
     .in_data               (cur_data),
-    .in_valid              (cur_valid),
+    .in_valid              (cur_valid & reset_pix_n),
     .in_sos                (cur_sos),
     .in_eol                (cur_eol),
     .in_eos                (cur_eos),
     .in_stripe             (cur_stripe),
-    .in_ready              (cur_ready),
+    .in_ready              (stream_cur_ready),
     .enable                (~bist_select),
     .chroma                (chroma),
     .geometry_valid        (1'b0),
@@ -304,12 +326,12 @@ module uele_dnr #(
     .reset                 (unit_reset_replica[4]),
     .test_mode             (test_mode),
     .in_data               (ref_data),
-    .in_valid              (ref_valid),
+    .in_valid              (ref_valid & reset_pix_n),
     .in_sos                (ref_sos),
     .in_eol                (ref_eol),
     .in_eos                (ref_eos),
     .in_stripe             (ref_stripe),
-    .in_ready              (ref_ready),
+    .in_ready              (stream_ref_ready),
     .enable                (~bist_select),
     .chroma                (1'b0),
     .geometry_valid        (geometry_valid),
@@ -378,7 +400,7 @@ module uele_dnr #(
 
   uele_coef_store u_store (
     .clk                   (clk_pix),
-    .reset                 (reset),
+    .reset                 (reset_registered),
     .test_mode             (test_mode),
     .cur_valid             (cur_sample_valid),
     .cur_take              (cur_take),
@@ -830,11 +852,11 @@ module uele_dnr #(
     .pixel_stripe        (pixel_stripe),
     .pixel_ready         (pixel_ready),
     .pix_data            (pix_data),
-    .pix_valid           (pix_valid),
+    .pix_valid           (output_valid),
     .pix_sos             (pix_sos),
     .pix_eol             (pix_eol),
     .pix_eos             (pix_eos),
-    .pix_ready           (pix_ready),
+    .pix_ready           (pix_ready & reset_pix_n),
     .stripe_done         (stripe_done),
     .stripe_done_number  (stripe_done_number),
     .current_end         (current_end),
@@ -842,7 +864,7 @@ module uele_dnr #(
   );
 
   // A BIST start or select waits for every stripe to leave.
-  assign stream_busy = current_active | store_busy | engine_busy | inverse_busy | pix_valid;
+  assign stream_busy = current_active | store_busy | engine_busy | inverse_busy | output_valid;
 
   // MACROS
   // The early pass writes words of eight samples, so bits 127:96 of the current

@@ -42,7 +42,7 @@ module uele_ring_node #(
   } state_t;
 
   logic                      reset_n;
-  logic                      reset;
+  logic                      reset;      // registered, so that every flop takes it on one edge
 
   logic                      accept;
   logic                      local_request;
@@ -96,7 +96,12 @@ module uele_ring_node #(
     .reset_out_n (reset_n)
   );
 
-  assign reset = !reset_n;
+  // The synchronizer's output falls asynchronously. Flops that must change on one
+  // edge, such as request_toggle and ring_clearing, could take it on different
+  // edges, so they take it from this register instead.
+  always_ff @(posedge clk_ring) begin
+    reset <= !reset_n;
+  end
 
   // INPUT DECODE
   assign accept = ring_in_valid && ring_in_ready;

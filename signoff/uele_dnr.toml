@@ -64,8 +64,8 @@ reason = "ring reset, asserted at the pin and released through its reset synchro
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n"]
-to = ["u_reset_pix.first_stage_reg", "u_reset_pix.second_stage_reg"]
-reason = "pixel reset, asserted at the pin and released through its reset synchronizer"
+to = ["u_reset_pix.first_stage_reg", "u_reset_pix.second_stage_reg", "u_reset_pix.g_hold.hold_stage[*]_reg"]
+reason = "pixel reset, asserted at the pin and released through its reset synchronizer and 30 hold stages"
 
 [[crossing]]
 scheme = "qualified"

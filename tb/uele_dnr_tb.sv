@@ -221,6 +221,11 @@ module uele_dnr_tb;
   int               progress_limit;
   int               since_output;
   int               pixel_reset_edges;
+  bit               pixel_reset_armed;    // rst_pix_n was high at an edge since power-up
+  bit               pixel_reset_fell;     // rst_pix_n fell since the last edge
+  longint           current_moved;
+  longint           reference_moved;
+  longint           output_moved;
   int               stripes_completed;
   int               last_stripe_number;
   int               current_accepted;
@@ -625,12 +630,35 @@ module uele_dnr_tb;
   endtask
 
   // PIXEL DOMAIN PROCESS
+  always @(negedge rst_pix_n) begin
+    pixel_reset_fell = 1'b1;
+  end
+
   always @(posedge clk_pix) begin
     cycle = cycle + 1;
     if (rst_pix_n) begin
       pixel_reset_edges = 0;
     end else begin
       pixel_reset_edges = pixel_reset_edges + 1;
+    end
+    // No link transfers at an edge once rst_pix_n has fallen, however short the pulse
+    if (pixel_reset_armed && (!rst_pix_n || pixel_reset_fell)
+        && ((cur_valid && cur_ready) || (ref_valid && ref_ready) || (pix_valid && pix_ready))) begin
+      fail($sformatf("transfer after rst_pix_n fell: cur %0d ref %0d pix %0d", cur_valid && cur_ready,
+                     ref_valid && ref_ready, pix_valid && pix_ready));
+    end
+    pixel_reset_fell = 1'b0;
+    if (rst_pix_n) begin
+      pixel_reset_armed = 1'b1;
+    end
+    if (cur_valid && cur_ready) begin
+      current_moved = cycle;
+    end
+    if (ref_valid && ref_ready) begin
+      reference_moved = cycle;
+    end
+    if (pix_valid && pix_ready) begin
+      output_moved = cycle;
     end
     // Links idle from the third edge of a pixel reset; samples in flight are dropped
     if (pixel_reset_edges >= 4) begin
@@ -1761,6 +1789,112 @@ module uele_dnr_tb;
     ring_expect(ADDRESS_STATUS, 32'h1F, 32'h0);
   endtask
 
+  // PIXEL RESET IN MID-STRIPE
+  // The output and reference in flight are dropped. The current source goes on with
+  // its stripe or abandons it, and the block discards the rest up to the next cur_sos.
+  task automatic pixel_reset_drop(input bit abandon);
+    output_queue.delete();
+    output_index = 0;
+    for (int entry = 0; entry < reference_queue.size(); entry++) begin
+      reference_queue[entry].discard = 1'b1;
+    end
+    if (reference_active) begin
+      reference_entry.discard = 1'b1;
+    end
+    current_abandon = abandon;
+    reference_abandon = 1'b0;
+    current_restart = 1'b1;
+    reference_restart = 1'b1;
+  endtask
+
+  // TEST SHORT PIXEL RESET
+  // Stripes of 160 x 32 at full rate. In each round a pulse on rst_pix_n cuts the
+  // second of two stripes while the late pass works on the last block rows of the
+  // first. The sources go on with the rest of their stripes and then send two more
+  // with new numbers, which must leave bit-exact.
+  localparam int SHORT_CUT_ROW = 11;
+
+  task automatic test_reset_short();
+    real pulse_ns [4];
+    int number;
+    int leading;
+    int cut;
+    pulse_ns = '{2.010, 4.550, 0.310, 2.010};
+    load_cases("reset_short");
+    power_up();
+    load_profile(0);
+    commit_profile();
+    progress_limit = 20000;
+    number = 0;
+    for (int round = 0; round < 4; round++) begin
+      leading = start_instance(round == 0 ? 0 : 2, number, 1'b1);
+      cut = start_instance(round == 0 ? 1 : 3, number + 1, 1'b1);
+      number = number + 2;
+      wait_rows(cut, SHORT_CUT_ROW, 40000);
+      if (current_done[cut] || output_queue.size() == 0 || output_queue[0] != leading) begin
+        fail("short reset: the first stripe has left before the reset");
+      end
+      #(0.11 + 0.2 * round);
+      $display("reset_short: rst_pix_n low for %0.3f ns from %0t, pixel cycle %0d", pulse_ns[round], $time, cycle);
+      rst_pix_n = 1'b0;
+      #(pulse_ns[round]);
+      rst_pix_n = 1'b1;
+      // The cut stripe's reference carries another number and sets STATUS[2]
+      pixel_reset_drop(1'b0);
+      void'(start_instance(2, number, 1'b1));
+      void'(start_instance(3, number + 1, 1'b1));
+      number = number + 2;
+      wait_drained(60000, $sformatf("stripes after a pixel reset of %0.3f ns", pulse_ns[round]));
+      ring_expect(ADDRESS_STATUS, 32'h1B, 32'h0);
+      ring_write(ADDRESS_STATUS, 32'h1F, RING_DONE);
+    end
+    // The block works with a profile after the resets
+    load_profile(0);
+    commit_profile();
+    void'(start_instance(0, number, 1'b1));
+    wait_drained(40000, "stripe after the last reset");
+    ring_expect(ADDRESS_STATUS, 32'h1F, 32'h0);
+  endtask
+
+  // TEST PIXEL RESET PHASE
+  // Resets that fall at eight phases between two clk_pix edges, each right after an
+  // edge at which the current, reference and output links all moved.
+  task automatic test_reset_phase();
+    int number;
+    int leading;
+    int waited;
+    load_cases("reset_pix");
+    power_up();
+    progress_limit = 20000;
+    number = 0;
+    for (int round = 0; round < 8; round++) begin
+      leading = start_instance(2, number, 1'b1);
+      void'(start_instance(2, number + 1, 1'b1));
+      number = number + 2;
+      wait_output_started(leading, 20000);
+      waited = 0;
+      while (current_moved != cycle || reference_moved != cycle || output_moved != cycle) begin
+        @(posedge clk_pix);
+        waited = waited + 1;
+        if (waited > 4000) begin
+          fail("reset phase: the three links never moved in one cycle");
+        end
+      end
+      #(0.03 + 0.1 * round);
+      $display("reset_phase: rst_pix_n falls %0.2f ns after an edge, pixel cycle %0d", 0.03 + 0.1 * round, cycle);
+      rst_pix_n = 1'b0;
+      wait_pixel_cycles(12 + round);
+      #(0.07 * round);
+      rst_pix_n = 1'b1;
+      pixel_reset_drop(round % 2 == 1);
+      void'(start_instance(2, number, 1'b1));
+      number = number + 1;
+      wait_drained(20000, "stripe after a pixel reset");
+      ring_expect(ADDRESS_STATUS, 32'h1B, 32'h0);
+      ring_write(ADDRESS_STATUS, 32'h1F, RING_DONE);
+    end
+  endtask
+
   // TEST RING RESET
   task automatic ring_traffic();
     int number;
@@ -1900,6 +2034,11 @@ module uele_dnr_tb;
     progress_limit = 50000;
     since_output = 0;
     pixel_reset_edges = 0;
+    pixel_reset_armed = 1'b0;
+    pixel_reset_fell = 1'b0;
+    current_moved = -1;
+    reference_moved = -1;
+    output_moved = -1;
     instance_count = 0;
     current_active = 1'b0;
     current_offered = 1'b0;
@@ -1993,6 +2132,8 @@ module uele_dnr_tb;
       "backpressure": test_backpressure();
       "reset_pix": test_reset_pix();
       "reset_ring": test_reset_ring();
+      "reset_short": test_reset_short();
+      "reset_phase": test_reset_phase();
       "profile_commit": test_profile_commit();
       "bist": test_bist();
       "narrow_wide": test_narrow_wide();

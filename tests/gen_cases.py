@@ -237,6 +237,24 @@ def reset_ring(grain_bins):
     return cases
 
 
+def reset_short(grain_bins):
+    # Blocks 0 and 1 run with the profile before the first reset, blocks 2 and 3 with
+    # the zero profile that each reset leaves.
+    rng = np.random.default_rng(1515)
+    cases = CaseSet("reset_short", grain_bins)
+    blocks = [cases.block(*stripe_pair(rng, 32, 160, 250)) for _ in range(4)]
+    profile = sparse_profile(rng, blocks[:2], grain_bins)
+    cases.profiles.append(profile_writes(profile))
+    zero = np.zeros((3, grain_bins), dtype=np.int64)
+    cases.expect(blocks[0], profile)
+    cases.expect(blocks[1], profile)
+    cases.expect(blocks[2], zero, identity=True)
+    cases.expect(blocks[3], zero, identity=True)
+    for block in blocks:
+        cases.stripe(block, block["index"])
+    return cases
+
+
 def profile_commit(grain_bins):
     # Stripe 1 is shrunk with the new level-1 bins and the old coarse bins (see the bench).
     rng = np.random.default_rng(606)
@@ -375,7 +393,7 @@ def rate(grain_bins):
     return cases
 
 
-TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, profile_commit, bist, narrow_wide,
+TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, reset_short, profile_commit, bist, narrow_wide,
          framing, stall_idle, odd_height, wrap, rate]
 
 

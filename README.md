@@ -58,7 +58,11 @@ lints the RTL, runs the model's checks, runs the sign-off command's `lock`,
 synthesis, floorplan, power grid and placement with electrical repair, runs the
 sign-off command's early checks on the placed database, holds the placed design to
 the floorplan targets with `scripts/check_floorplan.py`, and runs the four-state
-reset check. Each of the project's own checks also runs once on a bad input that it
+reset check. `make reset-flush` counts, in a three-valued simulation of the
+elaborated design, the edges of pixel reset that the pipelines without reset need to
+clear (28) against the 32 that the reset synchronizer gives, and `make ring-skew`
+runs a bench of the ring node in which one flop takes the ring reset 0.3 ns late; CI
+runs both. Each of the project's own checks also runs once on a bad input that it
 must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 rows
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
 runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
