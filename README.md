@@ -22,14 +22,20 @@ not run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the model | every bench run bit-exact | all 12 runs pass (16 of 16 bench items) | CI run, cb615ca |
-| Throughput, `line_cycles` | at most 4,400 | 4,388 (five 512 x 16 stripes), and 4,388 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, Tall stripe slot release, 9798026 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,388 at five stripes of 512 x 64; on scratch cases of 2885ae6 4,385 at 512 x 128 and 4,394 to 4,398 at 256 x 64 to 256 x 256; 512 x 256 and taller not run | rate run (`make bench-rate`), Tall stripe slot release, 9798026 |
+| Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
+| Throughput, `line_cycles` | at most 4,400 | 4,368 (five 512 x 16 stripes), and 4,370 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, RTL repairs after the freeze, faaad8e |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,362 at five stripes of 512 x 64 | rate run (`make bench-rate`), RTL repairs after the freeze, faaad8e |
+| Throughput at narrow widths and in chroma | at most 4,400 cycles per 4,350 samples | pass in all twelve case sets, luma W x 16 at W = 64 to 512, chroma 512 x 16, 512 x 64 and 256 x 32; worst 4,399 at luma 112 x 16 and 4,395 at chroma 512 x 16 | `make bench-rate-geometries`, RTL repairs after the freeze, faaad8e |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
-| Coverage | 90% of lines and branches | 99.96% of lines and 99.84% of branches, pass | `make coverage-mutants`, Tall stripe slot release, 9798026 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Tall stripe slot release, 9798026 |
+| Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% of all and 85% in control logic, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
+| Stripe heights up to 4,088 rows, and taller stripes | bit-exact up to 4,088; taller keep their framing with `STATUS[0]` | pass, 64 x 4,088 bit-exact, 64 x 4,096 and 64 x 4,104 keep their framing, each followed by a legal stripe bit-exact | `tall_stripe` run, RTL repairs after the freeze, faaad8e |
+| Chroma at every legal width | bit-exact | pass, 30 stripes, 96 x 16, 416 x 16, 416 x 32 and every other width at 16 rows | `chroma_widths` run, RTL repairs after the freeze, faaad8e |
+| Pixel reset of any length | later stripes bit-exact | pass, pulses of 0.31, 2.01 and 4.55 ns; every pipeline known after 28 of the 32 edges that the synchronizer gives | `reset_short` run and `make reset-flush`, RTL repairs after the freeze, faaad8e |
+| No transfer once a reset pin has fallen | none on `cur`, `ref`, `pix` | pass, a monitor in every run, and eight resets at phases 0.03 to 0.73 ns after an edge | `reset_phase` run, RTL repairs after the freeze, faaad8e |
+| Ring reset with 0.3 ns of skew on one flop | one access | pass, `STATUS` written once | `make ring-skew`, RTL repairs after the freeze, faaad8e |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
 | Size | about 50,000 cells (sign-off allows 150,000) | 184,549 cells in flat synthesis of the frozen RTL, open; 185,130 by the size check on the final netlist of the RTL of 414a197, buffers and ties aside | Full run of the frozen RTL with clock net split, be9016a; Full run with scan input branches, 414a197 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
@@ -67,10 +73,12 @@ must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 r
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
 runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
 stripes of 512 x 64 in about 7 s of simulation and holds it to 4,400 cycles per
-4,350 samples, and `make bench-assert` runs the twelve sign-off runs again. These
-three use one build of the bench that also evaluates the RTL's assertions and
-checks that no z2 row of the coarse engine overwrites a slot group still to be
-read, and CI runs all three. `.ci/run` runs
+4,350 samples. `make bench-rate-geometries` holds twelve case sets of narrow luma
+stripes and of chroma to the same rate, `make bench-extra` runs the `tall_stripe`,
+`chroma_widths`, `reset_short` and `reset_phase` runs, and `make bench-assert` runs
+the twelve sign-off runs again. These use one build of the bench that also
+evaluates the RTL's assertions and checks that no z2 row of the coarse engine
+overwrites a slot group still to be read, and CI runs them all. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
 `.ci/run` on a clean clone with an empty `HOME` passed in 38 minutes on commit
 cb615ca while sign-off runs shared the machine, in 34 minutes on commit be9016a
