@@ -267,3 +267,176 @@ proc slow_clock_nets {limit} {
   }
   return [dict keys $nets]
 }
+
+# ENABLE TREES
+# Clock gate clones and the copies that the clock net split makes share their
+# gate's enable, and the split hangs its copies on whichever buffer of the enable
+# tree fed the gate it copied. On the first route of be9016a one wire buffer of
+# u_fwd_ref's enable drove 48 gates across the late pass, 348 ps behind the
+# buffer before it, and set the worst setup path. Each enable is rebuilt as a
+# tree of buffers over groups of nearby gates.
+proc is_plain_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [string match BUFx* [$master getName]]
+}
+
+proc groups_by_location {loads max_count max_span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ([llength $loads] <= $max_count && max($width, $height) <= [dbu $max_span])} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat \
+    [groups_by_location [lrange $sorted 0 [expr {$cut - 1}]] $max_count $max_span] \
+    [groups_by_location [lrange $sorted $cut end] $max_count $max_span]]
+}
+
+# Root of an enable net, above every plain buffer.
+proc enable_root {net} {
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![is_plain_buffer [$output getInst]]} {
+      return $net
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+}
+
+# Gate enables anywhere below a net through plain buffers, and those buffers.
+proc enable_tree_parts {net gates_var buffers_var} {
+  global clock_gate_pattern
+  upvar $gates_var gates
+  upvar $buffers_var buffers
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      lappend gates $iterm
+    } elseif {[is_plain_buffer $inst]} {
+      lappend buffers $inst
+      enable_tree_parts [[$inst findITerm Y] getNet] gates buffers
+    }
+  }
+}
+
+proc place_buffer_at {buffer loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc build_enable_tree {root} {
+  global enable_tree_buffer enable_tree_top_buffer enable_tree_group_size enable_tree_group_span
+  set block [ord::get_db_block]
+  set gates {}
+  set buffers {}
+  enable_tree_parts $root gates buffers
+  if {[llength $gates] <= $enable_tree_group_size} {
+    return 0
+  }
+
+  # GATES TO THE ROOT
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  set removed 0
+  foreach buffer [lreverse $buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$output getBTerms]]} continue
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+
+  # LEVELS
+  set master [[ord::get_db] findMaster $enable_tree_buffer]
+  set loads [lmap iterm $gates {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+  set span $enable_tree_group_span
+  set level 0
+  set added 0
+  while {[llength $loads] > $enable_tree_group_size} {
+    incr level
+    set next {}
+    set index 0
+    foreach group [groups_by_location $loads $enable_tree_group_size $span] {
+      incr index
+      set name "[$root getName]_enable${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_buffer_at $buffer $group
+      set input [$buffer findITerm A]
+      lappend next [list $input {*}[lrange [$input getAvgXY] 1 2]]
+      incr added
+    }
+    set loads $next
+    set span [expr {$span * 3}]
+  }
+
+  # TOP BUFFER
+  # The root's driver is often a small gate, so one strong buffer beside it
+  # drives the wires out to the groups.
+  if {[llength $loads] > 1} {
+    set name "[$root getName]_enable_top"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_tree_top_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set output [$root getFirstOutput]
+    if {$output ne "NULL"} {
+      place_buffer_at $buffer [list [list $output {*}[lrange [$output getAvgXY] 1 2]]]
+    } else {
+      place_buffer_at $buffer $loads
+    }
+    incr added
+  }
+  puts "enable: [$root getName] [llength $gates] gates, $removed buffers removed, $added added in $level levels"
+  return $added
+}
+
+proc build_enable_trees {} {
+  global clock_gate_pattern
+  set roots [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm ENA] getNet]
+    if {$net eq "NULL"} continue
+    set root [enable_root $net]
+    set output [$root getFirstOutput]
+    if {$output ne "NULL" && [string match TIE* [[[$output getInst] getMaster] getName]]} continue
+    dict set roots $root 1
+  }
+  set added 0
+  foreach root [dict keys $roots] {
+    incr added [build_enable_tree $root]
+  }
+  puts "enable: $added buffers in [dict size $roots] enable nets"
+}
