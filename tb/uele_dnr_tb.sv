@@ -19,6 +19,9 @@ module uele_dnr_tb;
   // stripes of 64 samples. A wrong z2 distance at a wrap holds it about 1,100.
   localparam int WRAP_STALL_LIMIT = 512;
   localparam logic [31:0] IDENT_VALUE = 32'h55454C45;
+  // The first select of a BIST run stripe goes this many output samples before the
+  // output's last wait; a select arrives 29 to 40 samples after it is sent
+  localparam int SELECT_LEAD = 20;
 
   // REGISTER ADDRESSES
   localparam logic [9:0] ADDRESS_IDENT = 10'h000;
@@ -206,6 +209,7 @@ module uele_dnr_tb;
   int               reference_gap_percent;
   int               reference_hold_instance;
   int               output_index;
+  int               output_wait_index;  // last index at which the output waited with pix_ready high
   int               ready_mode;
   int               ready_percent;
   int               ready_stop;
@@ -567,6 +571,8 @@ module uele_dnr_tb;
         stripes_completed = stripes_completed + 1;
         last_stripe_number = instance_number[id];
       end
+    end else if (pix_ready && output_index > 0 && pixel_reset_edges == 0) begin
+      output_wait_index = output_index;
     end
     // Adversarial: long stops after row and stripe ends, rows of single-cycle gaps
     case (ready_mode)
@@ -1585,21 +1591,19 @@ module uele_dnr_tb;
   endtask
 
   // BIST SELECT AT A STRIPE'S END
-  // Select requests go in back to back from the second half of the stripe's output,
-  // after a delay that moves them against its samples, until its pix_eos has left.
-  // One answered while the stripe was still due must be refused. One that may have
-  // met the stripe's end can also be done, and is then undone.
-  task automatic select_at_stripe_end(input int id, input int delay);
+  // Select requests go in back to back from the given output sample of the stripe
+  // until its pix_eos has left. One answered while the stripe was still due must be
+  // refused. One that may have met the stripe's end can also be done, and is then
+  // undone.
+  task automatic select_at_stripe_end(input int id, input int first_index);
     logic [1:0] status;
     logic [31:0] value;
     bit due;
     int refused;
     refused = 0;
-    while (output_queue.size() > 0 && output_queue[0] == id
-           && output_index < samples_of(instance_record[id]) / 2) begin
+    while (output_queue.size() > 0 && output_queue[0] == id && output_index < first_index) begin
       @(posedge clk_pix);
     end
-    wait_pixel_cycles(delay);
     due = 1'b1;
     while (due) begin
       ring_access(1'b1, ADDRESS_BIST_CONTROL, 32'h2, status, value);
@@ -1629,6 +1633,7 @@ module uele_dnr_tb;
     logic [31:0] value;
     int id;
     int polls;
+    int wait_index;
     load_cases("bist");
     ring_ready_random = 1'b1;
     power_up();
@@ -1723,12 +1728,19 @@ module uele_dnr_tb;
     progress_limit = 50000;
     wait_drained(30000, "stripe after BIST");
     ring_expect(ADDRESS_BIST_PASS, 32'hFFF, 32'hFFF);
-    // The inverse still rebuilds the last rows when every earlier unit is done. With
-    // no later stripe it is the only busy unit for about four cycles, before its tail
-    // rows leave, so the delays move the selects in steps of three.
+    // The inverse still rebuilds the last rows when every earlier unit is done, and
+    // the output then waits on it for two cycles at a time with no other unit busy.
+    // A select lands in such a wait only at one phase of clk_ring, so the stripes
+    // start at each of twelve pixel phases of clk_ring, and the first select aims at
+    // the last wait of the stripe before, from zero to three ring cycles earlier. The
+    // first arrivals then cover the samples from 24 before that wait to 20 after it.
     for (int repeat_count = 0; repeat_count < 48; repeat_count++) begin
+      wait_index = output_wait_index > 0 ? output_wait_index : samples_of(1) / 2 + SELECT_LEAD;
+      output_wait_index = 0;
+      @(posedge clk_ring);
+      wait_pixel_cycles(repeat_count % 12);
       id = start_instance(1, record_number[1] + repeat_count + 1, 1'b1);
-      select_at_stripe_end(id, 3 * repeat_count);
+      select_at_stripe_end(id, wait_index - SELECT_LEAD - 12 * (repeat_count / 12));
       wait_drained(30000, "stripe with BIST selects at its end");
     end
     finish_checks();
