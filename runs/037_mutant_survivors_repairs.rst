@@ -193,6 +193,9 @@ follow the earlier record.
      - none, with ``reset_pix`` free in every step
      - fails at step 62, ``ring_out_data`` differs
    * - proof
+     - 11 or 12 pixel edges a ring cycle
+     - stopped undecided after 37 minutes
+   * - proof
      - 3 to 15 pixel edges a ring cycle
      - passes, 1,089 s
    * - cover of ``acknowledge_data`` differing between the two nodes
@@ -200,7 +203,7 @@ follow the earlier record.
      - reached at step 62, 34 s
 
 The design's ratio of 11.9 lies within the rule of 3 to 15, so the passing proof
-covers it. The cover shows that the mutant's load in reset is reachable at the
+covers it, and the proof at 11 or 12 edges, which ran beside it, was stopped. The cover shows that the mutant's load in reset is reachable at the
 design's ratio, and the failing proof that the miter sees the difference when the
 clocks are free.
 
