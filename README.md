@@ -28,7 +28,7 @@ not run yet.
 | Throughput at narrow widths and in chroma | at most 4,400 cycles per 4,350 samples | pass in all twelve case sets, luma W x 16 at W = 64 to 512, chroma 512 x 16, 512 x 64 and 256 x 32; worst 4,399 at luma 112 x 16 and 4,395 at chroma 512 x 16 | `make bench-rate-geometries`, RTL repairs after the freeze, faaad8e |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% of all and 85% in control logic, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the RTL of 414a197, from three random starts and from all ones | gatesim, Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Stripe heights up to 4,088 rows, and taller stripes | bit-exact up to 4,088; taller keep their framing with `STATUS[0]` | pass, 64 x 4,088 bit-exact, 64 x 4,096 and 64 x 4,104 keep their framing, each followed by a legal stripe bit-exact | `tall_stripe` run, RTL repairs after the freeze, faaad8e |
