@@ -37,11 +37,11 @@ not run yet.
 | No transfer once a reset pin has fallen | none on `cur`, `ref`, `pix` | pass, a monitor in every run, and eight resets at phases 0.03 to 0.73 ns after an edge | `reset_phase` run, RTL repairs after the freeze, faaad8e |
 | Ring reset with 0.3 ns of skew on one flop | one access | pass, `STATUS` written once | `make ring-skew`, RTL repairs after the freeze, faaad8e |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 184,549 cells in flat synthesis of the frozen RTL, open; 185,130 by the size check on the final netlist of the RTL of 414a197, buffers and ties aside | Full run of the frozen RTL with clock net split, be9016a; Full run with scan input branches, 414a197 |
+| Size | about 50,000 cells (sign-off allows 150,000) | 190,812 cells by the size check on the flat synthesis of the mended RTL, buffers and ties aside, open; 184,549 on the frozen RTL | Full run of the mended RTL, faaad8e; Full run of the frozen RTL with clock net split, be9016a |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
-| Outline | about 1.4:1 at 52% | core 384.05 x 276.48 um (1.39) at 52%, die 388.368 x 280.800 um (109,054 um2) | Full run of the frozen RTL with clock net split, be9016a |
-| Placed setup at SS, 842 ps | worst slack -42 ps or better | fail, -54.3 ps after the resizer stage (11 endpoints, TNS -0.21 ns) at clock gate enables with ideal clocks, -153.9 ps before it; -7.5 ps after the clock tree stage; on the RTL of 414a197 +0.1 ps | Full run of the frozen RTL with clock net split, be9016a |
-| SLVT share | at most 32% of cells | 0.5% at placement (1,199 of 259,943 cells) | `scripts/check_floorplan.py`, CI run, 64521fd |
+| Outline | about 1.4:1 at 52% | core 388.37 x 278.64 um (1.39) at 52%, die 392.688 x 282.960 um (111,116 um2) | Full run of the mended RTL, faaad8e |
+| Placed setup at SS, 842 ps | worst slack -42 ps or better | pass, +0.1 ps after the resizer stage, -89.7 ps before it; -7.7 ps setup and -65.9 ps hold after the clock tree stage | Full run of the mended RTL, faaad8e |
+| SLVT share | at most 32% of cells | 0.5% at placement (1,311 of 268,461 cells) | `scripts/check_floorplan.py`, CI dry run, 176d78c |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the frozen RTL, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with up to 1,557; pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Full run of the frozen RTL with clock net split, be9016a; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 611.1 to 689.9 ps (78.8 ps), port registers 618.7 to 683.0 ps, largest clock pin slew 59.7 ps in the estimate after the clock net split (95.8 ps on the tree of 414a197 without it); setup -7.5 ps and hold -24.4 ps after the stage's repair | Full run of the frozen RTL with clock net split, be9016a |
@@ -170,22 +170,25 @@ extraction.
 
 ## RTL freeze
 
-The RTL is frozen at commit be9016a. The RTL, the bench and the model have not
-changed since that commit. The last RTL changes were those that runs asked for.
+The RTL was frozen at commit be9016a. Six cases of legal input then broke a rule of
+the requirements or of the interface note, and the RTL was mended at commit faaad8e
+(run record "RTL repairs after the freeze"). The RTL and the model have not changed
+since faaad8e; the bench gained the aimed BIST selects of record "Mutant survivors
+of the reset and rate repairs".
 
-| Change | Report line that asked for it | Run record |
-|---|---|---|
-| Macro arbitration of the coarse engine shortened | worst setup path at SS from `u_engine.u_bins_pack.fill[36]_reg` to `u_engine.client_chosen[13]_reg`, 36 cells in 878 ps, on the globally routed layout | Client choice |
-| Column issue of `u_fwd_low` and selects of `u_inverse` | the 30 worst register paths at SS without wires, in these two units, short of the 150 ps of slack set as the target | Lowpass and inverse path timing |
-| z2 slots and write queue words released as they are read, lattice fetch parity, inverse tail passes | `make bench-rate`: 4,414 cycles per 4,350 samples at 512 x 64, against 4,400 | Tall stripe slot release |
+| Change after the freeze | Case that asked for it |
+|---|---|
+| Pack writes of the coarse engine, z2 first, m2' urgent slot | chroma stripes of 96 and 416 samples hung the coarse engine |
+| Stripes taller than 4,088 rows taken in parts, H limited to 4,088 | a stripe of 4,096 rows or more hung the block |
+| Pixel reset held for 32 edges after any pulse | a short pixel reset left old items in the pipelines |
+| `cur_ready`, `ref_ready` and `pix_valid` gated by the reset synchronizer | transfers at the first three edges after `rst_pix_n` fell |
+| Three prefetch banks, deeper write queues, earlier level 3 | one output sample per cycle failed at narrow widths and in chroma |
+| Each domain's reset registered once | a ring reset with skew could replay the last access |
 
-At the freeze, coverage is 99.96% of lines and 99.84% of branches, and the
-mutants check kills 90% of all mutants and 85% in control logic (record "Tall
-stripe slot release"). The floorplan of this RTL gives a die of 388.368 x
-280.800 um (109,054 um2) and a core of 384.048 x 276.480 um at 52% utilization
-(run record "Full run of the frozen RTL with clock net split"). The size stays
-open at 184,549 cells in flat synthesis against the sign-off limit of 150,000, as
-`signoff/pending` states with its cause.
+The floorplan of the mended RTL gives a die of 392.688 x 282.960 um (111,116 um2)
+and a core of 388.368 x 278.640 um at 52% utilization (run record "Full run of the
+mended RTL"). The size stays open at 190,824 cells in flat synthesis against the
+sign-off limit of 150,000, as `signoff/pending` states with its cause.
 
 ## Status
 
@@ -208,21 +211,20 @@ Closed:
 - The specification, the interface and the review table, with the requirements
   conflict of the nested inverse stated with its figures.
 - The bit-exact model and its checks, the full RTL of every unit, and the bench with
-  all twelve runs passing, the workload at 4,388 cycles per 4,350 samples.
+  all twelve runs passing, the workload at 4,368 cycles per 4,350 samples.
+- The six cases of legal input that broke the requirements or the interface
+  note on the frozen RTL, each with a run or check that fails on the frozen RTL and
+  passes on faaad8e (run record "RTL repairs after the freeze").
 - The row count tests across stripes, with the bench's wrap run in CI.
-- The rate of stripes taller than the workload's, 4,388 cycles per 4,350 samples
-  at 512 x 64 by `make bench-rate`, now in CI, with no added storage. The coarse
-  engine hands each z2 slot to the next row group by group as the side information
-  reads it, the store writes a queued word once its fetch has read the old one, and
-  the engine's lattice fetches keep one parity of grant cycles, so they never meet a
-  state write-back. The rate run on the workload's stripes gives 4,388 as well, and
-  the inverse no longer waits for a next stripe at the end of a stream (run record
-  "Tall stripe slot release").
-- Coverage and mutants by the sign-off command's checks, in CI. Survivors 91 and 94
-  change nothing at any output (run record "Mutant survivors 91 and 94"), and
-  neither does 30 at the design's clock ratio (run record "Mutant survivors 13 and
-  30"). Survivor 104 drops the reset of a count that is loaded before its first
-  use, so it changes no output either (run record "Tall stripe slot release").
+- The rate at every width run, in luma and chroma: 4,362 cycles per 4,350 samples
+  at 512 x 64 by `make bench-rate`, and at most 4,399 over the twelve case sets of
+  `make bench-rate-geometries`, both in CI (run record "RTL repairs after the
+  freeze").
+- Coverage and mutants by the sign-off command's checks, in CI. The BIST run aims
+  its selects at the inverse's busy cycles and kills survivor 31; survivor 30 changes
+  no output at 3 to 15 pixel edges per ring cycle by a miter proof, and 93, 97 and
+  107 keep the arguments of earlier records (run record "Mutant survivors of the
+  reset and rate repairs").
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
 - A full pass of the RTL of 414a197 to the GDS with detailed routing to no
   violations, the scan shift on the final netlist, and the whole sign-off command
@@ -240,6 +242,15 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
+- The layout of the mended RTL. The views stage, the power over the workload's
+  full-rate window and the drop at that power have not run on a routed layout.
+- Weaknesses of the repairs (run record "RTL repairs after the freeze"): room in
+  the S, bins and m2' packs rests on runs, not a proof; a part of a stripe taller
+  than 4,088 rows learns its width again in its first row; the rate margin is 1
+  cycle at luma 112 x 16 and 5 at chroma 512 x 16; in test mode the pixel reset
+  must be held for 28 edges at the pin, and the 30 hold flops are outside the scan
+  chains; a `BIST_CONTROL` write that reaches the pixel side in the cycle after a
+  `cur_sos` transfer into an idle block is performed rather than refused.
 - Setup at SS on the routed layout. After the ECO round the layout of 414a197 fails
   by -168.6 ps in func and bist at 405 endpoints, behind 37 HB1xp67 delay cells
   that the round's design repair put on long wires. A second run with the
@@ -267,5 +278,5 @@ Open, each in `signoff/pending` or the run records:
 - Mutant 13 is reached by no input that we found, and 14 sits in one macro's BIST
   compare tree. Mutant 30 changes no output at the design's clock ratio, but the
   same proof fails without a clock rule, so the ring crossing's reset handshake
-  relies on ``clk_pix`` being much faster than ``clk_ring`` (run record "Mutant
+  relies on `clk_pix` being much faster than `clk_ring` (run record "Mutant
   survivors 13 and 30").
