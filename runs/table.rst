@@ -3,7 +3,7 @@ Run table
 
 Every flow run at the slow corner, four threads, with the record that explains it.
 Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A and 036 B
-reached the GDS. The setup figures of runs 031 A and 036 A are
+reached the GDS. The setup figures of runs 031 A, 036 A and 037 E are
 the resizer's own view at the end of setup repair.
 
 .. list-table::
@@ -480,6 +480,46 @@ the resizer's own view at the end of setup repair.
      - 0
      - 69,722
      - Full run of the frozen RTL with clock net split
+   * - 037
+     - be9016a
+     - clock tree stage
+     - -7.5
+     - -0.08
+     - -24.4
+     -
+     -
+     - 69,457
+     - Full run of the mended RTL
+   * - 037 E
+     - be9016a
+     - global route stage with enable trees, in hold repair
+     - -42.3
+     -
+     -
+     - 0
+     -
+     -
+     - Full run of the mended RTL
+   * - 038 A
+     - faaad8e
+     - clock tree stage
+     - -7.7
+     - -0.02
+     - -65.9
+     -
+     -
+     - 70,848
+     - Full run of the mended RTL
+   * - 038 B
+     - faaad8e
+     - first global route with enable trees
+     - -109.3
+     - -6.92
+     - -52.3
+     - 0
+     -
+     - 70,895
+     - Full run of the mended RTL
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and
