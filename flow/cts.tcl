@@ -221,14 +221,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
 }
 
-# ENABLE TREES AFTER THE SPLIT
-build_enable_trees
-detailed_placement -max_displacement $detail_max_displacement
-estimate_parasitics -placement
-repair_design
-detailed_placement -max_displacement $detail_max_displacement
-estimate_parasitics -placement
-
 # SKEW TRIM
 # The leaves still end up over 100 ps apart, the late ones at the far end of
 # long branches. Each leaf buffer whose registers arrive a whole step or more

@@ -44,11 +44,6 @@ set clock_gate_drive 4
 # between two groups of registers.
 set clock_split_slew 60.0
 set clock_split_gap 30.0
-# Enable trees over groups of nearby clock gates, rebuilt after the split
-set enable_tree_buffer BUFx4_ASAP7_75t_R
-set enable_tree_top_buffer BUFx8_ASAP7_75t_R
-set enable_tree_group_size 8
-set enable_tree_group_span 25.0
 # Leaves earlier than the 95th percentile of all registers by a whole step get
 # one delay buffer for each step, in two passes.
 set clock_trim_buffer BUFx4_ASAP7_75t_L
