@@ -5,7 +5,9 @@ The RTL repairs of record "RTL repairs after the freeze" need a new layout. We t
 the mended RTL of faaad8e from synthesis through the clock tree stage with the flow
 of that commit, and judged at global route a change to the clock tree stage that
 rebuilds the clock gate enables, first on the frozen RTL and then on the mended
-one. All runs are at the slow corner with four threads.
+one. The change made the global route stage worse on the frozen RTL, and the flow
+is back without it (commit dc863e8). All runs are at the slow corner with four
+threads.
 
 Enable trees
 ------------
@@ -17,7 +19,8 @@ clock gate clones share their gate's enable net, and the clock net split hangs i
 gate copies on whichever enable buffer fed the gate it copied, so one leaf of the
 enable tree can reach across the unit.
 
-``build_enable_trees`` in ``flow/repair.tcl`` now runs after the clock net split.
+``build_enable_trees`` in ``flow/repair.tcl`` of commit 47038be ran after the clock
+net split.
 For each enable it moves every gate onto the enable's root above the plain buffers,
 removes the buffers left without loads, groups the gates by location (at most 8 a
 group within 25 um, three times wider at each higher level), puts a BUFx4 at each
@@ -36,8 +39,14 @@ Runs
   global route stage with the enable trees: 464 buffers in 450 enable nets, setup
   -7.5 ps and hold -24.4 ps after the tree, no overflow, setup -146.3 ps and hold
   -45.7 ps at the first global route (run 036: -107.4 and -37.5). Setup repair at
-  global route then stood at -42.3 ps at ``u_engine.bins_request_reg``, with no
-  enable among the worst paths, against -152.5 ps in run 036.
+  global route then stood at -42.3 ps at ``u_engine.bins_request_reg`` in its own
+  view, with no enable among the worst paths. After the repair's legalization
+  (10,151 cells moved, the largest move 22.2 um) and the incremental route, the
+  stage ended at -375.0 ps of setup (TNS -20.09 ns) and +3.0 ps of hold, against
+  -152.5 ps (TNS -7.71 ns) in run 036. The worst paths run from
+  ``u_sram_delay_4``'s read data through an AO21x2 that drives 72.9 fF of wire
+  into a placement BUFx24 (540 ps) to ``u_store.u_current_buffers``. We have not
+  traced why that wire is so long after the stage, and we reverted the change.
 - Run 038 A took the mended RTL of faaad8e with its own flow from synthesis to the
   clock tree stage: 190,824 cells in synthesis (190,812 by the sign-off size check),
   a die of 392.688 x 282.960 um with a core of 388.368 x 278.640 um at 52%, setup
@@ -68,7 +77,7 @@ Runs
      - yes
      - -7.5 / -24.4
      - -146.3 / -45.7
-     - -42.3 in setup repair
+     - -375.0 / +3.0
    * - 038 A
      - faaad8e
      - no
@@ -85,9 +94,14 @@ Runs
 Open
 ----
 
-- The global route stage of run 038 B, detailed routing, the ECO round, the views
-  stage and the sign-off command have not run on the mended RTL.
+- The global route stage of run 038 B was still in setup repair at the end of the
+  session, at -51.4 ps in the resizer's own view. Detailed routing, the ECO round,
+  the views stage and the sign-off command have not run on the mended RTL, and the
+  mended RTL has not run through the global route stage of the flow as committed.
+- The enable paths of ``u_fwd_ref`` that set the worst setup path of run 036 are
+  still in the committed flow.
 - Hold after the tree is -65.9 ps on the mended RTL against -24.4 ps on the frozen
   one; the paths have not been read.
 - The first global route of run 037 E reads 39 ps worse than run 036's; its worst
-  paths were not written before repair.
+  paths were not written before repair. The long wire after the stage's repair in
+  run 037 E is not traced.

@@ -3,7 +3,7 @@ Run table
 
 Every flow run at the slow corner, four threads, with the record that explains it.
 Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A and 036 B
-reached the GDS. The setup figures of runs 031 A, 036 A and 037 E are
+reached the GDS. The setup figures of runs 031 A and 036 A are
 the resizer's own view at the end of setup repair.
 
 .. list-table::
@@ -492,13 +492,13 @@ the resizer's own view at the end of setup repair.
      - Full run of the mended RTL
    * - 037 E
      - be9016a
-     - global route stage with enable trees, in hold repair
-     - -42.3
-     -
-     -
+     - global route stage with enable trees
+     - -375.0
+     - -20.09
+     - 3.0
      - 0
      -
-     -
+     - 69,765
      - Full run of the mended RTL
    * - 038 A
      - faaad8e

@@ -46,8 +46,8 @@ not run yet.
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the frozen RTL, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with up to 1,557; pass on the final routed netlist of the RTL of 414a197, chain 0 with 240 `clk_ring` flops and chains 1 to 31 with 1,554 to 1,557; fails on chain 7 alone with chain 7 cut (48355bc) | Full run of the frozen RTL with clock net split, be9016a; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Clock tree at SS | balanced tree | `clk_pix` registers 611.1 to 689.9 ps (78.8 ps), port registers 618.7 to 683.0 ps, largest clock pin slew 59.7 ps in the estimate after the clock net split (95.8 ps on the tree of 414a197 without it); setup -7.5 ps and hold -24.4 ps after the stage's repair | Full run of the frozen RTL with clock net split, be9016a |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Global route | no overflow | mended RTL with enable trees: no overflow in the first route, setup -109.3 ps and hold -52.3 ps with its parasitics, before repair; frozen RTL: no overflow, -107.4 ps and -37.5 ps | Full run of the mended RTL, faaad8e and 47038be; Full run of the frozen RTL with clock net split, be9016a |
-| Repair at global route | no overflow after repair | frozen RTL with the enable trees rebuilt after the clock net split (run 037 E): setup repair reached -42.3 ps at `u_engine.bins_request_reg`, no enable among the worst paths (Full run of the mended RTL, 47038be); frozen RTL without them: no overflow; setup -152.5 ps (TNS -7.71 ns) and hold +6.1 ps with global-route parasitics; the worst paths end at the enables of the clock gate clones of `u_fwd_ref`, behind a long enable wire; with 40% slew margin in design repair, setup repair stopped on an assertion at -159.7 ps | Full run of the frozen RTL with clock net split, be9016a |
+| Global route | no overflow | mended RTL with the enable trees since reverted: no overflow in the first route, setup -109.3 ps and hold -52.3 ps with its parasitics, before repair; frozen RTL: no overflow, -107.4 ps and -37.5 ps | Full run of the mended RTL, faaad8e and 47038be; Full run of the frozen RTL with clock net split, be9016a |
+| Repair at global route | no overflow after repair | frozen RTL with enable trees rebuilt after the clock net split, since reverted (run 037 E): no overflow, setup -375.0 ps (TNS -20.09 ns) at a long wire from `u_sram_delay_4` to `u_store` after repair, hold +3.0 ps (Full run of the mended RTL, 47038be); frozen RTL as the flow stands: no overflow; setup -152.5 ps (TNS -7.71 ns) and hold +6.1 ps with global-route parasitics; the worst paths end at the enables of the clock gate clones of `u_fwd_ref`, behind a long enable wire; with 40% slew margin in design repair, setup repair stopped on an assertion at -159.7 ps | Full run of the frozen RTL with clock net split, be9016a |
 | Detailed route | no violation | frozen RTL: 0 router violations after 13 iterations, 1 hour 15 minutes at a peak of 29.7 GB (Full run of the frozen RTL with clock net split, be9016a); RTL of 414a197: 0 router violations, 1 hour 5 minutes at a peak of 29.5 GB, GDS of 450 MB; the ECO round's whole second route 0 violations after 12 iterations, 1 hour 18 minutes at 29.6 GB | Full run with scan input branches, 414a197; ECO round with a whole second route, e2efd3c |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open; frozen RTL, first route, our own extraction and timing in func (the sign-off slack check not run): setup -173.0 ps at SS (TNS -22.03 ns) at the enables of the clock gate clones of `u_fwd_ref`, +10.2 ps at TT, +121.2 ps at FF, hold -9.2, -11.7 and -17.7 ps; layout of 414a197 after the ECO round, sign-off: 52 of 63 items after the ECO round: setup -168.6 ps at SS in func and bist (405 of 101,968 endpoints) behind HB1xp67 wire buffers of the round's design repair, +84.6 ps at TT and +158.0 ps at FF; hold -3.2 ps at SS (2 endpoints), -7.7 ps at TT (8) and -23.1 ps at FF (23) in every mode; before the round setup -138.8 ps at SS and hold -32.1 ps at FF (100 endpoints) | Full run of the frozen RTL with clock net split, be9016a; ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Slew and capacitance, extracted | Liberty's limits | open; frozen RTL, first route, our own timing: 323 pins over the slew limit, the worst 701 ps at a clock gate clone enable of `u_fwd_ref`; layout of 414a197 after the ECO round, sign-off: 1 of 19 items after the ECO round: 268 pins over the slew limit at SS, the worst 0.737 ns behind an HB1xp67 wire buffer, 139 at TT and 134 at FF; five pins over the capacitance limit, the worst 36.0 fF against 23.04 fF; before the round 287 pins at SS | Full run of the frozen RTL with clock net split, be9016a; ECO round with a whole second route, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
@@ -96,8 +96,8 @@ routed database (`make eco`) extracts the layout, splits clock nets whose sinks
 see too slow an edge, repairs at SS, TT and FF, and routes the whole block again
 from the guides, in three sessions, and the final stage fills and streams its
 database (run record "ECO round with a whole second route"). The stages up to the
-first global route last ran on the mended RTL of faaad8e (run record "Full run of
-the mended RTL"), detailed routing on the frozen RTL of be9016a (run record "Full
+clock tree last ran on the mended RTL of faaad8e (run record "Full run of the
+mended RTL"), detailed routing on the frozen RTL of be9016a (run record "Full
 run of the frozen RTL with clock net split"), the ECO round on the layout of 414a197
 with the flow of e2efd3c, and the whole sign-off command on that layout before the
 round in a checkout of 0a16c5d (run record "Whole sign-off run of the layout of
@@ -193,11 +193,14 @@ sign-off limit of 150,000, as `signoff/pending` states with its cause.
 ## Status
 
 The design is not signed off. The RTL repairs after the freeze (faaad8e) need a
-new layout: run 038 B has taken the mended RTL through placement, which meets its
-target, the clock tree stage and the first global route, and detailed routing and
-the sign-off command have not run on it (run record "Full run of the mended RTL").
-The clock tree stage now rebuilds the clock gate enables after the clock net split,
-which took the enables out of the worst paths at global route on the frozen RTL. The whole sign-off
+new layout: run 038 has taken the mended RTL through placement, which meets its
+target, and the clock tree stage, and run 038 B, with the enable trees below, to
+the first global route; detailed routing and the sign-off command have not run on
+it (run record "Full run of the mended RTL").
+A clock tree stage that rebuilt the clock gate enables after the clock net split
+took the enables out of the worst paths at global route on the frozen RTL, but the
+stage ended worse, at -375.0 ps, at a long wire after repair, and the flow is back
+without it. The whole sign-off
 command ran on the routed layout of the RTL of commit 414a197 and ended with
 `SIGNOFF FAIL`: 25 checks passed, clocks and record failed, and size, slack and
 electrical are open (run record "Whole sign-off run of the layout of 414a197").
