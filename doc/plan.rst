@@ -846,9 +846,13 @@ Known weaknesses
 - The zero start of the lattice applies down the columns too, so the coarse levels,
   S and the parents are short for the first 8 or more rows of every stripe. The
   stripe overlap of the chip covers the left edge only.
-- The synthesized block is about 3.3 times the planned size after the area
-  reduction (run record "Unit area reduction"), over the sign-off limit of 150,000
-  cells.
+- The synthesized block is about 3.8 times the planned size, 190,812 cells by the
+  sign-off size check (run record "Full run of the mended RTL"), over the sign-off
+  limit of 150,000 cells.
+- A ``BIST_CONTROL`` write with start or select that reaches the pixel side in the
+  cycle after a ``cur_sos`` transfer into an otherwise idle block is performed rather
+  than refused, because the stripe counts as in flight only from the next edge. What
+  this does to the stripe's first sample has not been simulated.
 - The sign-off bench builds the RTL without Verilator's ``--assert``, so the RTL's
   assertions are not evaluated there. The Makefile builds the same testbench with
   them and with the z2 slot check bound into the coarse engine, and runs the wrap
