@@ -45,8 +45,11 @@ Runs
   stage ended at -375.0 ps of setup (TNS -20.09 ns) and +3.0 ps of hold, against
   -152.5 ps (TNS -7.71 ns) in run 036. The worst paths run from
   ``u_sram_delay_4``'s read data through an AO21x2 that drives 72.9 fF of wire
-  into a placement BUFx24 (540 ps) to ``u_store.u_current_buffers``. We have not
-  traced why that wire is so long after the stage, and we reverted the change.
+  into a placement BUFx24 (540 ps) to ``u_store.u_current_buffers``. The AO21x2
+  stands at (184.7, 36.2) um among the macro row's pins and the BUFx24 at
+  (145.4, 68.0) um, 71 um apart, so the net's 72.9 fF points to a detour of the
+  incremental route rather than to placement. We have not traced it further, and we
+  reverted the change.
 - Run 038 A took the mended RTL of faaad8e with its own flow from synthesis to the
   clock tree stage: 190,824 cells in synthesis (190,812 by the sign-off size check),
   a die of 392.688 x 282.960 um with a core of 388.368 x 278.640 um at 52%, setup
