@@ -490,6 +490,6 @@ Conflicts
      - the field is ignored; a request for this node is performed as usual, one for
        another node passes unchanged
 
-A stripe is in flight from the clock edge after the transfer of its ``cur_sos`` until
-the transfer of its ``pix_eos``. A stripe of illegal height stays in flight after its
+A stripe is in flight from the second clock edge after the transfer of its ``cur_sos``
+until the transfer of its ``pix_eos``. A stripe of illegal height stays in flight after its
 ``pix_eos`` until the rows added to it have been dropped.

@@ -849,10 +849,6 @@ Known weaknesses
 - The synthesized block is about 3.8 times the planned size, 190,812 cells by the
   sign-off size check (run record "Full run of the mended RTL"), over the sign-off
   limit of 150,000 cells.
-- A ``BIST_CONTROL`` write with start or select that reaches the pixel side in the
-  cycle after a ``cur_sos`` transfer into an otherwise idle block is performed rather
-  than refused, because the stripe counts as in flight only from the next edge. What
-  this does to the stripe's first sample has not been simulated.
 - The sign-off bench builds the RTL without Verilator's ``--assert``, so the RTL's
   assertions are not evaluated there. The Makefile builds the same testbench with
   them and with the z2 slot check bound into the coarse engine, and runs the wrap

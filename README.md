@@ -265,8 +265,7 @@ Open, each in `signoff/pending` or the run records:
   than 4,088 rows learns its width again in its first row; the rate margin is 1
   cycle at luma 112 x 16 and 5 at chroma 512 x 16; in test mode the pixel reset
   must be held for 28 edges at the pin, and the 30 hold flops are outside the scan
-  chains; a `BIST_CONTROL` write that reaches the pixel side in the cycle after a
-  `cur_sos` transfer into an idle block is performed rather than refused.
+  chains.
 - The ECO round, whose two runs on the layout of 414a197 left setup at -168.6 ps
   behind its HB1xp67 wire buffers or, with the dont-use list set first, -315.8 ps
   after a clock branch moved by 270 ps (run record "ECO round with a whole second
