@@ -16,6 +16,37 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+
+# ROW END STRAPS
+# Rows beside a macro end at its halo, up to 5 um from the nearest M5 strap, and
+# the cells there hang on a long M2 rail. Run 040's worst drop was such a row end.
+# Each macro side whose row ends lie farther than 1.5 um from a periodic strap
+# gets a pair of its own just beyond the halo.
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+set row_end_offsets {}
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  # A periodic pair that the halo edge crosses keeps only its outer strap.
+  set right_end [expr {[micron [$box xMax]] + $macro_halo}]
+  set phase [expr {fmod($right_end - $core_left - 0.3, $m5_pitch)}]
+  set pair_start [expr {$right_end - $phase}]
+  if {($phase > 0 && $phase < $pair_width) || $m5_pitch - $phase > $row_end_reach} {
+    set pair_left [expr {max($right_end, $pair_start + $pair_width) + $row_end_gap}]
+    lappend row_end_offsets [format %.3f [expr {$pair_left - $core_left}]]
+  }
+  set left_end [expr {[micron [$box xMin]] - $macro_halo}]
+  set phase [expr {fmod($left_end - $core_left - 0.3, $m5_pitch)}]
+  set pair_start [expr {$left_end - $phase}]
+  if {$phase < $pair_width || $phase - $pair_width > $row_end_reach} {
+    set pair_right [expr {$phase < $pair_width ? $pair_start : $left_end}]
+    set pair_left [expr {$pair_right - $row_end_gap - $pair_width}]
+    lappend row_end_offsets [format %.3f [expr {$pair_left - $core_left}]]
+  }
+}
+foreach offset [lsort -real -unique $row_end_offsets] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch [expr {2 * ($m5_width + $m5_spacing)}] -number_of_straps 1 -offset $offset -snap_to_grid
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0

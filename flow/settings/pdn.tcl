@@ -6,6 +6,8 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
+set row_end_gap 0.3
+set row_end_reach 1.5
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
