@@ -93,6 +93,12 @@ EXTRA_WORK := build/bench_extra
 EXTRA_RUNS :=
 EXTRA_RUNS += tall_stripe
 EXTRA_RUNS += chroma_widths
+EXTRA_RUNS += chroma_paced_current
+EXTRA_RUNS += chroma_paced_alternate
+EXTRA_RUNS += chroma_paced_reference
+EXTRA_RUNS += chroma_paced_output
+EXTRA_RUNS += chroma_paced_widths
+EXTRA_RUNS += chroma_width_change
 EXTRA_RUNS += reset_short
 EXTRA_RUNS += reset_phase
 

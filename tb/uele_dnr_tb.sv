@@ -198,6 +198,8 @@ module uele_dnr_tb;
   int               current_instance;
   int               current_index;
   int               current_gap_percent;
+  bit               current_alternate;    // offer only in cycles of one parity
+  bit               current_parity;
   int               current_stall;
   int               current_longest_stall;
   bit               reference_active;
@@ -407,7 +409,8 @@ module uele_dnr_tb;
       if (current_active
           && !(current_instance == current_last_held
                && current_index == samples_of(instance_record[current_instance]) - 1)
-          && (current_gap_percent == 0 || $urandom_range(99) >= current_gap_percent)) begin
+          && (current_gap_percent == 0 || $urandom_range(99) >= current_gap_percent)
+          && (!current_alternate || cycle % 2 == longint'(current_parity))) begin
         record = instance_record[current_instance];
         width = record_width[record];
         row = current_index / width;
@@ -1237,6 +1240,75 @@ module uele_dnr_tb;
     cycle_limit = cycle + 2 * longint'(samples) + 100000;
     progress_limit = 20000;
     wait_drained(2 * samples, "chroma stripes");
+    finish_checks();
+  endtask
+
+  // TEST CHROMA PACED
+  // Chroma stripes while one link pauses, or at full rate across a change of width.
+  // Level-3 records of the coarse engine then meet the returns of an odd level-2 row.
+  task automatic chroma_paced_start();
+    load_cases("chroma_paced");
+    power_up();
+    load_profile(0);
+    commit_profile();
+    set_chroma(1'b1);
+    progress_limit = 20000;
+  endtask
+
+  task automatic chroma_paced_stripes(input int first, input int last, input string what);
+    int samples;
+    samples = 0;
+    for (int stripe = first; stripe <= last; stripe++) begin
+      samples = samples + samples_of(stripe);
+      void'(start_instance(stripe, record_number[stripe], 1'b1));
+    end
+    cycle_limit = cycle + 4 * longint'(samples) + 100000;
+    wait_drained(4 * samples, what);
+  endtask
+
+  task automatic test_chroma_paced_current();
+    chroma_paced_start();
+    current_gap_percent = 50;
+    chroma_paced_stripes(0, 2, "chroma stripes, current valid half the cycles");
+    finish_checks();
+  endtask
+
+  // The phase of the pauses against the engine's slots matters, so both parities run
+  task automatic test_chroma_paced_alternate();
+    chroma_paced_start();
+    current_alternate = 1'b1;
+    for (int parity = 0; parity < 2; parity++) begin
+      current_parity = 1'(parity);
+      chroma_paced_stripes(0, 2, $sformatf("chroma stripes, current valid in cycles of parity %0d", parity));
+    end
+    finish_checks();
+  endtask
+
+  task automatic test_chroma_paced_reference();
+    chroma_paced_start();
+    reference_gap_percent = 50;
+    chroma_paced_stripes(0, 1, "chroma stripes, reference valid half the cycles");
+    finish_checks();
+  endtask
+
+  task automatic test_chroma_paced_output();
+    chroma_paced_start();
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    chroma_paced_stripes(0, 1, "chroma stripes, pix_ready half the cycles");
+    finish_checks();
+  endtask
+
+  task automatic test_chroma_paced_widths();
+    chroma_paced_start();
+    current_gap_percent = 50;
+    chroma_paced_stripes(3, 5, "chroma stripes of 96, 288 and 512, current valid half the cycles");
+    finish_checks();
+  endtask
+
+  task automatic test_chroma_width_change();
+    chroma_paced_start();
+    chroma_paced_stripes(5, 8, "chroma stripes of 512 x 16 and 128 x 24 in turn");
     finish_checks();
   endtask
 
@@ -2181,6 +2253,8 @@ module uele_dnr_tb;
     current_instance = 0;
     current_index = 0;
     current_gap_percent = 0;
+    current_alternate = 1'b0;
+    current_parity = 1'b0;
     current_stall = 0;
     current_longest_stall = 0;
     reference_active = 1'b0;
@@ -2276,6 +2350,12 @@ module uele_dnr_tb;
       "rate": test_rate();
       "tall_stripe": test_tall_stripe();
       "chroma_widths": test_chroma_widths();
+      "chroma_paced_current": test_chroma_paced_current();
+      "chroma_paced_alternate": test_chroma_paced_alternate();
+      "chroma_paced_reference": test_chroma_paced_reference();
+      "chroma_paced_output": test_chroma_paced_output();
+      "chroma_paced_widths": test_chroma_paced_widths();
+      "chroma_width_change": test_chroma_width_change();
       default: fail("unknown +test name");
     endcase
     pass();

@@ -434,6 +434,25 @@ def chroma_widths(grain_bins):
     return cases
 
 
+def chroma_paced(grain_bins):
+    # Chroma stripes for the runs whose links pause: three of 224 x 40, and pauses at
+    # widths 96, 288 and 512. Then stripes of 512 x 16 and 128 x 24 in turn for the run
+    # at full rate. Every bin is set, so a lost or repeated level-3 record changes the
+    # output.
+    rng = np.random.default_rng(2626)
+    cases = CaseSet("chroma_paced", grain_bins)
+    shapes = [(40, 224), (40, 224), (40, 224), (24, 96), (24, 288), (16, 512), (24, 128)]
+    blocks = [cases.block(*stripe_pair(rng, rows, width, 500), chroma=True) for rows, width in shapes]
+    profile = full_profile(rng, grain_bins, 120, 255)
+    cases.profiles.append(profile_writes(profile))
+    for number, block in enumerate(blocks):
+        cases.expect(block, profile)
+        cases.stripe(block, number)
+    cases.stripe(blocks[5], len(blocks))
+    cases.stripe(blocks[6], len(blocks) + 1)
+    return cases
+
+
 def rate_geometry(grain_bins, name, seed, width, rows, count, chroma):
     # The workload's grain and profile on count stripes of one geometry, three scenes in turn
     rng = np.random.default_rng(seed)
@@ -464,7 +483,7 @@ def rate_geometries(grain_bins):
 
 
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, reset_short, profile_commit, bist, narrow_wide,
-         framing, stall_idle, odd_height, wrap, rate, tall, chroma_widths, rate_geometries]
+         framing, stall_idle, odd_height, wrap, rate, tall, chroma_widths, chroma_paced, rate_geometries]
 
 
 def main():

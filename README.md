@@ -75,8 +75,10 @@ runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
 stripes of 512 x 64 in about 7 s of simulation and holds it to 4,400 cycles per
 4,350 samples. `make bench-rate-geometries` holds twelve case sets of narrow luma
 stripes and of chroma to the same rate, `make bench-extra` runs the `tall_stripe`,
-`chroma_widths`, `reset_short` and `reset_phase` runs, and `make bench-assert` runs
-the twelve sign-off runs again. These use one build of the bench that also
+`chroma_widths`, `reset_short` and `reset_phase` runs and six chroma runs in which a
+link pauses or the width changes (`chroma_paced_current`, `_alternate`,
+`_reference`, `_output`, `_widths` and `chroma_width_change`), and `make
+bench-assert` runs the twelve sign-off runs again. These use one build of the bench that also
 evaluates the RTL's assertions and checks that no z2 row of the coarse engine
 overwrites a slot group still to be read, and CI runs them all. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
