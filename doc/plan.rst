@@ -196,7 +196,11 @@ lattice five cycles after its fetch, its fourth column leaves 31 cycles after th
 fetch, and its states are written back 34 cycles after the fetch. Fetches of both
 levels take only every other grant cycle, always the same ones, so no fetch meets a
 write-back. The magnitude unit takes a
-record every two cycles and gives it out seven cycles after it arrives.
+record every two cycles and gives it out seven cycles after it arrives. The c and
+d records of an odd level-2 row go first, and in chroma their returns can keep it
+busy in every cycle, so level-3 records wait in a hold of eight entries. The
+level-3 fetch takes a group only while the eight request records have room for
+its records, which bounds the records between the fetch and the hold.
 
 Inverse storage
 ~~~~~~~~~~~~~~~

@@ -1615,9 +1615,16 @@ module uele_engine_l23 #(
     level3_d[34 +: 17] = horizontal_high[16:0];
   end
 
-  // A level-3 record waits here while a level-2 record returns from the macros.
-  // The magnitude unit takes two cycles a record, so the held record also
-  // keeps clear of the cycles next to a return.
+  // Level-3 records wait here while level-2 records return from the macros.
+  // The magnitude unit takes two cycles a record, so a held record also keeps
+  // clear of the cycles next to a return. In odd chroma rows the returns can keep
+  // the unit busy in every cycle, so the hold has room for every record that the
+  // level-3 fetch's credit lets into the lattice.
+  localparam int HOLD = 4 * 51 + 11;
+  logic [RECORDS_3-1:0][HOLD-1:0] hold_entry;
+  logic [RECORDS_3-1:0][HOLD-1:0] hold_shifted;
+  logic [RECORD_INDEX:0] hold_count;
+  logic [RECORD_INDEX:0] hold_kept;
   logic        hold_valid;
   logic [50:0] hold_a;
   logic [50:0] hold_b;
@@ -1628,6 +1635,8 @@ module uele_engine_l23 #(
   logic        magnitude_taken;
 
   assign hold_issue = hold_valid && !cd_return && !cd_return_pipe[2] && !magnitude_taken;
+  assign hold_kept = hold_count - (hold_issue ? (RECORD_INDEX+1)'(1) : '0);
+  assign {hold_a, hold_b, hold_c, hold_d, hold_tag} = hold_entry[0];
 
   always_ff @(posedge clk) begin
     if (reset_replica[RESET_RECORDS])
@@ -1637,27 +1646,32 @@ module uele_engine_l23 #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_replica[RESET_RECORDS])
+    if (reset_replica[RESET_RECORDS]) begin
+      hold_count <= '0;
       hold_valid <= 1'b0;
-    else if (level3_complete)
-      hold_valid <= 1'b1;
-    else if (hold_issue)
-      hold_valid <= 1'b0;
+    end else begin
+      hold_count <= hold_kept + (level3_complete ? (RECORD_INDEX+1)'(1) : '0);
+      hold_valid <= hold_kept != '0 || level3_complete;
+    end
+  end
+
+  // Entries move towards entry 0 as they issue
+  always_comb begin
+    hold_shifted = hold_issue ? (hold_entry >> HOLD) : hold_entry;
+    if (level3_complete)
+      hold_shifted[hold_kept[RECORD_INDEX-1:0]] = {level3_a, level3_b, level3_c, level3_d,
+                                                 record_position, 1'b0, out.sslot[1:0], out.last};
   end
 
   always_ff @(posedge clk) begin
-    if (level3_complete) begin
-      hold_a <= level3_a;
-      hold_b <= level3_b;
-      hold_c <= level3_c;
-      hold_d <= level3_d;
-      hold_tag <= {record_position, 1'b0, out.sslot[1:0], out.last};
-    end
+    if (level3_complete || hold_issue)
+      hold_entry <= hold_shifted;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_replica[RESET_RECORDS]) begin
-      assert (!(level3_complete && hold_valid && !hold_issue));
+      assert (!(level3_complete && hold_kept == (RECORD_INDEX+1)'(RECORDS_3)));
+      assert (hold_count <= level3_reserved);
     end
   end
 
