@@ -33,6 +33,7 @@ not run yet.
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Stripe heights up to 4,088 rows, and taller stripes | bit-exact up to 4,088; taller keep their framing with `STATUS[0]` | pass, 64 x 4,088 bit-exact, 64 x 4,096 and 64 x 4,104 keep their framing, each followed by a legal stripe bit-exact | `tall_stripe` run, RTL repairs after the freeze, faaad8e |
 | Chroma at every legal width | bit-exact | pass, 30 stripes, 96 x 16, 416 x 16, 416 x 32 and every other width at 16 rows | `chroma_widths` run, RTL repairs after the freeze, faaad8e |
+| Chroma with pausing links | bit-exact | pass, 224 x 40 with `cur_valid` in a random half of the cycles or every other cycle, `ref_valid` or `pix_ready` in half, pauses at 96, 288 and 512 wide, and 512 x 16 and 128 x 24 in turn at full rate; each run stopped at the level-3 hold's assertion on the RTL of 358f1ae | the five `chroma_paced` runs and `chroma_width_change` in `make bench-extra`, 44bbc56 |
 | Pixel reset of any length | later stripes bit-exact | pass, pulses of 0.31, 2.01 and 4.55 ns; every pipeline known after 28 of the 32 edges that the synchronizer gives | `reset_short` run and `make reset-flush`, RTL repairs after the freeze, faaad8e |
 | No transfer once a reset pin has fallen | none on `cur`, `ref`, `pix` | pass, a monitor in every run, and eight resets at phases 0.03 to 0.73 ns after an edge | `reset_phase` run, RTL repairs after the freeze, faaad8e |
 | Ring reset with 0.3 ns of skew on one flop | one access | pass, `STATUS` written once | `make ring-skew`, RTL repairs after the freeze, faaad8e |
