@@ -866,7 +866,9 @@ Known weaknesses
   record meets it full, and the assertion build checks that in every run. The S
   and bins writes can be refused by the z2 write and the urgent m2' write, and the
   room they keep for that rests on the spacing of their records, which the runs
-  measure but nothing proves.
+  measure but nothing proves. The same holds for the four entries of the odd-row
+  queue, which asserts the same, and whose record reads come after the z2, urgent
+  m2', S and bins writes.
 - A pixel reset must last 28 edges to clear the pipelines without reset, and two for
   the working profile copy to load the cleared shadow. The synchronizer gives 32 in
   ``func``. In test mode the reset comes straight from the pin, so a test sequence
