@@ -196,7 +196,11 @@ lattice five cycles after its fetch, its fourth column leaves 31 cycles after th
 fetch, and its states are written back 34 cycles after the fetch. Fetches of both
 levels take only every other grant cycle, always the same ones, so no fetch meets a
 write-back. The magnitude unit takes a
-record every two cycles and gives it out seven cycles after it arrives.
+record every two cycles and gives it out seven cycles after it arrives. The c and
+d records of an odd level-2 row go first, and in chroma their returns can keep it
+busy in every cycle, so level-3 records wait in a hold of eight entries. The
+level-3 fetch takes a group only while the eight request records have room for
+its records, which bounds the records between the fetch and the hold.
 
 Inverse storage
 ~~~~~~~~~~~~~~~
@@ -858,7 +862,9 @@ Known weaknesses
   record meets it full, and the assertion build checks that in every run. The S
   and bins writes can be refused by the z2 write and the urgent m2' write, and the
   room they keep for that rests on the spacing of their records, which the runs
-  measure but nothing proves.
+  measure but nothing proves. The same holds for the four entries of the odd-row
+  queue, which asserts the same, and whose record reads come after the z2, urgent
+  m2', S and bins writes.
 - A pixel reset must last 28 edges to clear the pipelines without reset, and two for
   the working profile copy to load the cleared shadow. The synchronizer gives 32 in
   ``func``. In test mode the reset comes straight from the pin, so a test sequence
