@@ -62,17 +62,22 @@ bench-rate: $(WRAP_WORK)/obj/bench
 	  cat $(RATE_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/run.log && ! grep -q "BENCH FAIL" $(RATE_WORK)/run.log
 
-# The rate run on stripes of one geometry each, luma from W = 64 and chroma. Every
-# case set runs, and the target fails if any of them fails.
-RATE_GEOMETRIES := rate_luma_64 rate_luma_80 rate_luma_96 rate_luma_112 rate_luma_128 rate_luma_176 \
-  rate_luma_192 rate_luma_400 rate_luma_512 rate_chroma_512x16 rate_chroma_512x64 rate_chroma_256x32
+# The rate run on stripes of one geometry each, every legal width at 16 and 32 rows
+# in luma and in chroma, and chroma 512 x 64. The case sets run BENCH_JOBS at a time,
+# every one runs, and the target fails if any of them fails.
+RATE_WIDTHS := $(shell seq 64 16 512)
+RATE_GEOMETRIES := $(foreach mode,luma chroma,$(foreach rows,16 32,$(foreach width,$(RATE_WIDTHS),rate_$(mode)_$(width)x$(rows))))
+RATE_GEOMETRIES += rate_chroma_512x64
 
 bench-rate-geometries: $(WRAP_WORK)/obj/bench
 	mkdir -p $(RATE_WORK)
+	rm -f $(RATE_WORK)/rate_*.status
+	printf '%s\n' $(RATE_GEOMETRIES) | xargs -P $(BENCH_JOBS) -I CASES sh -c \
+	  '$(WRAP_WORK)/obj/bench +test=rate +rate_cases=CASES > $(RATE_WORK)/CASES.log 2>&1; echo $$? > $(RATE_WORK)/CASES.status'
 	failed=0; for cases in $(RATE_GEOMETRIES); do \
-	  $(WRAP_WORK)/obj/bench +test=rate +rate_cases=$$cases > $(RATE_WORK)/$$cases.log 2>&1; status=$$?; \
 	  grep -E "^rate: (worst|first)|FAIL" $(RATE_WORK)/$$cases.log; \
-	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/$$cases.log; then echo "$$cases: pass"; \
+	  if test "$$(cat $(RATE_WORK)/$$cases.status)" = 0 && grep -qx "BENCH PASS" $(RATE_WORK)/$$cases.log; then \
+	    echo "$$cases: pass"; \
 	  else tail -3 $(RATE_WORK)/$$cases.log; echo "$$cases: fail"; failed=1; fi; \
 	done; test $$failed -eq 0
 

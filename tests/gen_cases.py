@@ -449,18 +449,16 @@ def rate_geometry(grain_bins, name, seed, width, rows, count, chroma):
     return cases
 
 
-# Stripes of one geometry for the rate at narrow widths and in chroma: name, width, rows, stripes, chroma
-RATE_GEOMETRIES = [("rate_luma_64", 64, 16, 6, False), ("rate_luma_80", 80, 16, 6, False),
-                   ("rate_luma_96", 96, 16, 6, False), ("rate_luma_112", 112, 16, 6, False),
-                   ("rate_luma_128", 128, 16, 6, False), ("rate_luma_176", 176, 16, 6, False),
-                   ("rate_luma_192", 192, 16, 6, False), ("rate_luma_400", 400, 16, 6, False),
-                   ("rate_luma_512", 512, 16, 6, False), ("rate_chroma_512x16", 512, 16, 10, True),
-                   ("rate_chroma_512x64", 512, 64, 4, True), ("rate_chroma_256x32", 256, 32, 6, True)]
+# Stripes of one geometry for the rate: six of every legal width at 16 and 32 rows in
+# luma and in chroma, and four of chroma 512 x 64 (name, seed, width, rows, stripes, chroma)
+RATE_SHAPES = [(chroma, rows, width) for chroma in (False, True) for rows in (16, 32) for width in range(64, 513, 16)]
+RATE_GEOMETRIES = [(f"rate_{'chroma' if chroma else 'luma'}_{width}x{rows}", 1600 + index, width, rows, 6, chroma)
+                   for index, (chroma, rows, width) in enumerate(RATE_SHAPES)]
+RATE_GEOMETRIES += [("rate_chroma_512x64", 1510, 512, 64, 4, True)]
 
 
 def rate_geometries(grain_bins):
-    return [rate_geometry(grain_bins, name, 1500 + index, width, rows, count, chroma)
-            for index, (name, width, rows, count, chroma) in enumerate(RATE_GEOMETRIES)]
+    return [rate_geometry(grain_bins, *geometry) for geometry in RATE_GEOMETRIES]
 
 
 TESTS = [workload, chroma, backpressure, reset_pix, reset_ring, reset_short, profile_commit, bist, narrow_wide,
