@@ -105,7 +105,10 @@ module uele_engine_l23 #(
   localparam logic [7:0] BITS_BASE = 8'd208;
 
   localparam int STRIPES = 4;
-  localparam int RECORDS_3 = 8;
+  // A level-3 fetch reserves the queue places of its records about 80 cycles
+  // before they leave the queue, and fetches reserve one every eight cycles.
+  // Twelve places keep a level-3 row of a narrow stripe from waiting for them.
+  localparam int RECORDS_3 = 12;
   localparam int RECORD_INDEX = $clog2(RECORDS_3);
 
   // S rows and signal bins
@@ -1916,9 +1919,9 @@ module uele_engine_l23 #(
       level3_orientation_select <= 6'd1;
     end else begin
       if (level3_push)
-        level3_tail <= level3_tail + 1'b1;
+        level3_tail <= level3_tail == RECORD_INDEX'(RECORDS_3 - 1) ? '0 : level3_tail + 1'b1;
       if (level3_release) begin
-        level3_head <= level3_head + 1'b1;
+        level3_head <= level3_head == RECORD_INDEX'(RECORDS_3 - 1) ? '0 : level3_head + 1'b1;
         level3_head_select <= {level3_head_select[RECORDS_3-2:0], level3_head_select[RECORDS_3-1]};
       end
       level3_count <= level3_count_next;
