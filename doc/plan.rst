@@ -877,18 +877,25 @@ Known weaknesses
   (``make bench-extra``) checks stripes of 4,096 and 4,104 rows, which have two
   parts. Stripes of three or more parts are not in the bench.
 - Stripes taller than the workload's keep the rate with little margin. The rate
-  run takes 4,362 cycles per 4,350 samples at 512 x 64 and the workload's stripes
-  4,370. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
+  run takes 4,361 cycles per 4,350 samples at 512 x 64 and the workload's stripes
+  4,375. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
   at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
   do not fit the bench's sample arrays (run record "Tall stripe slot release").
-- Stripes of 16 rows (H = D) keep the rate with the least margin. The rate runs on
-  stripes of one geometry (``make bench-rate-geometries``) take 4,365 to 4,399
-  cycles per 4,350 samples on luma stripes of 16 rows at the nine widths from 64 to
-  512 that they run, the most at W = 112, and 4,365 to 4,395 on chroma stripes of
-  512 x 16, 512 x 64 and 256 x 32, the most at 512 x 16. The reference of a stripe
-  of 16 rows may start only once its current stripe is complete, so at the start of
-  each stripe the late pass waits a few cycles for the reference rows it reads. The
-  other legal widths were not run.
+- Narrow chroma stripes miss the rate. The rate runs on stripes of one geometry
+  (``make bench-rate-geometries``) hold every legal width at 16 and 32 rows, in luma
+  and in chroma, to 4,400 cycles per 4,350 samples. Chroma 64 x 16, 64 x 32 and
+  80 x 32 take 4,429 to 4,463, and the other sets at most 4,400, the most at chroma
+  112 x 16. At each stripe end the late pass runs its three flush rounds before the
+  next stripe's items, 12 cycles in chroma against 6 in luma, which a chroma stripe
+  of 1,024 samples cannot absorb beside its other waits. At W = 64 a chroma level-3
+  row still ends up to 11 cycles after lowpass row 8k + 9, since it starts late and
+  its first fetch waits for a grant, and the input waits for its S row slot. At
+  W = 80 and 32 rows
+  the level-3 requests, which go first at the coarse request register, hold back the
+  level-2 requests, so the side information comes late and the late pass waits.
+  The reference of a stripe of 16 rows may start only once its current stripe is
+  complete, so at the start of each stripe the late pass also waits a few cycles for
+  the reference rows it reads.
 - Between stripes that follow each other the inverse's tail passes wait at most 63
   cycles for the next stripe to join them. If the next stripe's first column comes
   later, the tail passes run alone and the next stripe leaves about 870 cycles late.

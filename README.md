@@ -23,9 +23,9 @@ not run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
-| Throughput, `line_cycles` | at most 4,400 | 4,368 (five 512 x 16 stripes), and 4,370 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, RTL repairs after the freeze, faaad8e |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,362 at five stripes of 512 x 64 | rate run (`make bench-rate`), RTL repairs after the freeze, faaad8e |
-| Throughput at narrow widths and in chroma | at most 4,400 cycles per 4,350 samples | pass in all twelve case sets, luma W x 16 at W = 64 to 512, chroma 512 x 16, 512 x 64 and 256 x 32; worst 4,399 at luma 112 x 16 and 4,395 at chroma 512 x 16 | `make bench-rate-geometries`, RTL repairs after the freeze, faaad8e |
+| Throughput, `line_cycles` | at most 4,400 | 4,375 (five 512 x 16 stripes), and 4,375 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, 6e478a3 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,361 at five stripes of 512 x 64 | rate run (`make bench-rate`), 6e478a3 |
+| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 3 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64): chroma 64 x 16 4,429, 64 x 32 4,461 and 80 x 32 4,463; the others take at most 4,400 (chroma 112 x 16), luma at most 4,399 | `make bench-rate-geometries`, 6e478a3 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
@@ -73,8 +73,10 @@ must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 r
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
 runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
 stripes of 512 x 64 in about 7 s of simulation and holds it to 4,400 cycles per
-4,350 samples. `make bench-rate-geometries` holds twelve case sets of narrow luma
-stripes and of chroma to the same rate, `make bench-extra` runs the `tall_stripe`,
+4,350 samples. `make bench-rate-geometries` holds 117 case sets to the same rate,
+six stripes of every legal width at 16 and 32 rows in luma and in chroma and four
+of chroma 512 x 64, four at a time in 60 to 100 s of wall time.
+`make bench-extra` runs the `tall_stripe`,
 `chroma_widths`, `reset_short` and `reset_phase` runs, and `make bench-assert` runs
 the twelve sign-off runs again. These use one build of the bench that also
 evaluates the RTL's assertions and checks that no z2 row of the coarse engine
@@ -224,15 +226,11 @@ Closed:
 - The specification, the interface and the review table, with the requirements
   conflict of the nested inverse stated with its figures.
 - The bit-exact model and its checks, the full RTL of every unit, and the bench with
-  all twelve runs passing, the workload at 4,368 cycles per 4,350 samples.
+  all twelve runs passing, the workload at 4,375 cycles per 4,350 samples.
 - The six cases of legal input that broke the requirements or the interface
   note on the frozen RTL, each with a run or check that fails on the frozen RTL and
   passes on faaad8e (run record "RTL repairs after the freeze").
 - The row count tests across stripes, with the bench's wrap run in CI.
-- The rate at every width run, in luma and chroma: 4,362 cycles per 4,350 samples
-  at 512 x 64 by `make bench-rate`, and at most 4,399 over the twelve case sets of
-  `make bench-rate-geometries`, both in CI (run record "RTL repairs after the
-  freeze").
 - Coverage and mutants by the sign-off command's checks, in CI. The BIST run aims
   its selects at the inverse's busy cycles and kills survivor 31; survivor 30 changes
   no output at 3 to 15 pixel edges per ring cycle by a miter proof, and 93, 97 and
@@ -262,8 +260,7 @@ Open, each in `signoff/pending` or the run records:
   2.4%. Its clocks check had not reported when the session ended.
 - Weaknesses of the repairs (run record "RTL repairs after the freeze"): room in
   the S, bins and m2' packs rests on runs, not a proof; a part of a stripe taller
-  than 4,088 rows learns its width again in its first row; the rate margin is 1
-  cycle at luma 112 x 16 and 5 at chroma 512 x 16; in test mode the pixel reset
+  than 4,088 rows learns its width again in its first row; in test mode the pixel reset
   must be held for 28 edges at the pin, and the 30 hold flops are outside the scan
   chains; a `BIST_CONTROL` write that reaches the pixel side in the cycle after a
   `cur_sos` transfer into an idle block is performed rather than refused.
@@ -271,6 +268,11 @@ Open, each in `signoff/pending` or the run records:
   behind its HB1xp67 wire buffers or, with the dont-use list set first, -315.8 ps
   after a clock branch moved by 270 ps (run record "ECO round with a whole second
   route"), has not run on the mended RTL.
+- The rate at narrow chroma widths. `make bench-rate-geometries` fails on chroma
+  64 x 16, 64 x 32 and 80 x 32 at 4,429 to 4,463 cycles per 4,350 samples, and
+  several other sets take 4,395 to 4,400 (commit 6e478a3). The late pass flushes
+  12 cycles at each chroma stripe end against 6 in luma, and at W = 64 and 80
+  level 3 or the side information comes late.
 - The size, 190,812 cells in flat synthesis of the mended RTL against the
   sign-off limit of 150,000 and the plan's 50,000.
 - Between stripes that follow each other the inverse's tail passes still wait at
