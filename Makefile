@@ -62,17 +62,30 @@ bench-rate: $(WRAP_WORK)/obj/bench
 	  cat $(RATE_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/run.log && ! grep -q "BENCH FAIL" $(RATE_WORK)/run.log
 
-# The rate run on stripes of one geometry each, luma from W = 64 and chroma. Every
-# case set runs, and the target fails if any of them fails.
-RATE_GEOMETRIES := rate_luma_64 rate_luma_80 rate_luma_96 rate_luma_112 rate_luma_128 rate_luma_176 \
-  rate_luma_192 rate_luma_400 rate_luma_512 rate_chroma_512x16 rate_chroma_512x64 rate_chroma_256x32
+# The rate run on stripes of one geometry each, every legal width at 16 and 32 rows
+# in luma and in chroma, and chroma 512 x 64. The case sets run BENCH_JOBS at a time,
+# every one runs, and the target fails if any of them fails. The listed misses are
+# sets that the RTL is known to fail on the rate (README, open items): each still
+# runs and prints its figures, and the target fails if one of them passes or fails
+# for another reason, so that the list stays true.
+RATE_WIDTHS := $(shell seq 64 16 512)
+RATE_GEOMETRIES := $(foreach mode,luma chroma,$(foreach rows,16 32,$(foreach width,$(RATE_WIDTHS),rate_$(mode)_$(width)x$(rows))))
+RATE_GEOMETRIES += rate_chroma_512x64
+RATE_LISTED_MISSES := rate_chroma_64x16 rate_chroma_64x32 rate_chroma_80x32
 
 bench-rate-geometries: $(WRAP_WORK)/obj/bench
 	mkdir -p $(RATE_WORK)
+	rm -f $(RATE_WORK)/rate_*.status
+	printf '%s\n' $(RATE_GEOMETRIES) | xargs -P $(BENCH_JOBS) -I CASES sh -c \
+	  '$(WRAP_WORK)/obj/bench +test=rate +rate_cases=CASES > $(RATE_WORK)/CASES.log 2>&1; echo $$? > $(RATE_WORK)/CASES.status'
 	failed=0; for cases in $(RATE_GEOMETRIES); do \
-	  $(WRAP_WORK)/obj/bench +test=rate +rate_cases=$$cases > $(RATE_WORK)/$$cases.log 2>&1; status=$$?; \
 	  grep -E "^rate: (worst|first)|FAIL" $(RATE_WORK)/$$cases.log; \
-	  if test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/$$cases.log; then echo "$$cases: pass"; \
+	  listed=0; case " $(RATE_LISTED_MISSES) " in *" $$cases "*) listed=1;; esac; \
+	  if test "$$(cat $(RATE_WORK)/$$cases.status)" = 0 && grep -qx "BENCH PASS" $(RATE_WORK)/$$cases.log; then \
+	    if test $$listed -eq 1; then echo "$$cases: pass, but listed as a miss"; failed=1; else echo "$$cases: pass"; fi; \
+	  elif test $$listed -eq 1 && grep -q "samples, over 4400" $(RATE_WORK)/$$cases.log \
+	      && ! grep -q -e "%Error" -e "expected" $(RATE_WORK)/$$cases.log; then \
+	    echo "$$cases: fail on the rate alone (listed miss)"; \
 	  else tail -3 $(RATE_WORK)/$$cases.log; echo "$$cases: fail"; failed=1; fi; \
 	done; test $$failed -eq 0
 
