@@ -33,9 +33,9 @@ bench:
 
 # The counter wrap run sends 16,544 rows and takes about a minute, more than the
 # sign-off bench allows beside its twelve runs, so it is built and run here.
-# This build also evaluates the RTL's assertions and binds the z2 slot check into
-# the coarse engine. The sign-off bench runs the same testbench on netlists too,
-# which have neither, so it leaves both out.
+# This build also binds the z2 slot check into the coarse engine. The sign-off
+# bench runs the same testbench on netlists too, which have no such unit, so it
+# leaves the check out.
 WRAP_WORK := build/bench_wrap
 BENCH_JOBS ?= 4
 BENCH_SOURCES := tests/scan/clock_gate_model.v \

@@ -856,9 +856,10 @@ Known weaknesses
 - The synthesized block is about 3.8 times the planned size, 190,812 cells by the
   sign-off size check (run record "Full run of the mended RTL"), over the sign-off
   limit of 150,000 cells.
-- The sign-off bench builds the RTL without Verilator's ``--assert``, so the RTL's
-  assertions are not evaluated there. The Makefile builds the same testbench with
-  them and with the z2 slot check bound into the coarse engine, and runs the wrap
+- The sign-off bench has no z2 slot check. Verilator evaluates the RTL's
+  assertions in every build that does not turn them off, the sign-off bench's
+  included. The Makefile builds the same testbench with the z2 slot check bound
+  into the coarse engine, and runs the wrap
   run, the rate runs and the twelve sign-off runs on it (``make bench-wrap``,
   ``make bench-rate``, ``make bench-rate-geometries`` and ``make bench-assert``).
 - No proof covers the room of the coarse engine's packs. Each pack asserts that no

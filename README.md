@@ -82,7 +82,7 @@ six chroma runs in which a link pauses or the width changes
 (`chroma_paced_current`, `_alternate`, `_reference`, `_output`, `_widths` and
 `chroma_width_change`), and `make bench-assert` runs the twelve sign-off runs
 again. These use one build of the bench that also
-evaluates the RTL's assertions and checks that no z2 row of the coarse engine
+checks that no z2 row of the coarse engine
 overwrites a slot group still to be read, and CI runs them all. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
 `.ci/run` on a clean clone with an empty `HOME` passed in 38 minutes on commit
