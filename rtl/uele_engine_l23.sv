@@ -1621,8 +1621,10 @@ module uele_engine_l23 #(
   // the unit busy in every cycle, so the hold has room for every record that the
   // level-3 fetch's credit lets into the lattice.
   localparam int HOLD = 4 * 51 + 11;
-  logic [RECORDS_3-1:0][HOLD-1:0] hold_entry;
-  logic [RECORDS_3-1:0][HOLD-1:0] hold_shifted;
+  logic [HOLD-1:0] hold_entry [RECORDS_3];
+  logic [HOLD-1:0] hold_head;
+  logic [RECORD_INDEX-1:0] hold_write;
+  logic [RECORDS_3-1:0] hold_read_select;    // one-hot read pointer
   logic [RECORD_INDEX:0] hold_count;
   logic [RECORD_INDEX:0] hold_kept;
   logic        hold_valid;
@@ -1636,7 +1638,7 @@ module uele_engine_l23 #(
 
   assign hold_issue = hold_valid && !cd_return && !cd_return_pipe[2] && !magnitude_taken;
   assign hold_kept = hold_count - (hold_issue ? (RECORD_INDEX+1)'(1) : '0);
-  assign {hold_a, hold_b, hold_c, hold_d, hold_tag} = hold_entry[0];
+  assign {hold_a, hold_b, hold_c, hold_d, hold_tag} = hold_head;
 
   always_ff @(posedge clk) begin
     if (reset_replica[RESET_RECORDS])
@@ -1649,23 +1651,30 @@ module uele_engine_l23 #(
     if (reset_replica[RESET_RECORDS]) begin
       hold_count <= '0;
       hold_valid <= 1'b0;
+      hold_write <= '0;
+      hold_read_select <= RECORDS_3'(1);
     end else begin
       hold_count <= hold_kept + (level3_complete ? (RECORD_INDEX+1)'(1) : '0);
       hold_valid <= hold_kept != '0 || level3_complete;
+      if (level3_complete)
+        hold_write <= hold_write == RECORD_INDEX'(RECORDS_3 - 1) ? '0 : hold_write + 1'b1;
+      if (hold_issue)
+        hold_read_select <= {hold_read_select[RECORDS_3-2:0], hold_read_select[RECORDS_3-1]};
     end
   end
 
-  // Entries move towards entry 0 as they issue
-  always_comb begin
-    hold_shifted = hold_issue ? (hold_entry >> HOLD) : hold_entry;
+  // Write in place
+  always_ff @(posedge clk) begin
     if (level3_complete)
-      hold_shifted[hold_kept[RECORD_INDEX-1:0]] = {level3_a, level3_b, level3_c, level3_d,
-                                                 record_position, 1'b0, out.sslot[1:0], out.last};
+      hold_entry[hold_write] <= {level3_a, level3_b, level3_c, level3_d,
+                                 record_position, 1'b0, out.sslot[1:0], out.last};
   end
 
-  always_ff @(posedge clk) begin
-    if (level3_complete || hold_issue)
-      hold_entry <= hold_shifted;
+  // Head at the read pointer
+  always_comb begin
+    hold_head = '0;
+    for (int entry = 0; entry < RECORDS_3; entry++)
+      hold_head = hold_head | (hold_read_select[entry] ? hold_entry[entry] : '0);
   end
 
   always_ff @(posedge clk) begin
