@@ -156,6 +156,12 @@ Structure
      - 0.12
      - 2.7
      - straps over each macro onto its M4 supply pins
+   * - M5
+     - vertical
+     - 0.12
+     - one pair
+     - straps 0.3 um beyond a macro halo, where the periodic straps leave the row ends
+       more than 1.5 um away
    * - M6
      - horizontal
      - 0.288
@@ -179,10 +185,15 @@ Structure
 
 Under every bump column M9 carries six straps of 2 um, VDD and VSS alternating at a
 pitch of 3 um, so that the band is 17 um wide and every 16 um bump pad covers three
-straps of its own rail. M9 allows no wider strap. M6 straps run over the macro rows
-at the cell pitch, which leaves about four fifths of the M6 tracks there for the bus.
-Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut
-pitch of 0.114 um, because pdngen's default arrays break the cut spacing rules there.
+straps of its own rail. M9 allows no wider strap. The periodic M5 straps inside a
+macro's halo are cut, so the rows beside a macro would reach up to 5.3 um along
+their rails to a strap of one rail, against 2.7 um elsewhere. The power grid stage
+therefore adds an M5 pair 0.3 um beyond the halo wherever the row ends lie more than
+1.5 um from a periodic pair, and at a macro edge that cuts a periodic pair in two.
+M6 straps run over the macro rows at the cell pitch, which leaves about four fifths
+of the M6 tracks there for the bus. Vias between M6 and M7 use a cut pitch of 0.078
+um and those between M8 and M9 a cut pitch of 0.114 um, because pdngen's default
+arrays break the cut spacing rules there.
 
 Drop budget
 ~~~~~~~~~~~
