@@ -853,8 +853,8 @@ Known weaknesses
 - The zero start of the lattice applies down the columns too, so the coarse levels,
   S and the parents are short for the first 8 or more rows of every stripe. The
   stripe overlap of the chip covers the left edge only.
-- The synthesized block is about 3.8 times the planned size, 190,812 cells by the
-  sign-off size check (run record "Full run of the mended RTL"), over the sign-off
+- The synthesized block is about 3.9 times the planned size, 196,638 cells by the
+  sign-off size check (run record "Level-3 hold, narrow chroma rate and row end straps"), over the sign-off
   limit of 150,000 cells.
 - The sign-off bench has no z2 slot check. Verilator evaluates the RTL's
   assertions in every build that does not turn them off, the sign-off bench's

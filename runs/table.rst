@@ -540,6 +540,16 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - Layout of the mended RTL
+   * - 041 A
+     - faaad8e
+     - global route stage with the second repair round
+     - -2.1
+     - -0.01
+     - +3.8
+     - 0
+     -
+     - 71,028
+     - Level-3 hold, narrow chroma rate and row end straps
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

@@ -38,7 +38,7 @@ not run yet.
 | No transfer once a reset pin has fallen | none on `cur`, `ref`, `pix` | pass, a monitor in every run, and eight resets at phases 0.03 to 0.73 ns after an edge | `reset_phase` run, RTL repairs after the freeze, faaad8e |
 | Ring reset with 0.3 ns of skew on one flop | one access | pass, `STATUS` written once | `make ring-skew`, RTL repairs after the freeze, faaad8e |
 | Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
-| Size | about 50,000 cells (sign-off allows 150,000) | 190,812 cells by the size check on the flat synthesis of the mended RTL, buffers and ties aside, open; 184,549 on the frozen RTL | Full run of the mended RTL, faaad8e; Full run of the frozen RTL with clock net split, be9016a |
+| Size | about 50,000 cells (sign-off allows 150,000) | 196,638 cells by the size check on the flat synthesis of the RTL of 004c6a0, buffers and ties aside, open; 190,812 on the mended RTL of faaad8e | Level-3 hold, narrow chroma rate and row end straps, 004c6a0; Full run of the mended RTL, faaad8e |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 388.37 x 278.64 um (1.39) at 52%, die 392.688 x 282.960 um (111,116 um2) | Full run of the mended RTL, faaad8e |
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | pass, +0.1 ps after the resizer stage, -89.7 ps before it; -7.7 ps setup and -65.9 ps hold after the clock tree stage | Full run of the mended RTL, faaad8e |
@@ -52,7 +52,7 @@ not run yet.
 | Detailed route | no violation | mended RTL: 0 router violations after 5 iterations, 1 hour 15 minutes at ten threads at a peak of 29.9 GB, GDS of 457 MB; the ECO round has not run on it | run 040, Layout of the mended RTL, faaad8e |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open; first route of the mended RTL without the ECO round, sign-off: 52 of 63 items; setup -51.9 ps at SS in func and bist (429 of 106,323 endpoints, 9.25 ns in all) from `u_sram_delay_4`'s read data to `u_store.u_current_buffers`, met at TT and FF; hold -9.1 ps at SS (1 endpoint), -2.7 ps at TT (2) and -23.2 ps at FF (29) in every mode | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Slew and capacitance, extracted | Liberty's limits | open; first route of the mended RTL without the ECO round, sign-off: 10 of 19 items; 210 pins over the slew limit at SS, 84 at TT and 88 at FF in every mode, the worst 0.419 ns at `u_engine.cd_push_values[50]_reg/D`; no pin over the capacitance limit | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
-| Static IR drop at peak workload | 2.4% per rail | fail, listed in `signoff/pending`; over the workload's full-rate window from 12,699.5 to 40,316.2 ns, 2.56% (17.9 mV) on VDD and 2.48% (17.4 mV) on VSS with 16 um bump pads, worst at `clkbuf_leaf_87_clk_pix_root`; the single-feed bound has not run on this layout | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
+| Static IR drop at peak workload | 2.4% per rail | fail, listed in `signoff/pending`; over the workload's full-rate window from 12,699.5 to 40,316.2 ns, 2.56% (17.9 mV) on VDD and 2.48% (17.4 mV) on VSS with 16 um bump pads, worst at `clkbuf_leaf_87_clk_pix_root`, at a row end beside a macro; the single-feed bound has not run on this layout. The grid of 2d024b9 adds M5 pairs at such row ends: with it rebuilt on a copy of run 040's database, the IR script of that sign-off run gave an estimate of 1.96% on VDD and 1.54% on VSS, which is not a sign-off figure | run 040, Layout of the mended RTL, sign-off in a checkout of f311441; estimate in Level-3 hold, narrow chroma rate and row end straps |
 | Power at peak workload | reported | the power check passes (4 of 4 items) over the full-rate window from 12,699.5 to 40,316.2 ns; its per-instance table sums the cells to 179.7 mW at TT (112.3 mW internal, 67.1 mW switching, 0.36 mW leakage), the macros apart | power check, run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | DRC, LVS, antennas, routing | clean | DRC pass, 3 of 3 items on 232 of the die's 1,160 windows, 194,596 markers in 17 rules that stock blocks break too and that the command does not judge; LVS pass, 7 of 7 items; the kit has no antenna rules; routing: see the run record | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Gate-level bench | every run on the synthesized and final netlists | pass, 24 of 24 items, every run from three random starts and from all ones | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
@@ -277,7 +277,7 @@ Open, each in `signoff/pending` or the run records:
   reason than the rate. The late pass flushes 12 cycles at each chroma stripe end
   against 6 in luma, and at W = 64 and 80 level 3 or the side information comes
   late.
-- The size, 190,812 cells in flat synthesis of the mended RTL against the
+- The size, 196,638 cells in flat synthesis of the RTL of 004c6a0 against the
   sign-off limit of 150,000 and the plan's 50,000.
 - Between stripes that follow each other the inverse's tail passes still wait at
   most 63 cycles for the next stripe to join them, and a later first column costs
