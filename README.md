@@ -272,11 +272,15 @@ Open, each in `signoff/pending` or the run records:
   route"), has not run on the mended RTL.
 - The rate at narrow chroma widths. Chroma 64 x 16, 64 x 32 and 80 x 32 take
   4,429 to 4,463 cycles per 4,350 samples, and several other sets take 4,395 to
-  4,400 (commit 6e478a3). `make bench-rate-geometries` lists the three as misses:
+  4,400 (run record "Level-3 hold, narrow chroma rate and row end straps", 004c6a0).
+  `make bench-rate-geometries` lists the three as misses:
   they run in CI, and the target fails if one of them passes or fails for another
   reason than the rate. The late pass flushes 12 cycles at each chroma stripe end
   against 6 in luma, and at W = 64 and 80 level 3 or the side information comes
   late.
+- The level-3 hold of the coarse engine has twelve entries, as many as the level-3
+  fetch's credit admits, but no run fills more than two: the paced chroma runs stop
+  at its assertion with one entry and pass with two (same record).
 - The size, 196,638 cells in flat synthesis of the RTL of 004c6a0 against the
   sign-off limit of 150,000 and the plan's 50,000.
 - Between stripes that follow each other the inverse's tail passes still wait at
