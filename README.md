@@ -89,8 +89,10 @@ overwrites a slot group still to be read, and CI runs them all. `.ci/run` runs
 cb615ca while sign-off runs shared the machine, in 34 minutes on commit be9016a
 beside an ECO route, in 31 minutes on commit 04b7108
 beside a global route stage, in 32 minutes on commit d3ea756 beside a global
-route stage and a sign-off clocks check, and in 51 minutes on commit a163cbb
-beside a global route stage. The aim of 20 minutes is missed. The mutants check
+route stage and a sign-off clocks check, in 51 minutes on commit a163cbb
+beside a global route stage, and in 50 minutes on commit 6c7aa10 beside a clock
+tree and global route stage and a sign-off slack check. The aim of 20 minutes is
+missed. The mutants check
 takes 12 minutes, and synthesis and placement of 191,000 cells take most of the rest.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
