@@ -199,3 +199,60 @@ minutes. Up to that round it repeated run 040 A exactly.
 
 The second round started from 134 failing endpoints and ended with 322,951
 instances and 71,028 um2.
+
+Detailed routing of run 041 ended with no violations after five optimization
+iterations and the router's closing passes, in 1 h 26 min at ten threads with a
+peak of 29.8 GB. We filled and streamed this first route with
+``FINAL_FROM=6_2_route`` (1,161,927 fillers) and ran the sign-off command's slack
+and electrical checks on it (``signoff run --only slack,electrical``, 91 minutes)
+in the run's checkout of 358f1ae.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 040 B
+     - Run 041 B
+   * - setup at SS, func and bist
+     - -51.9 ps, 429 endpoints, 9.25 ns
+     - -56.2 ps, 394 endpoints, 10.07 ns
+   * - setup at TT and FF
+     - met
+     - met
+   * - hold at SS, TT, FF
+     - -9.1, -2.7, -23.2 ps
+     - -7.9, -1.1, -11.2 ps
+   * - hold endpoints at SS, TT, FF
+     - 1, 2, 29
+     - 1, 1, 37
+   * - slew pins at SS, TT, FF
+     - 210, 84, 88
+     - 209, 92, 97
+   * - worst slew
+     - 0.419 ns
+     - 0.434 ns
+
+The second round took the global route estimate from -29.6 to -2.1 ps, but the
+routed setup stayed where run 040's was. The worst path runs from
+``u_sram_delay_4``'s read data through an AO22 and AO21 pair to ``place33827`` and
+``place33826``, two BUFx24 that drive 38 fF each; the second takes 153 ps and the
+AO21 it drives 107 ps, wire delay included, so the wires of these two nets hold
+most of the miss. We have not compared them with their global route estimate. The ECO round, whose
+repair works on the extracted parasitics of the routed block, has not run on this
+layout.
+
+Run 043, the RTL of 004c6a0
+---------------------------
+
+Run 043 takes the RTL of 004c6a0, with the row end straps, from synthesis with the
+committed flow. Flat synthesis gave 196,650 cells by the flow's count. The
+resizer stage ended at 0.0 ps setup from -127.0 ps after placement, where the
+worst paths ran from ``u_store.out_column[1]`` and from the level-3 hold's read
+pointer into the magnitude unit. The clock tree stage ended at -9.4 ps setup and
+-31.9 ps hold with 333,304 instances; register skew at SS is 77.8 ps (592.3 to
+670.1 ps), the port registers 71.5 ps, and the largest clock pin slew 60.3 ps.
+
+The first global route had no overflow and -185.5 ps setup, worst at
+``u_engine.u_horizontal.g_stage[0].g_swap.next_sum_register[9]``, and setup repair
+stopped at -119.5 ps with 8 endpoints. Hold repair started from -68.7 ps at 2,163
+endpoints. The stage had not ended when this record was written.

@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A, 036 B and 040 B
+Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A, 036 B, 040 B and 041 B
 reached the GDS. The setup figures of runs 031 A and 036 A are
 the resizer's own view at the end of setup repair.
 
@@ -549,6 +549,26 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - 71,028
+     - Level-3 hold, narrow chroma rate and row end straps
+   * - 041 B
+     - faaad8e
+     - detailed route, GDS, sign-off slack of the first route, hold at FF
+     - -56.2
+     - -10.07
+     - -11.2
+     - 0
+     - 0
+     -
+     - Level-3 hold, narrow chroma rate and row end straps
+   * - 043 A
+     - 004c6a0
+     - clock tree stage
+     - -9.4
+     - -0.05
+     - -31.9
+     -
+     -
+     - 73,015
      - Level-3 hold, narrow chroma rate and row end straps
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe

@@ -258,11 +258,15 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- The layout of the mended RTL is routed once (run 040) and not yet through the
-  ECO round or the second repair round of the global route stage. On its first
-  route the sign-off command finds setup -51.9 ps at SS, hold -23.2 ps at FF, 210
-  slew pins at SS and a drop of 2.56% on VDD over the full-rate window against
-  2.4%. Its clocks check had not reported when the session ended.
+- The RTL of 004c6a0 is laid out to the clock tree stage (run 043); its global route
+  stage and everything after it are still to run. The mended RTL of faaad8e is
+  routed twice: run 040, on whose first route the sign-off command finds setup
+  -51.9 ps at SS, hold -23.2 ps at FF, 210 slew pins at SS and a drop of 2.56% on
+  VDD over the full-rate window against 2.4%, and run 041 with the second repair
+  round of the global route stage, whose first route still fails setup by -56.2 ps
+  at SS and hold by -11.2 ps at FF, with 209 slew pins at SS (run record "Level-3
+  hold, narrow chroma rate and row end straps"). Neither has been through the ECO
+  round, and the clocks check has not reported on either.
 - Weaknesses of the repairs (run record "RTL repairs after the freeze"): room in
   the S, bins and m2' packs rests on runs, not a proof; a part of a stripe taller
   than 4,088 rows learns its width again in its first row; in test mode the pixel reset
