@@ -255,4 +255,9 @@ pointer into the magnitude unit. The clock tree stage ended at -9.4 ps setup and
 The first global route had no overflow and -185.5 ps setup, worst at
 ``u_engine.u_horizontal.g_stage[0].g_swap.next_sum_register[9]``, and setup repair
 stopped at -119.5 ps with 8 endpoints. Hold repair started from -68.7 ps at 2,163
-endpoints. The stage had not ended when this record was written.
+endpoints and reached -19.3 ps (TNS -21.4 ps) at
+``u_engine.u_side_walk.read_signal[6]`` after about 1,400 iterations, then ran past
+2,000 iterations with neither figure changing. We stopped the stage there, before
+its database was written, so the next run of the stage starts from run 043's clock
+tree database. Neither the setup miss in ``u_horizontal`` nor the hold endpoint
+that repair cannot move has been traced.

@@ -258,8 +258,11 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- The RTL of 004c6a0 is laid out to the clock tree stage (run 043); its global route
-  stage and everything after it are still to run. The mended RTL of faaad8e is
+- The RTL of 004c6a0 is laid out to the clock tree stage (run 043). In its global
+  route stage the first route failed setup by -185.5 ps in the engine's horizontal
+  stage, repair stopped at -119.5 ps, and hold repair stalled at -19.3 ps; the stage
+  was stopped before it wrote its database, and everything after it is still to
+  run. The mended RTL of faaad8e is
   routed twice: run 040, on whose first route the sign-off command finds setup
   -51.9 ps at SS, hold -23.2 ps at FF, 210 slew pins at SS and a drop of 2.56% on
   VDD over the full-rate window against 2.4%, and run 041 with the second repair
