@@ -614,7 +614,12 @@ saves the inverter.
   rows the record reads take every other slot cycle, so the side information's walk
   holds one more unit read ahead in a buffer. It also starts the next block row as
   soon as it has handed over the last unit of a row, so the late pass finds the side
-  information of a new block row without a gap.
+  information of a new block row without a gap. The level-2 requests do the same.
+  Their walk and parent reader start the next z2 row once the last unit of a row
+  holds its records and parents, so the requests of consecutive rows leave no free
+  shrinkage slot unused. At one block every four cycles the coarse requests need
+  0.47 of the 0.5 free slots a cycle, and every slot lost between rows must be paid
+  for by a stalled block.
 - Coarse engine control. The engine registers its reset again, one copy per group
   of control registers, so it leaves reset one cycle after its reset input. The
   shrunk results from ``u_shrink`` are registered at the engine's edge, with their

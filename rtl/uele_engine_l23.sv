@@ -1977,20 +1977,32 @@ module uele_engine_l23 #(
   // z2 row z is requested once its m2 and m3' row z >> 1 are written. A unit is
   // positions 2u and 2u + 1 with their S[2i][2j]; parents stream from coarse 1
   // in record order, one record per unit in luma and two per two units in
-  // chroma.
+  // chroma. The walk and the parent reader start the next row once the last
+  // unit of a row holds its records and parents, while that unit is still sent,
+  // so the requests of consecutive rows follow without a gap. The row's fields
+  // wait in the next-row registers until the sending takes it.
   logic         request_active;
   logic [11:0]  request_row;
   logic [1:0]   request_entry;
-  logic [2:0]   request_zslot;
+  logic [2:0]   request_zslot;            // z2 slot of the next row to start
+  logic [2:0]   request_emit_zslot;       // z2 slot of the row being requested
   logic [3:0]   request_sslot;            // bins slot of row 2z
   logic [6:0]   request_units;
   logic         request_chroma;
   logic         request_first_row;
-  logic         request_last_row;
   logic [11:0]  request_local;
   logic [11:0]  request_row_next;
   logic         request_rows_ready;       // z2 row request_row and its m3' row written
   logic         request_start;
+  logic         request_started;
+  logic         request_take_row;
+  logic         request_unit_done;        // the last unit of the row has its records and parents
+  logic         request_next_valid;
+  logic [6:0]   request_next_units;
+  logic         request_next_chroma;
+  logic         request_next_first_row;
+  logic         request_next_last_row;
+  logic [2:0]   request_walk_zslot;       // z2 slot of the row the walk reads
 
   logic         request_walk_group;
   logic         request_walk_signal;
@@ -2029,8 +2041,13 @@ module uele_engine_l23 #(
   logic         request_row_end;
 
   assign request_local = 12'({request_row, 1'b0}) - stripe_base[request_entry];
-  assign request_row_next = request_row_end ? request_row + 12'd1 : request_row;
-  assign request_start = !request_active && request_rows_ready && parent_idle && !request_walk_busy;
+  assign request_row_next = request_start ? request_row + 12'd1 : request_row;
+  assign request_unit_done = request_loaded && request_unit_last && request_parent_need == 2'd0;
+  // A parent read granted in the cycle of the start would return into the new
+  // row's pool, so the start waits for it.
+  assign request_start = !request_next_valid && (!request_active || request_unit_done) && request_rows_ready &&
+                         parent_idle && !client_grant[CLIENT_PARENT_READ] && !request_walk_busy;
+  assign request_take_row = request_next_valid && (!request_active || request_row_end);
   assign request_unit_take = request_active && !request_loaded && request_unit_valid;
   assign parent_take = request_parent_need != 2'd0 && parent_valid;
   assign request_ready = request_loaded && request_parent_need == 2'd0;
@@ -2076,23 +2093,28 @@ module uele_engine_l23 #(
   always_ff @(posedge clk) begin
     if (reset_replica[RESET_REQUEST]) begin
       request_active <= 1'b0;
+      request_next_valid <= 1'b0;
+      request_started <= 1'b0;
       request_row <= 12'd0;
       request_entry <= 2'd0;
       request_zslot <= 3'd0;
+      request_walk_zslot <= 3'd0;
       request_sslot <= 4'd0;
       request_loaded <= 1'b0;
       request_parent_need <= 2'd0;
       request_rows_done <= 12'd0;
     end else begin
+      // The entry moves on a cycle after the start, from the registered last-row
+      // flag, and no start can follow that soon.
+      request_started <= request_start;
       if (request_start) begin
-        request_active <= 1'b1;
-        request_units <= 7'(stripe_width[request_entry] >> 3);
-        request_chroma <= stripe_chroma[request_entry];
-        request_first_row <= request_local == 12'd0;
-        request_last_row <= stripe_complete[request_entry] && request_local + 12'd2 == stripe_rows[request_entry];
-        request_unit <= 7'd0;
-        request_unit_last <= stripe_width[request_entry][9:3] == 7'd1;
+        request_next_valid <= 1'b1;
+        request_walk_zslot <= request_zslot;
+        request_zslot <= zslot_next(request_zslot);
+        request_sslot <= slot_add(request_sslot, 4'd2);
       end
+      if (request_started && request_next_last_row)
+        request_entry <= request_entry + 2'd1;
       if (request_unit_take) begin
         request_loaded <= 1'b1;
         request_half <= 1'b0;
@@ -2117,15 +2139,38 @@ module uele_engine_l23 #(
           end
         end
       end
-      request_row <= request_row_next;
-      if (request_row_end) begin
-        request_active <= 1'b0;
-        request_zslot <= zslot_next(request_zslot);
-        request_sslot <= slot_add(request_sslot, 4'd2);
-        request_rows_done <= request_rows_done + 12'd1;
-        if (request_last_row)
-          request_entry <= request_entry + 2'd1;
+      // A row taken at the end of the previous one overrides its unit count
+      if (request_take_row) begin
+        request_next_valid <= 1'b0;
+        request_units <= request_next_units;
+        request_chroma <= request_next_chroma;
+        request_first_row <= request_next_first_row;
+        request_emit_zslot <= request_walk_zslot;
+        request_unit <= 7'd0;
+        request_unit_last <= request_next_units == 7'd1;
       end
+      request_row <= request_row_next;
+      if (request_row_end)
+        request_rows_done <= request_rows_done + 12'd1;
+      if (request_take_row)
+        request_active <= 1'b1;
+      else if (request_row_end)
+        request_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_start) begin
+      request_next_units <= 7'(stripe_width[request_entry] >> 3);
+      request_next_chroma <= stripe_chroma[request_entry];
+      request_next_first_row <= request_local == 12'd0;
+      request_next_last_row <= stripe_complete[request_entry] && request_local + 12'd2 == stripe_rows[request_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_replica[RESET_REQUEST]) begin
+      assert (!(request_start && request_started));
     end
   end
 
@@ -2233,7 +2278,7 @@ module uele_engine_l23 #(
       coarse_level <= 1'b0;
       coarse_stripe_start <= request_first_row && request_unit == 7'd0 && !request_half && request_orientation_select[0];
       coarse_tag_complement <= ~{1'b0, request_unit_last && request_half, request_orientation,
-                                 request_unit[5:0], request_half, request_zslot};
+                                 request_unit[5:0], request_half, request_emit_zslot};
     end
   end
 
@@ -2997,7 +3042,7 @@ module uele_engine_l23 #(
     end
     if (client_grant[CLIENT_REQUEST_GROUP]) begin
       for (int m = 3; m < 6; m++)
-        engine_address[7*m +: 7] <= {request_zslot, request_walk_word};
+        engine_address[7*m +: 7] <= {request_walk_zslot, request_walk_word};
     end
     if (client_grant[CLIENT_REQUEST_SIGNAL]) begin
       for (int m = 3; m < 6; m++) begin
