@@ -71,7 +71,7 @@ bench-rate: $(WRAP_WORK)/obj/bench
 RATE_WIDTHS := $(shell seq 64 16 512)
 RATE_GEOMETRIES := $(foreach mode,luma chroma,$(foreach rows,16 32,$(foreach width,$(RATE_WIDTHS),rate_$(mode)_$(width)x$(rows))))
 RATE_GEOMETRIES += rate_chroma_512x64
-RATE_LISTED_MISSES := rate_chroma_64x16 rate_luma_112x32
+RATE_LISTED_MISSES := rate_luma_112x32
 
 bench-rate-geometries: $(WRAP_WORK)/obj/bench
 	mkdir -p $(RATE_WORK)
@@ -112,6 +112,7 @@ EXTRA_RUNS += chroma_paced_reference
 EXTRA_RUNS += chroma_paced_output
 EXTRA_RUNS += chroma_paced_widths
 EXTRA_RUNS += chroma_width_change
+EXTRA_RUNS += mode_change
 EXTRA_RUNS += reset_short
 EXTRA_RUNS += reset_phase
 

@@ -70,9 +70,11 @@ module uele_fwd_l1 (
   logic        hold_last_block_row;
   logic        hold_full;
   logic        hold_phase;      // row 2i + 1 is next
+  logic        hold_mode_change; // the mode differs from the column before
 
   always_ff @(posedge clk) begin
     if (column_take) begin
+      hold_mode_change <= column_chroma != hold_chroma;
       hold_index <= column_index;
       hold_width <= column_width;
       hold_chroma <= column_chroma;
@@ -95,9 +97,10 @@ module uele_fwd_l1 (
   // ISSUE
   // Each column goes in as two items, row 2i then row 2i + 1. After the last column
   // of a block row, three flush rounds finish the right edge of every row sequence.
-  // Inside a stripe they run only when no column is waiting, since the next block
-  // row's items finish the edge as well. At the end of a stripe they always run
-  // before the next stripe, whose mode may differ. A round ticks every sequence once,
+  // They run only when no column is waiting, since the next block row's items
+  // finish the edge as well, also when that row is the next stripe's first. Only a
+  // next stripe of the other mode, whose sequences rotate differently, waits for
+  // them at a stripe end. A round ticks every sequence once,
   // in the order the columns do, and is never split, so the sequences stay in step
   // and the blocks complete in walk order.
   logic [1:0] flush_rounds;
@@ -109,7 +112,8 @@ module uele_fwd_l1 (
   logic [1:0] issue_sequence;
   logic       round_end;
 
-  assign issue_flush = flush_step != 2'd0 || (flush_rounds != 2'd0 && (!hold_full || flush_forced));
+  assign issue_flush = flush_step != 2'd0 ||
+                       (flush_rounds != 2'd0 && (!hold_full || (flush_forced && hold_mode_change)));
   assign issue_real = !issue_flush && hold_full;
   assign issue_sequence = issue_flush ? flush_step : {hold_component, hold_phase};
   assign round_end = flush_step == (flush_chroma ? 2'd3 : 2'd1);
@@ -120,6 +124,9 @@ module uele_fwd_l1 (
   logic [1:0] flush_rounds_next;
   logic       flush_forced_next;
   logic       flush_chroma_next;
+  logic       hold_mode_change_next;
+
+  assign hold_mode_change_next = column_take ? column_chroma != hold_chroma : hold_mode_change;
 
   always_comb begin
     hold_full_next = hold_full;
@@ -169,7 +176,7 @@ module uele_fwd_l1 (
       flush_chroma <= flush_chroma_next;
       column_ready <= !hold_full_next
                       || (hold_phase_next && flush_step_next == 2'd0 && advance_next
-                          && !(flush_forced_next && flush_rounds_next != 2'd0));
+                          && !(flush_forced_next && hold_mode_change_next && flush_rounds_next != 2'd0));
     end
   end
 

@@ -214,7 +214,8 @@ module uele_inv_row #(
 
   assign head_row_end = head_column_last && (head_component || !head_chroma);
   assign head_row_start = head_column_zero && !head_component;
-  assign issue_flush = flush_step != 2'd0 || (flush_rounds != 2'd0 && (!head_valid || flush_forced));
+  assign issue_flush = flush_step != 2'd0 ||
+                       (flush_rounds != 2'd0 && (!head_valid || (flush_forced && head_chroma != flush_chroma)));
   assign issue_real = !issue_flush && head_valid;
   assign round_end = flush_step == (flush_chroma ? 2'd3 : 2'd1);
   assign queue_pop = advance && issue_real && item_step == 2'd3;

@@ -1223,6 +1223,29 @@ module uele_dnr_tb;
     finish_checks();
   endtask
 
+  // TEST MODE CHANGE
+  // The chroma cases back to back in changing modes: chroma, luma, chroma. CONTROL is
+  // written while the stripe before is still entering, so the next stripe follows it
+  // on the current link without a gap and waits at the late pass for the last block
+  // row of the other mode.
+  task automatic test_mode_change();
+    int id;
+    load_cases("chroma");
+    power_up();
+    load_profile(0);
+    commit_profile();
+    set_chroma(1'b1);
+    id = start_instance(0, record_number[0], 1'b1);
+    wait_rows(id, 2, 20000);
+    set_chroma(1'b0);
+    id = start_instance(2, record_number[2], 1'b1);
+    wait_rows(id, 2, 20000);
+    set_chroma(1'b1);
+    void'(start_instance(1, record_number[1], 1'b1));
+    wait_drained(60000, "stripes in changing modes");
+    finish_checks();
+  endtask
+
   // TEST CHROMA WIDTHS
   // Chroma stripes of every legal width at full rate, back to back
   task automatic test_chroma_widths();
@@ -2335,6 +2358,7 @@ module uele_dnr_tb;
       "workload": test_workload();
       "zero_profile": test_zero_profile();
       "chroma": test_chroma();
+      "mode_change": test_mode_change();
       "backpressure": test_backpressure();
       "reset_pix": test_reset_pix();
       "reset_ring": test_reset_ring();
