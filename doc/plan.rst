@@ -710,6 +710,14 @@ sample delay are counted across stripes, so a change of width needs no gap. The 
 pass of a stripe needs only its own stripe's rows, reference and side information,
 and so the last D rows of a stripe leave the block during vertical blanking.
 
+The late pass and the inverse's row unit finish the right edge of a block row with
+three flush rounds, each of which ticks every row sequence once. When the next
+block row is already waiting, its items finish the edge instead, and the rounds are
+dropped. This holds across a stripe end when the next stripe has the same mode. A
+next stripe of the other mode waits for the rounds, since its sequences rotate
+differently (two in luma, four in chroma). Without a waiting column or block the
+rounds run at once, so the last stripe of a stream never waits for a later one.
+
 The inverse's tail and final passes of a stripe share their walk with the top and
 second passes of the next stripe when both have the same width. With a later stripe
 entered on the current link, the tail pass waits up to 63 cycles for the next
@@ -892,18 +900,14 @@ Known weaknesses
   4,375. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
   at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
   do not fit the bench's sample arrays (run record "Tall stripe slot release").
-- Narrow chroma stripes miss the rate. The rate runs on stripes of one geometry
-  (``make bench-rate-geometries``) hold every legal width at 16 and 32 rows, in luma
-  and in chroma, to 4,400 cycles per 4,350 samples. Chroma 64 x 16, 64 x 32 and
-  80 x 32 take 4,429 to 4,463, and the other sets at most 4,400, the most at chroma
-  112 x 16. At each stripe end the late pass runs its three flush rounds before the
-  next stripe's items, 12 cycles in chroma against 6 in luma, which a chroma stripe
-  of 1,024 samples cannot absorb beside its other waits. At W = 64 a chroma level-3
-  row still ends up to 11 cycles after lowpass row 8k + 9, since it starts late and
-  its first fetch waits for a grant, and the input waits for its S row slot. At
-  W = 80 and 32 rows
-  the level-3 requests, which go first at the coarse request register, hold back the
-  level-2 requests, so the side information comes late and the late pass waits.
+- Stripes 112 samples wide keep the rate with little margin. Over at least
+  100,000 samples every legal width at 16 and 32 rows takes at most 4,399.3 cycles
+  per 4,350 samples in luma and 4,398.3 in chroma, the most at 112 wide, where the
+  inverse holds the shrinkage back about 13 cycles a stripe of chroma 112 x 16
+  against 2 at 96 and 128 wide. That loss has not been traced (run record "Narrow
+  chroma rate"). The rate runs of ``make bench-rate-geometries`` read windows of
+  three stripes at one start, whose figure moves by a few cycles with the start, so
+  they list luma 112 x 32 as a miss at 4,402.
   The reference of a stripe of 16 rows may start only once its current stripe is
   complete, so at the start of each stripe the late pass also waits a few cycles for
   the reference rows it reads.

@@ -23,9 +23,9 @@ not run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
-| Throughput, `line_cycles` | at most 4,400 | 4,375 (five 512 x 16 stripes), and 4,375 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, 6e478a3 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,361 at five stripes of 512 x 64 | rate run (`make bench-rate`), 6e478a3 |
-| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 3 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64): chroma 64 x 16 4,429, 64 x 32 4,461 and 80 x 32 4,463; the others take at most 4,400 (chroma 112 x 16), luma at most 4,399 | `make bench-rate-geometries`, 6e478a3 |
+| Throughput, `line_cycles` | at most 4,400 | 4,366 (five 512 x 16 stripes) | bench (`signoff run --only lock,design,bench`), Narrow chroma rate, fb01067 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,362 at five stripes of 512 x 64 | rate run (`make bench-rate`), Narrow chroma rate, fb01067 |
+| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | pass over at least 100,000 samples at every start tried: every legal width at 16 and 32 rows takes at most 4,398.3 in chroma (112 x 16) and 4,399.3 in luma (112 x 16); `make bench-rate-geometries` passes 116 of 117 case sets and lists luma 112 x 32, whose worst window of three stripes reads 4,402 | scratch rate runs and `make bench-rate-geometries`, Narrow chroma rate, fb01067 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
@@ -37,7 +37,7 @@ not run yet.
 | Pixel reset of any length | later stripes bit-exact | pass, pulses of 0.31, 2.01 and 4.55 ns; every pipeline known after 28 of the 32 edges that the synchronizer gives | `reset_short` run and `make reset-flush`, RTL repairs after the freeze, faaad8e |
 | No transfer once a reset pin has fallen | none on `cur`, `ref`, `pix` | pass, a monitor in every run, and eight resets at phases 0.03 to 0.73 ns after an edge | `reset_phase` run, RTL repairs after the freeze, faaad8e |
 | Ring reset with 0.3 ns of skew on one flop | one access | pass, `STATUS` written once | `make ring-skew`, RTL repairs after the freeze, faaad8e |
-| Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 81 cycles, 1,284,276 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap |
+| Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 8 cycles, 1,155,037 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap and Narrow chroma rate |
 | Size | about 50,000 cells (sign-off allows 150,000) | 196,638 cells by the size check on the flat synthesis of the RTL of 004c6a0, buffers and ties aside, open; 190,812 on the mended RTL of faaad8e | Level-3 hold, narrow chroma rate and row end straps, 004c6a0; Full run of the mended RTL, faaad8e |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 388.37 x 278.64 um (1.39) at 52%, die 392.688 x 282.960 um (111,116 um2) | Full run of the mended RTL, faaad8e |
@@ -80,7 +80,8 @@ of chroma 512 x 64, four at a time in 60 to 100 s of wall time. `make bench-extr
 runs the `tall_stripe`, `chroma_widths`, `reset_short` and `reset_phase` runs and
 six chroma runs in which a link pauses or the width changes
 (`chroma_paced_current`, `_alternate`, `_reference`, `_output`, `_widths` and
-`chroma_width_change`), and `make bench-assert` runs the twelve sign-off runs
+`chroma_width_change`), and the `mode_change` run, in which chroma, luma and chroma
+stripes follow each other without a gap. `make bench-assert` runs the twelve sign-off runs
 again. These use one build of the bench that also
 checks that no z2 row of the coarse engine
 overwrites a slot group still to be read, and CI runs them all. `.ci/run` runs
@@ -282,14 +283,13 @@ Open, each in `signoff/pending` or the run records:
   behind its HB1xp67 wire buffers or, with the dont-use list set first, -315.8 ps
   after a clock branch moved by 270 ps (run record "ECO round with a whole second
   route"), has not run on the mended RTL.
-- The rate at narrow chroma widths. Chroma 64 x 16, 64 x 32 and 80 x 32 take
-  4,429 to 4,463 cycles per 4,350 samples, and several other sets take 4,395 to
-  4,400 (run record "Level-3 hold, narrow chroma rate and row end straps", 004c6a0).
-  `make bench-rate-geometries` lists the three as misses:
-  they run in CI, and the target fails if one of them passes or fails for another
-  reason than the rate. The late pass flushes 12 cycles at each chroma stripe end
-  against 6 in luma, and at W = 64 and 80 level 3 or the side information comes
-  late.
+- The rate at 112 samples wide. Every legal geometry keeps the line budget over
+  100,000 samples at every start tried, but luma 112 x 16 and 112 x 32 and chroma
+  112 x 16 and 112 x 32 take 4,396.3 to 4,399.3 cycles per 4,350 samples, and the
+  loss there, about 13 cycles a stripe in which the inverse holds the shrinkage
+  back at chroma 112 x 16, has not been traced (run record "Narrow chroma rate").
+  The bench's rate check reads windows of three stripes at one start and lists luma
+  112 x 32 as a miss, which its worst window reads as 4,402.
 - The level-3 hold of the coarse engine has twelve entries, as many as the level-3
   fetch's credit admits, but no run fills more than two: the paced chroma runs stop
   at its assertion with one entry and pass with two (same record).
