@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A, 036 B, 040 B and 041 B
+Runs 009, 012 and 013 reached global routing, run 043 F reached detailed routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A, 036 B, 040 B and 041 B
 reached the GDS. The setup figures of runs 031 A and 036 A are
 the resizer's own view at the end of setup repair.
 
@@ -620,6 +620,26 @@ the resizer's own view at the end of setup repair.
      -
      -
      - Global route of run 043
+   * - 043 F
+     - 004c6a0
+     - global route stage with 0 on M6 (e541527)
+     - -2.2
+     - -0.006
+     - +7.5
+     - 0
+     -
+     - 73,252
+     - Detailed route of run 043
+   * - 043 F
+     - 004c6a0
+     - detailed route, the flow's own extraction at SS
+     - -65.5
+     - -1.66
+     - -27.8
+     -
+     - 0
+     -
+     - Detailed route of run 043
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

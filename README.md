@@ -48,8 +48,8 @@ not run yet.
 | Clock tree at SS | balanced tree | mended RTL: `clk_pix` registers 594.1 to 671.1 ps (77.0 ps), port registers 598.3 to 654.1 ps, largest clock pin slew 60.2 ps in the estimate after the clock net split; setup -7.7 ps and hold -65.9 ps after the stage's repair, the hold miss a scan hop whose clocks arrive 122 ps apart | `scripts/clock_report.tcl`, run 038 A, Full run of the mended RTL and Layout of the mended RTL, faaad8e |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | pass on the mended RTL, no overflow in the first route, setup -90.7 ps and hold -55.7 ps with its parasitics, before repair; pass on the RTL of 004c6a0 with M6 at 0, setup -114.5 ps (TNS -4.39 ns) and hold -68.5 ps before repair | run 040, Layout of the mended RTL, faaad8e; run 043 F, Global route of run 043, e541527 |
-| Repair at global route | no overflow after repair | mended RTL: no overflow; setup -29.6 ps (TNS -0.36 ns) at `u_engine.u_vertical` and hold -18.7 ps at FF (one endpoint) with global-route parasitics; on the frozen RTL with the enable trees since reverted the stage ended at -375.0 ps behind incremental routes of up to 411 um over the macro rows; RTL of 004c6a0 with 0.1 on M6: no overflow, setup -75.4 ps (TNS -0.52 ns) in `u_engine.u_horizontal` and hold +9.5 ps | run 040, Layout of the mended RTL, faaad8e; Full run of the mended RTL, 47038be; run 043 B, Global route of run 043, 43a97b6 |
-| Detailed route | no violation | mended RTL: 0 router violations after 5 iterations, 1 hour 15 minutes at ten threads at a peak of 29.9 GB, GDS of 457 MB; the ECO round has not run on it | run 040, Layout of the mended RTL, faaad8e |
+| Repair at global route | no overflow after repair | mended RTL: no overflow; setup -29.6 ps (TNS -0.36 ns) at `u_engine.u_vertical` and hold -18.7 ps at FF (one endpoint) with global-route parasitics; on the frozen RTL with the enable trees since reverted the stage ended at -375.0 ps behind incremental routes of up to 411 um over the macro rows; RTL of 004c6a0 with 0.1 on M6: no overflow, setup -75.4 ps (TNS -0.52 ns) in `u_engine.u_horizontal` and hold +9.5 ps; with M6 at 0: no overflow, setup -2.2 ps (TNS -6.1 ps) and hold +7.5 ps | run 040, Layout of the mended RTL, faaad8e; Full run of the mended RTL, 47038be; run 043 B, Global route of run 043, 43a97b6; run 043 F, Detailed route of run 043, e541527 |
+| Detailed route | no violation | mended RTL: 0 router violations after 5 iterations, 1 hour 15 minutes at ten threads at a peak of 29.9 GB, GDS of 457 MB; the ECO round has not run on it; RTL of 004c6a0 with M6 at 0: 0 router violations after 22 iterations, 2 hours 4 minutes at ten threads at a peak of 31.2 GB | run 040, Layout of the mended RTL, faaad8e; run 043 F, Detailed route of run 043, e541527 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open; first route of the mended RTL without the ECO round, sign-off: 52 of 63 items; setup -51.9 ps at SS in func and bist (429 of 106,323 endpoints, 9.25 ns in all) from `u_sram_delay_4`'s read data to `u_store.u_current_buffers`, met at TT and FF; hold -9.1 ps at SS (1 endpoint), -2.7 ps at TT (2) and -23.2 ps at FF (29) in every mode | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Slew and capacitance, extracted | Liberty's limits | open; first route of the mended RTL without the ECO round, sign-off: 10 of 19 items; 210 pins over the slew limit at SS, 84 at TT and 88 at FF in every mode, the worst 0.419 ns at `u_engine.cd_push_values[50]_reg/D`; no pin over the capacitance limit | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Static IR drop at peak workload | 2.4% per rail | fail, listed in `signoff/pending`; over the workload's full-rate window from 12,699.5 to 40,316.2 ns, 2.56% (17.9 mV) on VDD and 2.48% (17.4 mV) on VSS with 16 um bump pads, worst at `clkbuf_leaf_87_clk_pix_root`, at a row end beside a macro; the single-feed bound has not run on this layout. The grid of 2d024b9 adds M5 pairs at such row ends: with it rebuilt on a copy of run 040's database, the IR script of that sign-off run gave an estimate of 1.96% on VDD and 1.54% on VSS, which is not a sign-off figure | run 040, Layout of the mended RTL, sign-off in a checkout of f311441; estimate in Level-3 hold, narrow chroma rate and row end straps |
@@ -106,10 +106,9 @@ and hold once more on those routes (added after run 040, which ran without it). 
 routed database (`make eco`) extracts the layout, splits clock nets whose sinks
 see too slow an edge, repairs at SS, TT and FF, and routes the whole block again
 from the guides, in three sessions, and the final stage fills and streams its
-database (run record "ECO round with a whole second route"). The stages up to the
-global route stage last ran on the RTL of 004c6a0 (run 043, run record "Global
-route of run 043"), detailed routing on the frozen RTL of be9016a (run record "Full
-run of the frozen RTL with clock net split"), the ECO round on the layout of 414a197
+database (run record "ECO round with a whole second route"). The stages up to
+detailed routing last ran on the RTL of 004c6a0 (run 043 F, run records "Global
+route of run 043" and "Detailed route of run 043"), the ECO round on the layout of 414a197
 with the flow of e2efd3c, and the whole sign-off command on that layout before the
 round in a checkout of 0a16c5d (run record "Whole sign-off run of the layout of
 414a197"). Flow stages rerun when the content of their inputs changes, which
@@ -260,13 +259,16 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- The RTL of 004c6a0 is laid out to the global route stage (run 043). With the
-  M6 adjustment of 0.1 its first route failed setup by -242.9 ps, where nets of
-  the engine's horizontal stage ran round the macros; with M6 at 0 (commit e541527)
-  it fails by -114.5 ps with no overflow (run 043 F, run record "Global route of
-  run 043").
-  Detailed routing, the ECO round, the views and sign-off are still to run on
-  it. The mended RTL of faaad8e is
+- The RTL of 8161345, with the narrow chroma rate repaired, has not been laid
+  out. The RTL of 004c6a0 before that repair is routed with M6 at 0 (run 043 F,
+  run record "Detailed route of run 043"): the flow's own extraction reads setup
+  -65.5 ps at SS and hold -27.8 ps at SS and -24.0 ps at FF, against -2.2 and
+  +7.5 ps in the global route estimate, and the spread of clock arrival at SS
+  (520.9 to 663.6 ps on the worst paths) holds much of both misses. A probe that
+  swapped 99 cells to a faster threshold flavor, which changes no wire, took setup
+  at SS to +5.0 ps, but one swapped hold buffer took hold at FF to -43.0 ps. An
+  ECO stage built on such swaps, with a hold guard, and a post-route hold repair
+  are still to be written. The mended RTL of faaad8e is
   routed twice: run 040, on whose first route the sign-off command finds setup
   -51.9 ps at SS, hold -23.2 ps at FF, 210 slew pins at SS and a drop of 2.56% on
   VDD over the full-rate window against 2.4%, and run 041 with the second repair
