@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-rate-geometries bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants early check-floorplan flow reset-check reset-check-demo reset-flush reset-flush-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-rate-geometries bench-rate-starts bench-rate-demo bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants early check-floorplan flow reset-check reset-check-demo reset-flush reset-flush-demo signoff
 
-ci: lint model bench bench-wrap bench-rate bench-rate-geometries bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo reset-flush reset-flush-demo
+ci: lint model bench bench-wrap bench-rate bench-rate-geometries bench-rate-demo bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo reset-flush reset-flush-demo
 
 test: ci
 
@@ -51,7 +51,8 @@ bench-wrap: $(WRAP_WORK)/obj/bench
 	$(WRAP_WORK)/obj/bench +test=wrap > $(WRAP_WORK)/run.log; status=$$?; cat $(WRAP_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(WRAP_WORK)/run.log && ! grep -q "BENCH FAIL" $(WRAP_WORK)/run.log
 
-# The rate run sends five stripes of 512 x 64 with the same bench.
+# The rate run sends stripes of 512 x 64 with the same bench, from the start right
+# after the profile commit and from one start after the block has gone idle.
 # RATE_CASES=workload runs it on the workload's 512 x 16 stripes.
 RATE_WORK := build/bench_rate
 RATE_CASES ?= rate
@@ -62,32 +63,90 @@ bench-rate: $(WRAP_WORK)/obj/bench
 	  cat $(RATE_WORK)/run.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(RATE_WORK)/run.log && ! grep -q "BENCH FAIL" $(RATE_WORK)/run.log
 
-# The rate run on stripes of one geometry each, every legal width at 16 and 32 rows
-# in luma and in chroma, and chroma 512 x 64. The case sets run BENCH_JOBS at a time,
-# every one runs, and the target fails if any of them fails. The listed misses are
-# sets that the RTL is known to fail on the rate (README, open items): each still
-# runs and prints its figures, and the target fails if one of them passes or fails
-# for another reason, so that the list stays true.
+# RATE AT EVERY GEOMETRY
+# One case set for each legal width at 16 and 32 rows in luma and in chroma, and
+# chroma 512 x 64. A simulation sends the set's stripes again and again from reset in
+# batches, each of at least 100,000 samples from its second stripe on. The first batch
+# starts g cycles after the profile commit, and each later one after the block has
+# gone idle and 300 + g, 304 + g and so on cycles. Every start is held to 4,400 cycles
+# per 4,350 samples and every output sample to the model. A start after idle is not
+# a start from reset, because the sample delay's row slots, the coarse engine's row
+# counts and the pipeline phase carry on, so both kinds run. From reset the figure
+# depends only on g modulo 4 in the sets we measured.
+#
+# bench-rate-starts runs four simulations of each set, g from 0 to 3, with four idle
+# starts each, so every geometry is held at 20 starts (idle gaps of 300 to 315
+# cycles). It takes about 3.6 CPU hours, so CI does not run it. bench-rate-geometries
+# runs one simulation of each set, g = 0 with one idle start of 300 cycles, a tenth
+# of the work, and CI runs it.
+#
+# Simulations run BENCH_JOBS at a time, every one runs, and the target fails if a set
+# fails at any start for any reason. The listed misses are sets that the RTL is known
+# to fail on the rate at some of the 20 starts (README, open items). Each still runs
+# and prints its figures. bench-rate-starts fails if a listed set passes or fails for
+# another reason, so that the list stays true. bench-rate-geometries fails if a
+# listed set fails for another reason, and reports one that passes at its two starts.
 RATE_WIDTHS := $(shell seq 64 16 512)
 RATE_GEOMETRIES := $(foreach mode,luma chroma,$(foreach rows,16 32,$(foreach width,$(RATE_WIDTHS),rate_$(mode)_$(width)x$(rows))))
 RATE_GEOMETRIES += rate_chroma_512x64
-RATE_LISTED_MISSES := rate_chroma_64x16 rate_chroma_64x32 rate_chroma_80x32
+RATE_LISTED_MISSES :=
+RATE_LISTED_MISSES += rate_luma_112x32
+RATE_LISTED_MISSES += rate_chroma_64x16
+RATE_LISTED_MISSES += rate_chroma_80x16
+RATE_LISTED_MISSES += rate_chroma_112x16
+RATE_LISTED_MISSES += rate_chroma_64x32
+RATE_LISTED_MISSES += rate_chroma_80x32
+RATE_LISTED_MISSES += rate_chroma_112x32
+RATE_LISTED_MISSES += rate_chroma_176x32
+RATE_LISTED_MISSES += rate_chroma_192x32
+RATE_LISTED_MISSES += rate_chroma_208x32
+RATE_LISTED_MISSES += rate_chroma_512x32
+RATE_LISTED_MISSES += rate_chroma_512x64
+
+# $(1) work folder, $(2) gaps after the commit, $(3) idle starts, $(4) 1 to fail a listed set that passes
+define rate_geometries
+	mkdir -p $(1)
+	rm -f $(1)/rate_*
+	for cases in $(RATE_GEOMETRIES); do for gap in $(2); do echo $$cases $$gap; done; done \
+	  | xargs -P $(BENCH_JOBS) -L 1 sh -c '$(WRAP_WORK)/obj/bench +test=rate +rate_cases=$$0 +rate_commit_gap=$$1 \
+	      +rate_gaps=$(3) +rate_gap_first=$$((300 + $$1)) +rate_gap_step=4 > $(1)/$$0_$$1.log 2>&1; \
+	      echo $$? > $(1)/$$0_$$1.status'
+	failed=0; for cases in $(RATE_GEOMETRIES); do \
+	  result=pass; \
+	  for gap in $(2); do \
+	    log=$(1)/$${cases}_$$gap.log; \
+	    if test "$$(cat $(1)/$${cases}_$$gap.status)" = 0 && grep -qx "BENCH PASS" $$log; then :; \
+	    elif grep -q "samples, over 4400" $$log && ! grep -q -e "%Error" -e "expected" $$log; then \
+	      test $$result = other || result=rate; \
+	    else result=other; grep -v "^- " $$log | tail -3; fi; \
+	  done; \
+	  figures=$$(cat $(1)/$${cases}_*.log | sed -n 's/^rate: start \(.*\), first output .* cycles, \([0-9.]*\) per 4350$$/\2 at the start \1/p' \
+	    | sort -n); \
+	  summary="worst $$(echo "$$figures" | tail -1), best $$(echo "$$figures" | head -1 | cut -d' ' -f1), $$(echo "$$figures" | grep -c .) starts"; \
+	  test -n "$$figures" || summary="no start measured"; \
+	  listed=0; case " $(RATE_LISTED_MISSES) " in *" $$cases "*) listed=1;; esac; \
+	  if test $$result = pass && test $$listed -eq 1 && test $(4) -eq 1; then \
+	    echo "$$cases: $$summary: pass, but listed as a miss"; failed=1; \
+	  elif test $$result = pass && test $$listed -eq 1; then echo "$$cases: $$summary: pass at these starts (listed miss)"; \
+	  elif test $$result = pass; then echo "$$cases: $$summary: pass"; \
+	  elif test $$result = rate && test $$listed -eq 1; then echo "$$cases: $$summary: fail on the rate alone (listed miss)"; \
+	  else echo "$$cases: $$summary: fail"; failed=1; fi; \
+	done; test $$failed -eq 0
+endef
 
 bench-rate-geometries: $(WRAP_WORK)/obj/bench
-	mkdir -p $(RATE_WORK)
-	rm -f $(RATE_WORK)/rate_*.status
-	printf '%s\n' $(RATE_GEOMETRIES) | xargs -P $(BENCH_JOBS) -I CASES sh -c \
-	  '$(WRAP_WORK)/obj/bench +test=rate +rate_cases=CASES > $(RATE_WORK)/CASES.log 2>&1; echo $$? > $(RATE_WORK)/CASES.status'
-	failed=0; for cases in $(RATE_GEOMETRIES); do \
-	  grep -E "^rate: (worst|first)|FAIL" $(RATE_WORK)/$$cases.log; \
-	  listed=0; case " $(RATE_LISTED_MISSES) " in *" $$cases "*) listed=1;; esac; \
-	  if test "$$(cat $(RATE_WORK)/$$cases.status)" = 0 && grep -qx "BENCH PASS" $(RATE_WORK)/$$cases.log; then \
-	    if test $$listed -eq 1; then echo "$$cases: pass, but listed as a miss"; failed=1; else echo "$$cases: pass"; fi; \
-	  elif test $$listed -eq 1 && grep -q "samples, over 4400" $(RATE_WORK)/$$cases.log \
-	      && ! grep -q -e "%Error" -e "expected" $(RATE_WORK)/$$cases.log; then \
-	    echo "$$cases: fail on the rate alone (listed miss)"; \
-	  else tail -3 $(RATE_WORK)/$$cases.log; echo "$$cases: fail"; failed=1; fi; \
-	done; test $$failed -eq 0
+	$(call rate_geometries,$(RATE_WORK)/geometries,0,1,0)
+
+bench-rate-starts: $(WRAP_WORK)/obj/bench
+	$(call rate_geometries,$(RATE_WORK)/starts,0 1 2 3,4,1)
+
+# The rate check must fail when pix_ready is low in one cycle of every 32, which
+# holds the output to 4,490 cycles per 4,350 samples.
+bench-rate-demo: $(WRAP_WORK)/obj/bench
+	mkdir -p $(RATE_WORK)/demo
+	$(WRAP_WORK)/obj/bench +test=rate +rate_cases=rate_luma_512x16 +rate_ready_period=32 > $(RATE_WORK)/demo/run.log 2>&1; \
+	  cat $(RATE_WORK)/demo/run.log; \
+	  grep -q "samples, over 4400" $(RATE_WORK)/demo/run.log && grep -qx "BENCH FAIL" $(RATE_WORK)/demo/run.log
 
 # The sign-off bench's twelve runs again, with the assertions and the slot check
 ASSERT_WORK := build/bench_assert

@@ -8,7 +8,7 @@ module uele_dnr_tb;
   localparam logic [3:0] OTHER_NODE = 4'd3;
   localparam int SAMPLE_LIMIT = 262656;              // stripes of 64 x 4,088 and 64 x 16 in the tall stripe run
   localparam int RECORD_LIMIT = 32;
-  localparam int INSTANCE_LIMIT = 256;
+  localparam int INSTANCE_LIMIT = 2048;
   localparam int PROFILE_LIMIT = 1024;
   localparam int LINE_SAMPLES = 4350;
   localparam int LINE_CYCLES_LIMIT = 4400;
@@ -62,6 +62,7 @@ module uele_dnr_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_ADVERSARIAL = 2;
   localparam int READY_STOPPED = 3;
+  localparam int READY_PERIODIC = 4;
 
   // PORTS
   logic         clk_pix;
@@ -214,6 +215,7 @@ module uele_dnr_tb;
   int               output_wait_index;  // last index at which the output waited with pix_ready high
   int               ready_mode;
   int               ready_percent;
+  int               ready_period;       // pix_ready low in one cycle of each period
   int               ready_stop;
   int               ready_row_style;
   bit               ready_state;
@@ -246,13 +248,7 @@ module uele_dnr_tb;
   bit               failed;
 
   // RATE STATE
-  int               rate_marks [RECORD_LIMIT];
-  int               rate_mark_count;
-  int               rate_current_next;
-  int               rate_output_next;
-  longint           rate_current_cycle [RECORD_LIMIT];
-  longint           rate_output_cycle [RECORD_LIMIT];
-  longint           rate_first_output_cycle [RECORD_LIMIT];
+  longint           first_output_cycle [INSTANCE_LIMIT];
 
   // COUNTER WRAP STATE
   int               wrap_width;
@@ -326,6 +322,7 @@ module uele_dnr_tb;
     rows_done[id] = 0;
     current_done[id] = 1'b0;
     first_reference_rows[id] = -1;
+    first_output_cycle[id] = -1;
     current_queue.push_back(id);
     if (with_reference) begin
       entry.instance_id = 16'(id);
@@ -376,10 +373,6 @@ module uele_dnr_tb;
       end
       if (current_accepted == mark_end) begin
         current_cycle_end = cycle;
-      end
-      if (rate_current_next < rate_mark_count && current_accepted == rate_marks[rate_current_next]) begin
-        rate_current_cycle[rate_current_next] = cycle;
-        rate_current_next = rate_current_next + 1;
       end
       if (current_index == samples_of(record)) begin
         current_done[current_instance] = 1'b1;
@@ -551,8 +544,8 @@ module uele_dnr_tb;
                        output_index, pix_sos, pix_eol, pix_eos));
       end
       row_end = output_index % width == width - 1;
-      if (output_index == 0 && stripes_completed < RECORD_LIMIT) begin
-        rate_first_output_cycle[stripes_completed] = cycle;
+      if (output_index == 0) begin
+        first_output_cycle[id] = cycle;
       end
       output_index = output_index + 1;
       output_accepted = output_accepted + 1;
@@ -562,10 +555,6 @@ module uele_dnr_tb;
       end
       if (output_accepted == mark_end) begin
         output_cycle_end = cycle;
-      end
-      if (rate_output_next < rate_mark_count && output_accepted == rate_marks[rate_output_next]) begin
-        rate_output_cycle[rate_output_next] = cycle;
-        rate_output_next = rate_output_next + 1;
       end
       if (output_index == total) begin
         stripe_end = 1'b1;
@@ -584,6 +573,9 @@ module uele_dnr_tb;
       end
       READY_STOPPED: begin
         ready_state = 1'b0;
+      end
+      READY_PERIODIC: begin
+        ready_state = cycle % ready_period != 0;
       end
       READY_ADVERSARIAL: begin
         if (stripe_end) begin
@@ -1580,85 +1572,136 @@ module uele_dnr_tb;
 
   // TEST RATE
   // The workload's grain on stripes of one geometry, 512 x 64 unless +rate_cases
-  // names another case set, in chroma mode for chroma cases. Each window runs from
-  // the middle of stripe k to the middle of stripe k + 2 for k from 1, so it crosses
-  // two stripe boundaries on the input and on the output, and the worst window is
-  // held to the limit. So is the output from the first sample of stripe 1 to the
-  // first sample of the last stripe.
+  // names another case set, in chroma mode for chroma cases. The case set's stripes
+  // are sent in turn, with new numbers, in one batch for each start. The first batch
+  // starts +rate_commit_gap cycles after the profile commit. Each of the +rate_gaps
+  // later batches starts once the block has gone idle, after a gap of
+  // +rate_gap_first cycles, growing by +rate_gap_step from batch to batch. A batch
+  // holds enough stripes that its second to last stripes carry RATE_SAMPLES samples.
+  // The figure is the cycles from the first output sample of the second stripe to
+  // that of the last, per 4,350 samples, rounded up to a tenth, and every start is
+  // held to the limit. +rate_ready_period slows the output for the check's own test.
+  localparam int RATE_SAMPLES = 100000;
+
   task automatic test_rate();
     string cases;
-    int samples;
-    int window_samples;
-    longint current_cycles;
-    longint output_cycles;
-    longint longest;
-    int line_cycles;
-    int worst;
-    int worst_first;
-    int span_samples;
-    longint span_cycles;
-    int span_line_cycles;
     string kind;
+    string start_name;
+    string worst_name;
+    int gaps;
+    int gap_first;
+    int gap_step;
+    int commit_gap;
+    int gap;
+    int stripe_samples;
+    int stripes;
+    int first;
+    int number;
+    longint batch_samples;
+    longint span_samples;
+    longint span_cycles;
+    longint tenths;
+    longint worst_tenths;
+    longint best_tenths;
+    longint worst_cycles;
+    longint worst_samples;
+    longint stripe_cycles;
+    longint longest;
+    int longest_stripe;
     if (!$value$plusargs("rate_cases=%s", cases)) begin
       cases = "rate";
     end
+    if (!$value$plusargs("rate_commit_gap=%d", commit_gap)) begin
+      commit_gap = 0;
+    end
+    if (!$value$plusargs("rate_gaps=%d", gaps)) begin
+      gaps = 1;
+    end
+    if (!$value$plusargs("rate_gap_first=%d", gap_first)) begin
+      gap_first = 300;
+    end
+    if (!$value$plusargs("rate_gap_step=%d", gap_step)) begin
+      gap_step = 1;
+    end
+    if ($value$plusargs("rate_ready_period=%d", ready_period)) begin
+      if (ready_period < 2) begin
+        fail("+rate_ready_period must be 2 or more");
+      end
+      ready_mode = READY_PERIODIC;
+    end
     load_cases(cases);
-    if (record_count < 4) begin
-      fail($sformatf("%s holds %0d stripes, the rate window needs 4", cases, record_count));
-    end
-    power_up();
-    load_profile(0);
-    commit_profile();
-    if (record_chroma[0] != 0) begin
-      set_chroma(1'b1);
-    end
-    samples = 0;
-    for (int stripe = 0; stripe < record_count; stripe++) begin
-      rate_marks[stripe] = samples + samples_of(stripe) / 2;
-      samples = samples + samples_of(stripe);
-      void'(start_instance(stripe, record_number[stripe], 1'b1));
-    end
-    rate_mark_count = record_count;
-    kind = record_chroma[0] != 0 ? "chroma" : "luma";
-    $display("rate: %0d %s stripes of %0d x %0d from the %s cases", record_count, kind, record_width[0],
-             record_height[0], cases);
-    cycle_limit = cycle + 2 * longint'(samples) + 100000;
-    wait_drained(2 * samples, "rate stripes");
-    if (rate_current_next < rate_mark_count || rate_output_next < rate_mark_count) begin
-      fail("rate window not reached");
-    end
-    worst = 0;
-    worst_first = 0;
-    for (int first = 1; first + 2 < record_count; first++) begin
-      window_samples = rate_marks[first + 2] - rate_marks[first];
-      current_cycles = rate_current_cycle[first + 2] - rate_current_cycle[first];
-      output_cycles = rate_output_cycle[first + 2] - rate_output_cycle[first];
-      longest = current_cycles > output_cycles ? current_cycles : output_cycles;
-      line_cycles = int'((longest * LINE_SAMPLES + window_samples - 1) / window_samples);
-      $display("rate: stripes %0d to %0d, %0d samples in %0d cycles accepted, %0d cycles delivered, %0d per %0d",
-               first, first + 2, window_samples, current_cycles, output_cycles, line_cycles, LINE_SAMPLES);
-      if (line_cycles > worst) begin
-        worst = line_cycles;
-        worst_first = first;
+    for (int record = 1; record < record_count; record++) begin
+      if (record_width[record] != record_width[0] || record_height[record] != record_height[0]
+          || record_chroma[record] != record_chroma[0]) begin
+        fail($sformatf("%s: stripe %0d differs in geometry from stripe 0", cases, record));
       end
     end
-    $display("rate: worst %0d cycles per 4,350 samples, stripes %0d to %0d, limit %0d", worst, worst_first,
-             worst_first + 2, LINE_CYCLES_LIMIT);
-    span_samples = 0;
-    for (int stripe = 1; stripe + 1 < record_count; stripe++) begin
-      span_samples = span_samples + samples_of(stripe);
+    stripe_samples = samples_of(0);
+    stripes = 2 + (RATE_SAMPLES + stripe_samples - 1) / stripe_samples;
+    if ((gaps + 1) * stripes > INSTANCE_LIMIT) begin
+      fail($sformatf("%0d batches of %0d stripes exceed %0d stripe instances", gaps + 1, stripes, INSTANCE_LIMIT));
     end
-    span_cycles = rate_first_output_cycle[record_count - 1] - rate_first_output_cycle[1];
-    span_line_cycles = int'((span_cycles * LINE_SAMPLES + span_samples - 1) / span_samples);
-    $display("rate: first output samples of stripes 1 to %0d, %0d samples in %0d cycles, %0d per %0d, limit %0d",
-             record_count - 1, span_samples, span_cycles, span_line_cycles, LINE_SAMPLES, LINE_CYCLES_LIMIT);
+    power_up();
+    set_chroma(record_chroma[0] != 0);
+    load_profile(0);
+    commit_profile();
+    kind = record_chroma[0] != 0 ? "chroma" : "luma";
+    $display("rate: %s stripes of %0d x %0d from the %s cases, %0d starts of %0d stripes", kind, record_width[0],
+             record_height[0], cases, gaps + 1, stripes);
+    number = 0;
+    worst_tenths = 0;
+    best_tenths = 0;
+    worst_cycles = 0;
+    worst_samples = 1;
+    for (int start = 0; start <= gaps; start++) begin
+      if (start == 0) begin
+        gap = commit_gap;
+        start_name = $sformatf("%0d cycles after the commit", gap);
+      end else begin
+        gap = gap_first + gap_step * (start - 1);
+        start_name = $sformatf("idle and %0d cycles", gap);
+      end
+      wait_pixel_cycles(gap);
+      first = instance_count;
+      batch_samples = longint'(stripes) * stripe_samples;
+      cycle_limit = cycle + 2 * batch_samples + 100000;
+      for (int stripe = 0; stripe < stripes; stripe++) begin
+        void'(start_instance(stripe % record_count, number, 1'b1));
+        number = number + 1;
+      end
+      wait_drained(int'(2 * batch_samples), $sformatf("rate stripes from the start %s", start_name));
+      span_samples = longint'(stripes - 2) * stripe_samples;
+      span_cycles = first_output_cycle[first + stripes - 1] - first_output_cycle[first + 1];
+      tenths = (span_cycles * LINE_SAMPLES * 10 + span_samples - 1) / span_samples;
+      $display("rate: start %s, first output samples of stripes 2 and %0d, %0d samples in %0d cycles, %0d.%0d per %0d",
+               start_name, stripes, span_samples, span_cycles, tenths / 10, tenths % 10, LINE_SAMPLES);
+      longest = 0;
+      longest_stripe = 0;
+      for (int stripe = 1; stripe + 1 < stripes; stripe++) begin
+        stripe_cycles = first_output_cycle[first + stripe + 1] - first_output_cycle[first + stripe];
+        if (stripe_cycles > longest) begin
+          longest = stripe_cycles;
+          longest_stripe = stripe + 1;
+        end
+      end
+      $display("rate: start %s, longest stripe %0d, %0d cycles for %0d samples", start_name, longest_stripe, longest,
+               stripe_samples);
+      if (start == 0 || tenths > worst_tenths) begin
+        worst_tenths = tenths;
+        worst_name = start_name;
+        worst_cycles = span_cycles;
+        worst_samples = span_samples;
+      end
+      if (start == 0 || tenths < best_tenths) begin
+        best_tenths = tenths;
+      end
+    end
+    $display("rate: worst %0d.%0d cycles per %0d samples, start %s, best %0d.%0d, limit %0d", worst_tenths / 10,
+             worst_tenths % 10, LINE_SAMPLES, worst_name, best_tenths / 10, best_tenths % 10, LINE_CYCLES_LIMIT);
     finish_checks();
-    if (worst > LINE_CYCLES_LIMIT) begin
-      fail($sformatf("%0d cycles per %0d samples, over %0d", worst, LINE_SAMPLES, LINE_CYCLES_LIMIT));
-    end
-    if (span_line_cycles > LINE_CYCLES_LIMIT) begin
-      fail($sformatf("%0d cycles per %0d samples from stripe 1 to stripe %0d, over %0d", span_line_cycles, LINE_SAMPLES,
-                     record_count - 1, LINE_CYCLES_LIMIT));
+    if (worst_cycles * LINE_SAMPLES > longint'(LINE_CYCLES_LIMIT) * worst_samples) begin
+      fail($sformatf("worst %0d.%0d cycles per %0d samples, over %0d, start %s", worst_tenths / 10,
+                     worst_tenths % 10, LINE_SAMPLES, LINE_CYCLES_LIMIT, worst_name));
     end
   endtask
 
@@ -2268,6 +2311,7 @@ module uele_dnr_tb;
     output_index = 0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
+    ready_period = 0;
     ready_stop = 0;
     ready_row_style = 0;
     ready_state = 1'b1;
@@ -2280,9 +2324,6 @@ module uele_dnr_tb;
     output_accepted = 0;
     mark_start = -1;
     mark_end = -1;
-    rate_mark_count = 0;
-    rate_current_next = 0;
-    rate_output_next = 0;
     current_cycle_start = 0;
     current_cycle_end = 0;
     output_cycle_start = 0;

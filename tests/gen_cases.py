@@ -468,8 +468,9 @@ def rate_geometry(grain_bins, name, seed, width, rows, count, chroma):
     return cases
 
 
-# Stripes of one geometry for the rate: six of every legal width at 16 and 32 rows in
-# luma and in chroma, and four of chroma 512 x 64 (name, seed, width, rows, stripes, chroma)
+# Stripes of one geometry for the rate, which the bench sends in turn until each start
+# has its 100,000 samples: six of every legal width at 16 and 32 rows in luma and in
+# chroma, and four of chroma 512 x 64 (name, seed, width, rows, stripes, chroma)
 RATE_SHAPES = [(chroma, rows, width) for chroma in (False, True) for rows in (16, 32) for width in range(64, 513, 16)]
 RATE_GEOMETRIES = [(f"rate_{'chroma' if chroma else 'luma'}_{width}x{rows}", 1600 + index, width, rows, 6, chroma)
                    for index, (chroma, rows, width) in enumerate(RATE_SHAPES)]
