@@ -861,7 +861,8 @@ Known weaknesses
   included. The Makefile builds the same testbench with the z2 slot check bound
   into the coarse engine, and runs the wrap
   run, the rate runs and the twelve sign-off runs on it (``make bench-wrap``,
-  ``make bench-rate``, ``make bench-rate-geometries`` and ``make bench-assert``).
+  ``make bench-rate``, ``make bench-rate-geometries``, ``make bench-rate-starts``
+  and ``make bench-assert``).
 - No proof covers the room of the coarse engine's packs. Each pack asserts that no
   record meets it full, and the assertion build checks that in every run. The S
   and bins writes can be refused by the z2 write and the urgent m2' write, and the
@@ -888,10 +889,13 @@ Known weaknesses
   at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
   do not fit the bench's sample arrays (run record "Tall stripe slot release").
 - Narrow chroma stripes miss the rate. The rate runs on stripes of one geometry
-  (``make bench-rate-geometries``) hold every legal width at 16 and 32 rows, in luma
-  and in chroma, to 4,400 cycles per 4,350 samples. Chroma 64 x 16, 64 x 32 and
-  80 x 32 take 4,429 to 4,463, and the other sets at most 4,400, the most at chroma
-  112 x 16. At each stripe end the late pass runs its three flush rounds before the
+  (``make bench-rate-starts``) hold every legal width at 16 and 32 rows, in luma
+  and in chroma, to 4,400 cycles per 4,350 samples over at least 100,000 samples at
+  20 starts. Chroma 64 x 16, 64 x 32, 80 x 16 and 80 x 32 take 4,420 to 4,438 at
+  every start, chroma 112 x 16 and 112 x 32 up to 4,407, chroma 176 x 32 to
+  208 x 32 and luma 112 x 32 up to 4,401.5 at some starts, and chroma 512 x 32 and
+  512 x 64 up to 4,405.5 at one or two starts after idle. At each stripe end the
+  late pass runs its three flush rounds before the
   next stripe's items, 12 cycles in chroma against 6 in luma, which a chroma stripe
   of 1,024 samples cannot absorb beside its other waits. At W = 64 a chroma level-3
   row still ends up to 11 cycles after lowpass row 8k + 9, since it starts late and

@@ -23,9 +23,9 @@ not run yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
-| Throughput, `line_cycles` | at most 4,400 | 4,375 (five 512 x 16 stripes), and 4,375 in the rate run on the same stripes (`RATE_CASES=workload`) | bench (`make bench`) and rate run, 6e478a3 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,361 at five stripes of 512 x 64 | rate run (`make bench-rate`), 6e478a3 |
-| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 3 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64): chroma 64 x 16 4,429, 64 x 32 4,461 and 80 x 32 4,463; the others take at most 4,400 (chroma 112 x 16), luma at most 4,399 | `make bench-rate-geometries`, 6e478a3 |
+| Throughput, `line_cycles` | at most 4,400 | 4,375 (five 512 x 16 stripes), and 4,366.4 in the rate run on the same stripes, the worse of its two starts over 106,496 samples (`RATE_CASES=workload`) | bench (`make bench`) and rate run, ac165c1 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,360.9 on stripes of 512 x 64, the worse of two starts over 131,072 samples | rate run (`make bench-rate`), ac165c1 |
+| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 12 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64), each held at 20 starts over at least 100,000 samples, at the worst start: chroma 64 x 16 4,433.1, 80 x 16 4,432.9, 112 x 16 4,406.1, 64 x 32 4,435.3, 80 x 32 4,437.8, 112 x 32 4,407.0, 176 x 32 4,400.9, 192 x 32 4,400.5, 208 x 32 4,401.5, 512 x 32 4,405.5 and 512 x 64 4,404.0, and luma 112 x 32 4,400.7; the other 105 take at most 4,399.1 (chroma 192 x 16), luma at most 4,398.9 (112 x 16) | `make bench-rate-starts`, ac165c1 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
@@ -72,11 +72,7 @@ runs a bench of the ring node in which one flop takes the ring reset 0.3 ns late
 runs both. Each of the project's own checks also runs once on a bad input that it
 must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 rows
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
-runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
-stripes of 512 x 64 in about 7 s of simulation and holds it to 4,400 cycles per
-4,350 samples. `make bench-rate-geometries` holds 117 case sets to the same rate,
-six stripes of every legal width at 16 and 32 rows in luma and in chroma and four
-of chroma 512 x 64, four at a time in 60 to 100 s of wall time. `make bench-extra`
+runs, and CI runs it too. `make bench-extra`
 runs the `tall_stripe`, `chroma_widths`, `reset_short` and `reset_phase` runs and
 six chroma runs in which a link pauses or the width changes
 (`chroma_paced_current`, `_alternate`, `_reference`, `_output`, `_widths` and
@@ -95,6 +91,35 @@ tree and global route stage and a sign-off slack check, and in 58 minutes on
 commit 43a97b6 beside the flow from synthesis to the clock tree. The aim of 20 minutes is
 missed. The mutants check
 takes 12 minutes, and synthesis and placement of 191,000 cells take most of the rest.
+
+The bench's `rate` run holds the block to the specification's line of 4,400 cycles
+per 4,350 samples. It sends the stripes of one case set again and again, with new
+stripe numbers, in batches that each hold at least 100,000 samples from their
+second stripe on, and checks every output sample against the model. The figure of
+a batch is the number of cycles from the first output sample of its second stripe
+to that of its last, per 4,350 samples. Each batch is a start of its own. The first
+batch of a simulation starts a set number of cycles after the profile commit, and
+each later one after the block has gone idle and a gap. A start after idle is not
+a start from reset, since the sample delay's row slots and the coarse engine's row
+counts carry on, and its figures differ.
+
+- `make bench-rate` runs stripes of 512 x 64 at two starts, right after the commit
+  and after idle and 300 cycles. `RATE_CASES=workload` runs the workload's
+  512 x 16 stripes instead. CI runs it.
+- `make bench-rate-geometries` runs 117 case sets at the same two starts, every
+  legal width at 16 and 32 rows in luma and in chroma and chroma 512 x 64. It takes
+  9 minutes at three jobs (27 CPU minutes) on commit ac165c1, and CI runs it.
+- `make bench-rate-starts` runs the same sets at 20 starts each, four from reset
+  (0 to 3 cycles after the commit) and 16 after idle gaps of 300 to 315 cycles. It
+  took 73 minutes at three jobs (3.6 CPU hours) on commit ac165c1, so CI does not run
+  it. From reset, gaps of 0 to 15 cycles after the commit gave figures that repeat
+  every four cycles in the five sets we ran them on, so it runs four.
+- `make bench-rate-demo` runs one set with `pix_ready` low in one cycle of 32 and
+  must fail on the rate. CI runs it.
+
+Both geometry targets fail if a set that the Makefile does not list as a miss fails.
+A listed set must fail on the rate alone, and `make bench-rate-starts` also fails if
+one of them passes at all 20 starts.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
 global and detailed routing, fill and GDS, and the hand-off views), runs the project's own checks, the
@@ -282,14 +307,17 @@ Open, each in `signoff/pending` or the run records:
   behind its HB1xp67 wire buffers or, with the dont-use list set first, -315.8 ps
   after a clock branch moved by 270 ps (run record "ECO round with a whole second
   route"), has not run on the mended RTL.
-- The rate at narrow chroma widths. Chroma 64 x 16, 64 x 32 and 80 x 32 take
-  4,429 to 4,463 cycles per 4,350 samples, and several other sets take 4,395 to
-  4,400 (run record "Level-3 hold, narrow chroma rate and row end straps", 004c6a0).
-  `make bench-rate-geometries` lists the three as misses:
-  they run in CI, and the target fails if one of them passes or fails for another
-  reason than the rate. The late pass flushes 12 cycles at each chroma stripe end
-  against 6 in luma, and at W = 64 and 80 level 3 or the side information comes
-  late.
+- The rate at narrow chroma widths and at some starts. On the RTL of 91a0871,
+  `make bench-rate-starts` finds 12 of 117 sets over 4,400 cycles per 4,350
+  samples (commit ac165c1). Chroma 64 x 16, 64 x 32, 80 x 16 and 80 x 32 take
+  4,420.3 to 4,437.8 at every start, chroma 112 x 16 and 112 x 32 up to 4,407.0, and
+  chroma 176 x 32, 192 x 32 and 208 x 32 and luma 112 x 32 4,400.5 to 4,401.5 at some
+  starts. Chroma 512 x 32 (4,405.5) and 512 x 64 (4,404.0) miss at one and two of
+  their starts after idle, at which one stripe takes about 700 to 900 cycles more
+  than the others, which may be the late first column described below. The
+  Makefile lists the twelve as misses. The late pass flushes 12 cycles at each
+  chroma stripe end against 6 in luma, and at W = 64 and 80 level 3 or the side
+  information comes late.
 - The level-3 hold of the coarse engine has twelve entries, as many as the level-3
   fetch's credit admits, but no run fills more than two: the paced chroma runs stop
   at its assertion with one entry and pass with two (same record).
