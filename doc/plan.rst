@@ -874,7 +874,8 @@ Known weaknesses
   included. The Makefile builds the same testbench with the z2 slot check bound
   into the coarse engine, and runs the wrap
   run, the rate runs and the twelve sign-off runs on it (``make bench-wrap``,
-  ``make bench-rate``, ``make bench-rate-geometries`` and ``make bench-assert``).
+  ``make bench-rate``, ``make bench-rate-geometries``, ``make bench-rate-starts``
+  and ``make bench-assert``).
 - No proof covers the room of the coarse engine's packs. Each pack asserts that no
   record meets it full, and the assertion build checks that in every run. The S
   and bins writes can be refused by the z2 write and the urgent m2' write, and the
@@ -900,14 +901,13 @@ Known weaknesses
   4,375. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
   at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
   do not fit the bench's sample arrays (run record "Tall stripe slot release").
-- Stripes 112 samples wide keep the rate with little margin. Over at least
-  100,000 samples every legal width at 16 and 32 rows takes at most 4,399.3 cycles
-  per 4,350 samples in luma and 4,398.3 in chroma, the most at 112 wide, where the
-  inverse holds the shrinkage back about 13 cycles a stripe of chroma 112 x 16
-  against 2 at 96 and 128 wide. That loss has not been traced (run record "Narrow
-  chroma rate"). The rate runs of ``make bench-rate-geometries`` read windows of
-  three stripes at one start, whose figure moves by a few cycles with the start, so
-  they list luma 112 x 32 as a miss at 4,402.
+- Stripes 112 samples wide keep the rate with little margin or none. The rate runs
+  on stripes of one geometry (``make bench-rate-starts``) hold every legal width at
+  16 and 32 rows, in luma and in chroma, to 4,400 cycles per 4,350 samples over at
+  least 100,000 samples at 20 starts. Luma 112 x 16 takes up to 4,400.2 and misses
+  at one start, and the other sets 112 wide take up to 4,399.5, where the inverse
+  holds the shrinkage back about 13 cycles a stripe of chroma 112 x 16 against 2 at
+  96 and 128 wide. That loss has not been traced (run record "Narrow chroma rate").
   The reference of a stripe of 16 rows may start only once its current stripe is
   complete, so at the start of each stripe the late pass also waits a few cycles for
   the reference rows it reads.

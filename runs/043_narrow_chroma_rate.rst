@@ -1,9 +1,10 @@
 Narrow chroma rate
 ==================
 
-This record covers two RTL repairs that bring every legal stripe geometry within the
-line budget of the specification, 4,400 cycles per 4,350 samples, in luma and in
-chroma. No flow stage ran on the repaired RTL.
+This record covers two RTL repairs that bring every legal stripe geometry but one
+within the line budget of the specification, 4,400 cycles per 4,350 samples, in luma
+and in chroma, at every start of the bench's rate check. Luma 112 x 16 misses by
+0.2 cycles at one of its 20 starts. No flow stage ran on the repaired RTL.
 
 Measurement
 -----------
@@ -199,13 +200,73 @@ to 4,397.7 to 4,368.0 to 4,371.2. Luma 112 x 16 went from 4,398.2 to 4,398.3 to
 so both lost up to a cycle. Chroma 480 x 32 and 496 x 32 lost up to 3.4
 and 1.2 cycles and stay below 4,373.
 
-``make bench-rate-geometries`` passes every case set but luma 112 x 32, which its
-worst window of three stripes reads as 4,402 and its stripes 1 to 5 as 4,400, so the
-Makefile lists it as a miss. The case sets of chroma 64 x 16, 64 x 32 and 80 x 32,
-listed as misses before, now pass, so the target as it stands fails on the RTL of
-004c6a0. The wrap run's longest input wait fell from 81 to 8 cycles and its length
+With the earlier rate check, which read windows of three stripes at one start,
+``make bench-rate-geometries`` passed every case set but luma 112 x 32, which its
+worst window read as 4,402 and its stripes 1 to 5 as 4,400. The case sets of chroma 64 x 16, 64 x 32 and 80 x 32,
+listed as misses before, passed as well. The wrap run's longest input wait fell from 81 to 8 cycles and its length
 from 1,284,276 to 1,155,037 cycles. ``make bench-rate`` gives 4,362, and the sign-off command's bench checks pass 16 of
 16 items with ``bench_line_cycles`` at 4,366 against 4,375.
+
+Rate check at 20 starts
+-----------------------
+
+The bench's rate check now sends batches of at least 100,000 samples and holds each
+case set at 20 starts: four gaps of 0 to 3 cycles after the profile commit, each
+followed by four starts after idle (README, Tests). ``make bench-rate-starts`` with
+``BENCH_JOBS=10`` on the repaired RTL with that check took 29 min 47 s. All 117 sets
+ran at all 20 starts, every run bit-exact. 116 sets pass at every start, among them
+the twelve that the same check fails on the RTL of 004c6a0. The figures are the worst
+start in cycles per 4,350 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case set
+     - RTL of 004c6a0
+     - Repaired RTL
+   * - chroma 64 x 16
+     - 4,433.1
+     - 4,371.8
+   * - chroma 80 x 16
+     - 4,432.9
+     - 4,364.6
+   * - chroma 112 x 16
+     - 4,406.1
+     - 4,398.3
+   * - chroma 64 x 32
+     - 4,435.3
+     - 4,378.4
+   * - chroma 80 x 32
+     - 4,437.8
+     - 4,361.1
+   * - chroma 112 x 32
+     - 4,407.0
+     - 4,398.3
+   * - chroma 176 x 32
+     - 4,400.9
+     - 4,360.4
+   * - chroma 192 x 32
+     - 4,400.5
+     - 4,378.3
+   * - chroma 208 x 32
+     - 4,401.5
+     - 4,372.8
+   * - chroma 512 x 32
+     - 4,405.5
+     - 4,368.6
+   * - chroma 512 x 64
+     - 4,404.0
+     - 4,371.5
+   * - luma 112 x 32
+     - 4,400.7
+     - 4,399.5
+   * - luma 112 x 16
+     - 4,398.9
+     - 4,400.2
+
+Luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at the start after idle and
+315 cycles, so the Makefile lists it as the one miss. Apart from the four sets
+112 wide, every set takes at most 4,380.0 (luma 192 x 16).
 
 Tests
 -----
@@ -237,11 +298,11 @@ its queue pop. Neither has been timed after placement.
 Open points
 -----------
 
-- The 112-wide geometries keep the rate with less than 2 cycles of margin at every
-  start (luma 112 x 32 4,398.9, chroma 112 x 16 4,398.3). There the shrinkage waits
-  for room in the inverse about 13 cycles a stripe at chroma 112 x 16, against 2 at
-  chroma 96 and 128 wide. We have not traced that loss.
-- The rate check of the bench still reads windows of three stripes at one start and
-  lists luma 112 x 32. A check over 100,000 samples at several starts would pass it.
+- Luma 112 x 16 misses the rate at one of 20 starts (4,400.2), and the other
+  112-wide sets keep it with less than a cycle and a half of margin. There the
+  shrinkage waits for room in the inverse about 13 cycles a stripe at chroma
+  112 x 16, against 2 at chroma 96 and 128 wide. We have not traced that loss.
+- CI runs two of the 20 starts (``make bench-rate-geometries``); the 20 run in
+  ``make bench-rate-starts`` outside CI.
 - The mode_change run has one order of modes and widths. Mode changes between
   stripes of different widths were not run.

@@ -119,6 +119,12 @@ runs from ``u_engine.u_magnitude.first_total[0][1]_reg`` to a scan input of
 ``hold114776``, which setup repair had swapped to a BUFx4 in SLVT since the same
 buffer also feeds a setup-critical path.
 
+A second probe ran the same swap and then swapped back every swapped cell with an
+output pin whose hold slack lay under 8 ps. It swapped back two cells, and the
+extraction read again gave setup -11.1 ps at SS at one endpoint (TNS -11.1 ps) and
+hold -27.8, -15.3 and -24.0 ps at SS, TT and FF, as before the swap. A swap stage
+therefore needs a second setup pass that leaves such cells alone.
+
 Next steps
 ----------
 

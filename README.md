@@ -25,7 +25,7 @@ not run yet.
 | Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
 | Throughput, `line_cycles` | at most 4,400 | 4,366 (five 512 x 16 stripes) | bench (`signoff run --only lock,design,bench`), Narrow chroma rate, fb01067 |
 | Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,362 at five stripes of 512 x 64 | rate run (`make bench-rate`), Narrow chroma rate, fb01067 |
-| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | pass over at least 100,000 samples at every start tried: every legal width at 16 and 32 rows takes at most 4,398.3 in chroma (112 x 16) and 4,399.3 in luma (112 x 16); `make bench-rate-geometries` passes 116 of 117 case sets and lists luma 112 x 32, whose worst window of three stripes reads 4,402 | scratch rate runs and `make bench-rate-geometries`, Narrow chroma rate, fb01067 |
+| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 1 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64), each held at 20 starts over at least 100,000 samples: luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at one start; the other 116 pass at every start, at most 4,399.5 (luma 112 x 32), in chroma at most 4,398.3 (112 x 16 and 112 x 32), and apart from the sets 112 wide at most 4,380.0 | `make bench-rate-starts`, Narrow chroma rate, merge of 8161345 and the rate check |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
@@ -72,11 +72,7 @@ runs a bench of the ring node in which one flop takes the ring reset 0.3 ns late
 runs both. Each of the project's own checks also runs once on a bad input that it
 must reject. `make bench-wrap` runs the bench's `wrap` run, which sends 16,544 rows
 in about 32 s of simulation, more than the sign-off bench allows beside its twelve
-runs, and CI runs it too. `make bench-rate` runs the bench's `rate` run on five
-stripes of 512 x 64 in about 7 s of simulation and holds it to 4,400 cycles per
-4,350 samples. `make bench-rate-geometries` holds 117 case sets to the same rate,
-six stripes of every legal width at 16 and 32 rows in luma and in chroma and four
-of chroma 512 x 64, four at a time in 60 to 100 s of wall time. `make bench-extra`
+runs, and CI runs it too. `make bench-extra`
 runs the `tall_stripe`, `chroma_widths`, `reset_short` and `reset_phase` runs and
 six chroma runs in which a link pauses or the width changes
 (`chroma_paced_current`, `_alternate`, `_reference`, `_output`, `_widths` and
@@ -96,6 +92,36 @@ tree and global route stage and a sign-off slack check, and in 58 minutes on
 commit 43a97b6 beside the flow from synthesis to the clock tree. The aim of 20 minutes is
 missed. The mutants check
 takes 12 minutes, and synthesis and placement of 191,000 cells take most of the rest.
+
+The bench's `rate` run holds the block to the specification's line of 4,400 cycles
+per 4,350 samples. It sends the stripes of one case set again and again, with new
+stripe numbers, in batches that each hold at least 100,000 samples from their
+second stripe on, and checks every output sample against the model. The figure of
+a batch is the number of cycles from the first output sample of its second stripe
+to that of its last, per 4,350 samples. Each batch is a start of its own. The first
+batch of a simulation starts a set number of cycles after the profile commit, and
+each later one after the block has gone idle and a gap. A start after idle is not
+a start from reset, since the sample delay's row slots and the coarse engine's row
+counts carry on, and its figures differ.
+
+- `make bench-rate` runs stripes of 512 x 64 at two starts, right after the commit
+  and after idle and 300 cycles. `RATE_CASES=workload` runs the workload's
+  512 x 16 stripes instead. CI runs it.
+- `make bench-rate-geometries` runs 117 case sets at the same two starts, every
+  legal width at 16 and 32 rows in luma and in chroma and chroma 512 x 64. It takes
+  9 minutes at three jobs (27 CPU minutes) on commit ac165c1, and CI runs it.
+- `make bench-rate-starts` runs the same sets at 20 starts each, four from reset
+  (0 to 3 cycles after the commit) and 16 after idle gaps of 300 to 315 cycles. It
+  took 73 minutes at three jobs (3.6 CPU hours) on commit ac165c1 and 30 minutes at
+  ten jobs on the repaired RTL (run record "Narrow chroma rate"), so CI does not run
+  it. From reset, gaps of 0 to 15 cycles after the commit gave figures that repeat
+  every four cycles in the five sets we ran them on, so it runs four.
+- `make bench-rate-demo` runs one set with `pix_ready` low in one cycle of 32 and
+  must fail on the rate. CI runs it.
+
+Both geometry targets fail if a set that the Makefile does not list as a miss fails.
+A listed set must fail on the rate alone, and `make bench-rate-starts` also fails if
+one of them passes at all 20 starts.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
 global and detailed routing, fill and GDS, and the hand-off views), runs the project's own checks, the
@@ -285,13 +311,12 @@ Open, each in `signoff/pending` or the run records:
   behind its HB1xp67 wire buffers or, with the dont-use list set first, -315.8 ps
   after a clock branch moved by 270 ps (run record "ECO round with a whole second
   route"), has not run on the mended RTL.
-- The rate at 112 samples wide. Every legal geometry keeps the line budget over
-  100,000 samples at every start tried, but luma 112 x 16 and 112 x 32 and chroma
-  112 x 16 and 112 x 32 take 4,396.3 to 4,399.3 cycles per 4,350 samples, and the
-  loss there, about 13 cycles a stripe in which the inverse holds the shrinkage
-  back at chroma 112 x 16, has not been traced (run record "Narrow chroma rate").
-  The bench's rate check reads windows of three stripes at one start and lists luma
-  112 x 32 as a miss, which its worst window reads as 4,402.
+- The rate at 112 samples wide. Over at least 100,000 samples at each of 20
+  starts, luma 112 x 16 takes 4,398.0 to 4,400.2 cycles per 4,350 samples and
+  misses at one start, and luma 112 x 32 and chroma 112 x 16 and 112 x 32 take up to
+  4,399.5. The loss there, about 13 cycles a stripe in which the inverse holds the
+  shrinkage back at chroma 112 x 16, has not been traced (run record "Narrow chroma
+  rate"). The Makefile lists luma 112 x 16 as a miss.
 - The level-3 hold of the coarse engine has twelve entries, as many as the level-3
   fetch's credit admits, but no run fills more than two: the paced chroma runs stop
   at its assertion with one entry and pass with two (same record).
