@@ -98,7 +98,9 @@ clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $cl
   -apply_ndr none -repair_clock_nets
 
 # A leaf is a tree buffer that drives register clock pins and reaches its clock
-# port through buffers only, so that no clock gate sits ahead of a macro.
+# port through buffers only, so that no clock gate sits ahead of a macro. The
+# clock net repair may put a buffer of another size on the trunk, so any BUF cell
+# counts on the way up.
 proc ungated_root {inst} {
   while {1} {
     set input [$inst findITerm A]
@@ -115,7 +117,7 @@ proc ungated_root {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} {
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return ""
     }
     set inst $driver
