@@ -4,7 +4,7 @@ Narrow chroma rate
 This record covers two RTL repairs that bring every legal stripe geometry but one
 within the line budget of the specification, 4,400 cycles per 4,350 samples, in luma
 and in chroma, at every start of the bench's rate check. Luma 112 x 16 misses by
-0.2 cycles at one of its 20 starts. No flow stage ran on the repaired RTL.
+0.2 cycles at one of its 20 starts. Run 044 takes the repaired RTL into the flow.
 
 Measurement
 -----------
@@ -294,6 +294,23 @@ The request start, which feeds the engine's macro choice through the walk's firs
 request, has three more terms, all flops. The row unit's flush decision compares the
 head block's mode, read through the one-hot queue select, with a flop, in front of
 its queue pop. Neither has been timed after placement.
+
+Run 044
+-------
+
+Run 044 takes the RTL of 8161345 from synthesis with the flow of that commit, at
+the slow corner with four threads. Flat synthesis gave 197,760 cells by the flow's
+count, 1,110 more than the 196,650 of 004c6a0, far more than the 60 cells that the
+flop count suggests. We have not compared the two netlists by unit. Placement
+ended at -229.9 ps setup (-127.0 ps in run 043) and the resizer stage at -5.4 ps,
+with 293,266 instances.
+
+The clock tree stage stopped after building the tree with "key clk_pix not known
+in dictionary". The step that gives each macro a copy of the nearest leaf buffer
+found no leaf of ``clk_pix``: it walks up from a leaf through the listed tree
+buffers to the clock port, and the clock net repair had inserted 3 buffers in 2
+nets (1 in 1 net in run 043). The walk now passes any BUF cell (commit 95dcf0e),
+and the stage runs again.
 
 Open points
 -----------

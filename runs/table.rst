@@ -640,6 +640,26 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - Detailed route of run 043
+   * - 044
+     - 8161345
+     - placement
+     - -229.9
+     -
+     - -51.5
+     -
+     -
+     -
+     - Narrow chroma rate
+   * - 044
+     - 8161345
+     - resizer stage
+     - -5.4
+     - -0.005
+     - -51.5
+     -
+     -
+     -
+     - Narrow chroma rate
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

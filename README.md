@@ -285,8 +285,10 @@ Closed:
   `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- The RTL of 8161345, with the narrow chroma rate repaired, has not been laid
-  out. The RTL of 004c6a0 before that repair is routed with M6 at 0 (run 043 F,
+- The RTL of 8161345, with the narrow chroma rate repaired, has reached the
+  resizer stage (run 044, -5.4 ps setup, run record "Narrow chroma rate"); its
+  clock tree stage stopped on a step that found no leaf of `clk_pix` and runs again
+  with the mend of 95dcf0e. The RTL of 004c6a0 before that repair is routed with M6 at 0 (run 043 F,
   run record "Detailed route of run 043"): the flow's own extraction reads setup
   -65.5 ps at SS and hold -27.8 ps at SS and -24.0 ps at FF, against -2.2 and
   +7.5 ps in the global route estimate, and the spread of clock arrival at SS
