@@ -905,7 +905,7 @@ Known weaknesses
   on stripes of one geometry (``make bench-rate-starts``) hold every legal width at
   16 and 32 rows, in luma and in chroma, to 4,400 cycles per 4,350 samples over at
   least 100,000 samples at 20 starts. Luma 112 x 16 takes up to 4,400.2 and misses
-  at one start, and the other sets 112 wide take up to 4,399.5, where the inverse
+  at four starts, and the other sets 112 wide take up to 4,399.5, where the inverse
   holds the shrinkage back about 13 cycles a stripe of chroma 112 x 16 against 2 at
   96 and 128 wide. That loss has not been traced (run record "Narrow chroma rate").
   The reference of a stripe of 16 rows may start only once its current stripe is

@@ -4,7 +4,7 @@ Narrow chroma rate
 This record covers two RTL repairs that bring every legal stripe geometry but one
 within the line budget of the specification, 4,400 cycles per 4,350 samples, in luma
 and in chroma, at every start of the bench's rate check. Luma 112 x 16 misses by
-0.2 cycles at one of its 20 starts. Run 044 takes the repaired RTL into the flow.
+0.2 cycles at four of its 20 starts. Run 044 takes the repaired RTL into the flow.
 
 Measurement
 -----------
@@ -264,8 +264,9 @@ start in cycles per 4,350 samples.
      - 4,398.9
      - 4,400.2
 
-Luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at the start after idle and
-315 cycles, so the Makefile lists it as the one miss. Apart from the four sets
+Luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at four starts, after idle and
+312, 313, 314 and 315 cycles, one in each simulation, so the Makefile lists it as
+the one miss. Apart from the four sets
 112 wide, every set takes at most 4,380.0 (luma 192 x 16).
 
 Tests
@@ -315,7 +316,7 @@ and the stage runs again.
 Open points
 -----------
 
-- Luma 112 x 16 misses the rate at one of 20 starts (4,400.2), and the other
+- Luma 112 x 16 misses the rate at four of 20 starts (4,400.2), and the other
   112-wide sets keep it with less than a cycle and a half of margin. There the
   shrinkage waits for room in the inverse about 13 cycles a stripe at chroma
   112 x 16, against 2 at chroma 96 and 128 wide. We have not traced that loss.

@@ -25,7 +25,7 @@ not run yet.
 | Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
 | Throughput, `line_cycles` | at most 4,400 | 4,366 (five 512 x 16 stripes) | bench (`signoff run --only lock,design,bench`), Narrow chroma rate, fb01067 |
 | Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,362 at five stripes of 512 x 64 | rate run (`make bench-rate`), Narrow chroma rate, fb01067 |
-| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 1 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64), each held at 20 starts over at least 100,000 samples: luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at one start; the other 116 pass at every start, at most 4,399.5 (luma 112 x 32), in chroma at most 4,398.3 (112 x 16 and 112 x 32), and apart from the sets 112 wide at most 4,380.0 | `make bench-rate-starts`, Narrow chroma rate, merge of 8161345 and the rate check |
+| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 1 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64), each held at 20 starts over at least 100,000 samples: luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at four starts, 12 cycles into the idle gaps after each of the four commit gaps; the other 116 pass at every start, at most 4,399.5 (luma 112 x 32), in chroma at most 4,398.3 (112 x 16 and 112 x 32), and apart from the sets 112 wide at most 4,380.0 | `make bench-rate-starts`, Narrow chroma rate, merge of 8161345 and the rate check |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
 | Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
@@ -315,7 +315,7 @@ Open, each in `signoff/pending` or the run records:
   route"), has not run on the mended RTL.
 - The rate at 112 samples wide. Over at least 100,000 samples at each of 20
   starts, luma 112 x 16 takes 4,398.0 to 4,400.2 cycles per 4,350 samples and
-  misses at one start, and luma 112 x 32 and chroma 112 x 16 and 112 x 32 take up to
+  misses at four starts, and luma 112 x 32 and chroma 112 x 16 and 112 x 32 take up to
   4,399.5. The loss there, about 13 cycles a stripe in which the inverse holds the
   shrinkage back at chroma 112 x 16, has not been traced (run record "Narrow chroma
   rate"). The Makefile lists luma 112 x 16 as a miss.
