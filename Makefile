@@ -3,9 +3,9 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CONFIG := signoff/uele_dnr.toml
 
-.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-rate-geometries bench-rate-starts bench-rate-demo bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants early check-floorplan flow reset-check reset-check-demo reset-flush reset-flush-demo signoff
+.PHONY: ci test lint model cases bench bench-wrap bench-rate bench-rate-geometries bench-rate-narrow bench-rate-starts bench-rate-demo bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants early check-floorplan flow reset-check reset-check-demo reset-flush reset-flush-demo signoff
 
-ci: lint model bench bench-wrap bench-rate bench-rate-geometries bench-rate-demo bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo reset-flush reset-flush-demo
+ci: lint model bench bench-wrap bench-rate bench-rate-geometries bench-rate-narrow bench-rate-demo bench-assert bench-extra ring-skew ring-skew-demo coverage-mutants flow early check-floorplan check-floorplan-demo reset-check reset-check-demo reset-flush reset-flush-demo
 
 test: ci
 
@@ -90,17 +90,17 @@ RATE_WIDTHS := $(shell seq 64 16 512)
 RATE_GEOMETRIES := $(foreach mode,luma chroma,$(foreach rows,16 32,$(foreach width,$(RATE_WIDTHS),rate_$(mode)_$(width)x$(rows))))
 RATE_GEOMETRIES += rate_chroma_512x64
 RATE_LISTED_MISSES :=
-RATE_LISTED_MISSES += rate_luma_112x16
 
-# $(1) work folder, $(2) gaps after the commit, $(3) idle starts, $(4) 1 to fail a listed set that passes
+# $(1) work folder, $(2) gaps after the commit, $(3) idle starts, $(4) 1 to fail a listed set that passes,
+# $(5) case sets
 define rate_geometries
 	mkdir -p $(1)
 	rm -f $(1)/rate_*
-	for cases in $(RATE_GEOMETRIES); do for gap in $(2); do echo $$cases $$gap; done; done \
+	for cases in $(5); do for gap in $(2); do echo $$cases $$gap; done; done \
 	  | xargs -P $(BENCH_JOBS) -L 1 sh -c '$(WRAP_WORK)/obj/bench +test=rate +rate_cases=$$0 +rate_commit_gap=$$1 \
 	      +rate_gaps=$(3) +rate_gap_first=$$((300 + $$1)) +rate_gap_step=4 > $(1)/$$0_$$1.log 2>&1; \
 	      echo $$? > $(1)/$$0_$$1.status'
-	failed=0; for cases in $(RATE_GEOMETRIES); do \
+	failed=0; for cases in $(5); do \
 	  result=pass; \
 	  for gap in $(2); do \
 	    log=$(1)/$${cases}_$$gap.log; \
@@ -124,10 +124,18 @@ define rate_geometries
 endef
 
 bench-rate-geometries: $(WRAP_WORK)/obj/bench
-	$(call rate_geometries,$(RATE_WORK)/geometries,0,1,0)
+	$(call rate_geometries,$(RATE_WORK)/geometries,0,1,0,$(RATE_GEOMETRIES))
 
 bench-rate-starts: $(WRAP_WORK)/obj/bench
-	$(call rate_geometries,$(RATE_WORK)/starts,0 1 2 3,4,1)
+	$(call rate_geometries,$(RATE_WORK)/starts,0 1 2 3,4,1,$(RATE_GEOMETRIES))
+
+# The 112-wide sets at all 20 starts, in CI. A row of 112 samples ends on a word of
+# two samples, the case in which the inverse's row fetch once left an output gap at
+# every row end, and luma 112 x 16 missed the rate at four starts.
+RATE_NARROW := rate_luma_112x16 rate_luma_112x32 rate_chroma_112x16 rate_chroma_112x32
+
+bench-rate-narrow: $(WRAP_WORK)/obj/bench
+	$(call rate_geometries,$(RATE_WORK)/narrow,0 1 2 3,4,1,$(RATE_NARROW))
 
 # The rate check must fail when pix_ready is low in one cycle of every 32, which
 # holds the output to 4,490 cycles per 4,350 samples.

@@ -940,7 +940,13 @@ module uele_inv_column (
   assign fetch_left = fetch_busy ? fetch_remaining : fetch_width;
   assign fetch_samples = fetch_left > 10'd10 ? 4'd10 : fetch_left[3:0];
   assign fetch_row_last = fetch_left <= 10'd10;
-  assign fetch_request = descriptor_count != 3'd0 && !fetch_flight && 2'(sample_words + 2'(fetch_flight)) < 2'd2
+  // A full queue may request in the cycle its head word gives its last sample, since
+  // the read returns two cycles later. Without it a row whose last word holds two
+  // samples ends with an output gap.
+  logic head_final;
+
+  assign fetch_request = descriptor_count != 3'd0 && !fetch_flight
+                         && (2'(sample_words + 2'(fetch_flight)) < 2'd2 || pixel_ready && head_final)
                          && available[fetch_queue] != 7'd0;
   assign descriptor_pop = fetch_grant && fetch_row_last && (fetch_queue || !fetch_even);
 
@@ -1036,13 +1042,27 @@ module uele_inv_column (
     end
   end
 
+  // Head word's last sample, a cycle ahead
+  logic       next_head;
+  logic [3:0] next_index;
+  logic [1:0] next_words;
+  logic [3:0] next_count;
+
+  assign next_head = sample_take && head_last_sample ? !sample_head : sample_head;
+  assign next_index = sample_take ? (head_last_sample ? 4'd0 : sample_index + 4'd1) : sample_index;
+  assign next_words = sample_words + 2'(fetch_return) - 2'(sample_take && head_last_sample);
+  assign next_count = fetch_return && (sample_head ^ sample_words[0]) == next_head ? ~flight_tag[10:7]
+                                                                                  : sample_word[next_head][10:7];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sample_head <= 1'b0;
       sample_words <= 2'd0;
       sample_index <= 4'd0;
+      head_final <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
+      head_final <= next_words != 2'd0 && next_index == next_count - 4'd1;
       pixel_valid <= sample_take;
       if (sample_take) begin
         sample_index <= head_last_sample ? 4'd0 : sample_index + 4'd1;
@@ -1050,7 +1070,16 @@ module uele_inv_column (
           sample_head <= !sample_head;
         end
       end
-      sample_words <= sample_words + 2'(fetch_return) - 2'(sample_take && head_last_sample);
+      sample_words <= next_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (head_final == (sample_words != 2'd0 && head_last_sample));
+    end
+    if (!reset && fetch_return) begin
+      assert (sample_words != 2'd2 || sample_take && head_last_sample);
     end
   end
 
