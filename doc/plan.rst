@@ -223,6 +223,12 @@ positions 10 - n to 9. At one output sample a cycle the accesses take about 1.1 
 the 2 slots a cycle (0.44 record reads, 0.44 record writes, 0.1 row writes and 0.1
 row fetches).
 
+Row words are fetched in output order into a two-word sample queue, with one read
+in flight, and a read returns two cycles after its grant. A full queue may request
+the next word in the cycle in which its head word gives its last sample. A row whose
+last word holds two samples, as at W = 112, 192, 272, 352, 432 and 512, then leaves
+without an output gap at its end.
+
 Precision
 ~~~~~~~~~
 
@@ -866,8 +872,8 @@ Known weaknesses
 - The zero start of the lattice applies down the columns too, so the coarse levels,
   S and the parents are short for the first 8 or more rows of every stripe. The
   stripe overlap of the chip covers the left edge only.
-- The synthesized block is about 3.9 times the planned size, 196,638 cells by the
-  sign-off size check (run record "Level-3 hold, narrow chroma rate and row end straps"), over the sign-off
+- The synthesized block is about 4.0 times the planned size, 197,794 cells by the
+  sign-off size check (run record "Row fetch at 112 samples wide"), over the sign-off
   limit of 150,000 cells.
 - The sign-off bench has no z2 slot check. Verilator evaluates the RTL's
   assertions in every build that does not turn them off, the sign-off bench's
@@ -901,16 +907,9 @@ Known weaknesses
   4,375. Scratch cases of an earlier RTL took 4,385 at 512 x 128 and 4,394 to 4,398
   at 256 x 64 to 256 x 256. Stripes of 512 x 256 and taller were not run, since they
   do not fit the bench's sample arrays (run record "Tall stripe slot release").
-- Stripes 112 samples wide keep the rate with little margin or none. The rate runs
-  on stripes of one geometry (``make bench-rate-starts``) hold every legal width at
-  16 and 32 rows, in luma and in chroma, to 4,400 cycles per 4,350 samples over at
-  least 100,000 samples at 20 starts. Luma 112 x 16 takes up to 4,400.2 and misses
-  at four starts, and the other sets 112 wide take up to 4,399.5, where the inverse
-  holds the shrinkage back about 13 cycles a stripe of chroma 112 x 16 against 2 at
-  96 and 128 wide. That loss has not been traced (run record "Narrow chroma rate").
-  The reference of a stripe of 16 rows may start only once its current stripe is
-  complete, so at the start of each stripe the late pass also waits a few cycles for
-  the reference rows it reads.
+- The reference of a stripe of 16 rows may start only once its current stripe is
+  complete, so at the start of each stripe the late pass waits a few cycles for the
+  reference rows it reads.
 - Between stripes that follow each other the inverse's tail passes wait at most 63
   cycles for the next stripe to join them. If the next stripe's first column comes
   later, the tail passes run alone and the next stripe leaves about 870 cycles late.

@@ -1,0 +1,84 @@
+Row fetch at 112 samples wide
+=============================
+
+This record covers the RTL repair that brings luma 112 x 16 within the line budget
+of the specification, 4,400 cycles per 4,350 samples, at every start of the bench's
+rate check, the rate target that holds it there in CI, and run 045, the layout of
+the RTL of 77142e7.
+
+Cause
+-----
+
+The inverse's column unit fetches finished output rows from its two 256x128 macros,
+ten samples a word, into a two-word sample queue with one read in flight. A read
+returns two cycles after its grant. The fetch asked for a word only while the queue
+held fewer than two words and no read was in flight. The last word of a row holds
+W mod 10 samples, which is 2 at W = 112, 192, 272, 352, 432 and 512.
+
+- While the second-to-last word of a row is sent, the last word waits behind it and
+  the queue is full.
+- The first word of the next row is therefore requested in the cycle after the
+  second-to-last word's last sample has left.
+- The two samples of the last word take two cycles, and the next word can be sent
+  three cycles after its request, so each output row ends with a cycle in which
+  the unit sends no sample while its output is ready, and with two when a record
+  write takes the macro in the request cycle.
+
+At 112 x 16 this costs about 1.3 cycles a row of 112 samples, about 50 cycles per
+4,350 samples, which is all of the margin at that width.
+
+Repair
+------
+
+Commit 77142e7 lets a full queue request in the cycle in which its head word gives
+its last sample, while ``pix_ready`` is high. A registered flag, computed a cycle
+ahead from the next head, index and word count, says that the head word is at its
+last sample, so the new term in front of the macro arbiter is one flop and an AND
+with ``pix_ready``. Two assertions hold the flag equal to its definition in every
+cycle and hold the queue to two words when a read returns. One read stays in
+flight at most.
+
+Tests
+-----
+
+``make bench-rate-narrow`` is new and runs in CI. It holds the four sets 112
+samples wide, luma and chroma at 16 and 32 rows, at the 20 starts of ``make
+bench-rate-starts`` and fails if any set fails. We ran it at seven jobs on a
+checkout of 96a1c0b with the new Makefile and on 77142e7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - 96a1c0b, worst start
+     - 77142e7, worst start
+   * - luma 112 x 16
+     - 4,400.2, fail
+     - 4,368.2
+   * - luma 112 x 32
+     - 4,399.5
+     - 4,360.8
+   * - chroma 112 x 16
+     - 4,398.3
+     - 4,370.8
+   * - chroma 112 x 32
+     - 4,398.3
+     - 4,360.6
+
+Every output sample matched the model in both runs. Luma 112 x 16 leaves
+``RATE_LISTED_MISSES``, which is now empty.
+
+On 77142e7 ``make lint`` gives the 116 warnings of 96a1c0b. ``make bench-assert``,
+``make bench-extra`` (all 11 runs), ``make bench-wrap`` and ``make bench-rate``
+(4,361.0) pass. The sign-off command's ``lock``, ``design`` and ``bench`` checks
+pass 14 of 14 design items and 16 of 16 bench items, with ``line_cycles`` at 4,363,
+and its ``coverage`` and ``mutants`` checks pass at ``-j 4`` with 99.75% of lines,
+99.41% of branches and 90% of the mutants caught over all modules and in control
+logic. The survivors are 14, 15, 30, 93 and 106, those of record "Mutant survivors
+of the reset and rate repairs", none of them in the changed logic.
+
+``make bench-rate-starts BENCH_JOBS=5`` on 77142e7 passed all 117 case sets at all
+20 starts in 41 minutes beside the flow, every sample bit-exact. The worst start in
+chroma is 496 x 16 at 4,378.9 and in luma 64 x 16 at 4,372.9. Luma 192 x 16, the
+next width with two samples in a row's last word, takes at most 4,367.8, and luma
+512 x 16 at most 4,365.4.

@@ -22,25 +22,25 @@ not run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), and the four runs of `make bench-extra` | RTL repairs after the freeze, faaad8e |
-| Throughput, `line_cycles` | at most 4,400 | 4,366 (five 512 x 16 stripes) | bench (`signoff run --only lock,design,bench`), Narrow chroma rate, fb01067 |
-| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,362 at five stripes of 512 x 64 | rate run (`make bench-rate`), Narrow chroma rate, fb01067 |
-| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | fail in 1 of 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64), each held at 20 starts over at least 100,000 samples: luma 112 x 16 takes 4,398.0 to 4,400.2 and fails at four starts, 12 cycles into the idle gaps after each of the four commit gaps; the other 116 pass at every start, at most 4,399.5 (luma 112 x 32), in chroma at most 4,398.3 (112 x 16 and 112 x 32), and apart from the sets 112 wide at most 4,380.0 | `make bench-rate-starts`, Narrow chroma rate, merge of 8161345 and the rate check |
+| Function against the model | every bench run bit-exact | all 12 sign-off runs pass (16 of 16 bench items), with the assertions too (`make bench-assert`), and the 11 runs of `make bench-extra` | bench, `make bench-assert` and `make bench-extra`, Row fetch at 112 samples wide, 77142e7 |
+| Throughput, `line_cycles` | at most 4,400 | 4,363 (five 512 x 16 stripes) | bench (`signoff run --only lock,design,bench`), Row fetch at 112 samples wide, 77142e7 |
+| Throughput of taller stripes | at most 4,400 cycles per 4,350 samples | pass, 4,361.0 at five stripes of 512 x 64 | rate run (`make bench-rate`), Row fetch at 112 samples wide, 77142e7 |
+| Throughput at every legal width, luma and chroma | at most 4,400 cycles per 4,350 samples | pass in all 117 case sets (every legal width at 16 and 32 rows in luma and in chroma, and chroma 512 x 64), each at 20 starts over at least 100,000 samples, every sample bit-exact; worst chroma 496 x 16 at 4,378.9, worst luma 64 x 16 at 4,372.9, the sets 112 wide at most 4,370.8 | `make bench-rate-starts`, Row fetch at 112 samples wide, 77142e7 |
 | Bus latency, `bus_latency_cycles` | 3, every bit | 3 on every bit | CI run, cb615ca |
-| Coverage | 90% of lines and branches | 99.75% of lines and 99.40% of branches, pass | `make coverage-mutants`, RTL repairs after the freeze, faaad8e |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 85% in control logic, pass | `make coverage-mutants`, Mutant survivors of the reset and rate repairs, d7b6ad7 |
+| Coverage | 90% of lines and branches | 99.75% of lines and 99.41% of branches, pass | `make coverage-mutants`, Row fetch at 112 samples wide, 77142e7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all and 90% in control logic, pass; survivors 14, 15, 30, 93 and 106 | `make coverage-mutants`, Row fetch at 112 samples wide, 77142e7 |
 | BIST on every macro | all pass in simulation | all 12 pass on RTL, on the synthesized netlist and on the final routed netlist of the mended RTL, from three random starts and from all ones | gatesim, run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Stripes of illegal height | keep their framing | pass (20 and 12 rows, then a legal stripe) | odd_height run, 9066586 |
 | Stripe heights up to 4,088 rows, and taller stripes | bit-exact up to 4,088; taller keep their framing with `STATUS[0]` | pass, 64 x 4,088 bit-exact, 64 x 4,096 and 64 x 4,104 keep their framing, each followed by a legal stripe bit-exact | `tall_stripe` run, RTL repairs after the freeze, faaad8e |
 | Chroma at every legal width | bit-exact | pass, 30 stripes, 96 x 16, 416 x 16, 416 x 32 and every other width at 16 rows | `chroma_widths` run, RTL repairs after the freeze, faaad8e |
-| Chroma with pausing links | bit-exact | pass, 224 x 40 with `cur_valid` in a random half of the cycles or every other cycle, `ref_valid` or `pix_ready` in half, pauses at 96, 288 and 512 wide, and 512 x 16 and 128 x 24 in turn at full rate; each run stopped at the level-3 hold's assertion on the RTL of 358f1ae | the five `chroma_paced` runs and `chroma_width_change` in `make bench-extra`, 44bbc56 |
+| Chroma with pausing links | bit-exact | pass, 224 x 40 with `cur_valid` in a random half of the cycles or every other cycle, `ref_valid` or `pix_ready` in half, pauses at 96, 288 and 512 wide, and 512 x 16 and 128 x 24 in turn at full rate; each run stopped at the level-3 hold's assertion on the RTL of 358f1ae | the five `chroma_paced` runs and `chroma_width_change` in `make bench-extra`, 44bbc56 and 77142e7 |
 | Pixel reset of any length | later stripes bit-exact | pass, pulses of 0.31, 2.01 and 4.55 ns; every pipeline known after 28 of the 32 edges that the synchronizer gives | `reset_short` run and `make reset-flush`, RTL repairs after the freeze, faaad8e |
 | No transfer once a reset pin has fallen | none on `cur`, `ref`, `pix` | pass, a monitor in every run, and eight resets at phases 0.03 to 0.73 ns after an edge | `reset_phase` run, RTL repairs after the freeze, faaad8e |
 | Ring reset with 0.3 ns of skew on one flop | one access | pass, `STATUS` written once | `make ring-skew`, RTL repairs after the freeze, faaad8e |
-| Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 8 cycles, 1,155,037 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap and Narrow chroma rate |
-| Size | about 50,000 cells (sign-off allows 150,000) | 196,638 cells by the size check on the flat synthesis of the RTL of 004c6a0, buffers and ties aside, open; 190,812 on the mended RTL of faaad8e | Level-3 hold, narrow chroma rate and row end straps, 004c6a0; Full run of the mended RTL, faaad8e |
+| Row counts across stripes | input waits at most 512 cycles, bit-exact past current row 16,384 | pass, longest input wait 12 cycles, 1,155,452 cycles; on the RTL of 48355bc the input waited over 512 cycles at current row 8,196 | wrap run (`make bench-wrap`), Counter wrap and Row fetch at 112 samples wide, 77142e7 |
+| Size | about 50,000 cells (sign-off allows 150,000) | 197,794 cells by the size check on the flat synthesis of the RTL of 77142e7, buffers and ties aside, open | `signoff run --only size`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
-| Outline | about 1.4:1 at 52% | core 388.37 x 278.64 um (1.39) at 52%, die 392.688 x 282.960 um (111,116 um2) | Full run of the mended RTL, faaad8e |
+| Outline | about 1.4:1 at 52% | core 395.226 x 280.800 um (1.41) at 52%, die 399.546 x 285.120 um (113,919 um2) | run 045, Row fetch at 112 samples wide, 77142e7 |
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | pass, +0.1 ps after the resizer stage, -89.7 ps before it; -7.7 ps setup and -65.9 ps hold after the clock tree stage | Full run of the mended RTL, faaad8e |
 | SLVT share | at most 32% of cells | 0.5% at placement (1,311 of 268,461 cells) | `scripts/check_floorplan.py`, CI dry run, 176d78c |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
@@ -112,16 +112,21 @@ counts carry on, and its figures differ.
   9 minutes at three jobs (27 CPU minutes) on commit ac165c1, and CI runs it.
 - `make bench-rate-starts` runs the same sets at 20 starts each, four from reset
   (0 to 3 cycles after the commit) and 16 after idle gaps of 300 to 315 cycles. It
-  took 73 minutes at three jobs (3.6 CPU hours) on commit ac165c1 and 30 minutes at
-  ten jobs on the repaired RTL (run record "Narrow chroma rate"), so CI does not run
-  it. From reset, gaps of 0 to 15 cycles after the commit gave figures that repeat
+  takes about 3.6 CPU hours, 41 minutes at five jobs beside the flow on commit
+  77142e7, so CI does not run it. From reset, gaps of 0 to 15 cycles after the commit gave figures that repeat
   every four cycles in the five sets we ran them on, so it runs four.
+- `make bench-rate-narrow` runs the four sets 112 samples wide, luma and chroma at
+  16 and 32 rows, at the 20 starts of `make bench-rate-starts`. A row of 112 samples
+  ends on a word of two samples, where the inverse's row fetch left an output gap
+  before commit 77142e7. On 96a1c0b it fails on luma 112 x 16 at 4,400.2 (run record
+  "Row fetch at 112 samples wide"). CI runs it.
 - `make bench-rate-demo` runs one set with `pix_ready` low in one cycle of 32 and
   must fail on the rate. CI runs it.
 
-Both geometry targets fail if a set that the Makefile does not list as a miss fails.
-A listed set must fail on the rate alone, and `make bench-rate-starts` also fails if
-one of them passes at all 20 starts.
+The geometry targets fail if a set that the Makefile does not list as a miss fails.
+The list is empty. A listed set must fail on the rate alone, and `make
+bench-rate-starts` and `make bench-rate-narrow` also fail if a listed set passes at
+all of its starts.
 
 `make signoff` builds every later stage (resizer, scan stitching, clock tree,
 global and detailed routing, fill and GDS, and the hand-off views), runs the project's own checks, the
@@ -133,7 +138,7 @@ routed database (`make eco`) extracts the layout, splits clock nets whose sinks
 see too slow an edge, repairs at SS, TT and FF, and routes the whole block again
 from the guides, in three sessions, and the final stage fills and streams its
 database (run record "ECO round with a whole second route"). The stages up to
-detailed routing last ran on the RTL of 004c6a0 (run 043 F, run records "Global
+detailed routing last ran in full on the RTL of 004c6a0 (run 043 F, run records "Global
 route of run 043" and "Detailed route of run 043"), the ECO round on the layout of 414a197
 with the flow of e2efd3c, and the whole sign-off command on that layout before the
 round in a checkout of 0a16c5d (run record "Whole sign-off run of the layout of
@@ -209,130 +214,91 @@ mended RTL").
 
 ## RTL freeze
 
-The RTL was frozen at commit be9016a. Six cases of legal input then broke a rule of
-the requirements or of the interface note, and the RTL was mended at commit faaad8e
-(run record "RTL repairs after the freeze"). The RTL and the model have not changed
-since faaad8e; the bench gained the aimed BIST selects of record "Mutant survivors
-of the reset and rate repairs".
+The RTL was frozen at commit be9016a. Cases of legal input that broke a rule of the
+requirements or of the interface note have since been mended at commits faaad8e
+(run record "RTL repairs after the freeze"), 004c6a0 (run record "Level-3 hold,
+narrow chroma rate and row end straps"), 8161345 (run record "Narrow chroma rate")
+and 77142e7 (run record "Row fetch at 112 samples wide"). The model has not changed
+since faaad8e.
 
-| Change after the freeze | Case that asked for it |
-|---|---|
-| Pack writes of the coarse engine, z2 first, m2' urgent slot | chroma stripes of 96 and 416 samples hung the coarse engine |
-| Stripes taller than 4,088 rows taken in parts, H limited to 4,088 | a stripe of 4,096 rows or more hung the block |
-| Pixel reset held for 32 edges after any pulse | a short pixel reset left old items in the pipelines |
-| `cur_ready`, `ref_ready` and `pix_valid` gated by the reset synchronizer | transfers at the first three edges after `rst_pix_n` fell |
-| Three prefetch banks, deeper write queues, earlier level 3 | one output sample per cycle failed at narrow widths and in chroma |
-| Each domain's reset registered once | a ring reset with skew could replay the last access |
+| Change after the freeze | Commit | Case that asked for it |
+|---|---|---|
+| Pack writes of the coarse engine, z2 first, m2' urgent slot | faaad8e | chroma stripes of 96 and 416 samples hung the coarse engine |
+| Stripes taller than 4,088 rows taken in parts, H limited to 4,088 | faaad8e | a stripe of 4,096 rows or more hung the block |
+| Pixel reset held for 32 edges after any pulse | faaad8e | a short pixel reset left old items in the pipelines |
+| `cur_ready`, `ref_ready` and `pix_valid` gated by the reset synchronizer | faaad8e | transfers at the first three edges after `rst_pix_n` fell |
+| Three prefetch banks, deeper write queues, earlier level 3 | faaad8e | one output sample per cycle failed at narrow widths and in chroma |
+| Each domain's reset registered once | faaad8e | a ring reset with skew could replay the last access |
+| Level-3 hold with room for every record that the level-3 credit admits, twelve level-3 record places | 004c6a0 | chroma with pausing links lost level-3 records |
+| Level-2 request rows that overlap, stripe-end flush only before a stripe of the other mode | 8161345 | chroma stripes 64 to 112 wide and 208 x 32 missed the line budget |
+| Row fetch of the inverse may request while its queue is full, in the head word's last cycle | 77142e7 | luma 112 x 16 missed the line budget at four starts |
 
-The floorplan of the mended RTL gives a die of 392.688 x 282.960 um (111,116 um2)
-and a core of 388.368 x 278.640 um at 52% utilization (run record "Full run of the
-mended RTL"). The size stays open at 190,824 cells in flat synthesis against the
-sign-off limit of 150,000, as `signoff/pending` states with its cause.
+The floorplan of the RTL of 77142e7 gives a die of 399.546 x 285.120 um
+(113,919 um2) and a core of 395.226 x 280.800 um at 52% utilization (run 045, run
+record "Row fetch at 112 samples wide").
 
 ## Status
 
-The design is not signed off. The RTL repairs after the freeze (faaad8e) need a
-new layout: run 038 has taken the mended RTL through placement, which meets its
-target, and the clock tree stage, and run 038 B, with the enable trees below, to
-the first global route; detailed routing and the sign-off command have not run on
-it (run record "Full run of the mended RTL").
-A clock tree stage that rebuilt the clock gate enables after the clock net split
-took the enables out of the worst paths at global route on the frozen RTL, but the
-stage ended worse, at -375.0 ps, at a long wire after repair, and the flow is back
-without it. The whole sign-off
-command ran on the routed layout of the RTL of commit 414a197 and ended with
-`SIGNOFF FAIL`: 25 checks passed, clocks and record failed, and size, slack and
-electrical are open (run record "Whole sign-off run of the layout of 414a197").
-The record check failed only for want of `runs/signoff.csv`, which is now
-committed. The ECO round then routed the layout again with 23 clock nets split;
-on its layout the drc, lvs, equiv, placement and clocks checks pass, and setup at
-SS, hold and slew still miss (run records "ECO round with a whole second route" and
-"Full run of the frozen RTL with clock net split"). The frozen RTL was then taken
-to the GDS with the clock net split in the clock tree stage: detailed routing ended
-with no violation, no clock pin exceeds 60 ps at TT in our own timing, and setup
-at SS misses by -173.0 ps at the enables of `u_fwd_ref`'s clock gate clones; the
-ECO round and the sign-off command have not run on that layout. Setup at SS, hold
-and slew are open.
+The design is not signed off. The RTL of 77142e7 holds every repair of the table
+above and passes every bench and rate target, with no listed miss. Its layout, run
+045, has reached the clock tree stage; global and detailed routing, the ECO round,
+the views and the sign-off command have not run on it (run record "Row fetch at 112
+samples wide").
+
+The last layout through the sign-off command is of the RTL of faaad8e (runs 040
+and 041, run records "Layout of the mended RTL" and "Level-3 hold, narrow chroma
+rate and row end straps"). That RTL loses level-3 records in chroma with pausing
+links, misses the line budget at chroma widths of 64 to 112 and at 208 x 32, and
+leaves the output gap at the row ends of stripes 112 samples wide. The layout
+figures of the table above are of run 040.
 
 Closed:
 - The specification, the interface and the review table, with the requirements
   conflict of the nested inverse stated with its figures.
 - The bit-exact model and its checks, the full RTL of every unit, and the bench with
-  all twelve runs passing, the workload at 4,375 cycles per 4,350 samples.
-- The six cases of legal input that broke the requirements or the interface
-  note on the frozen RTL, each with a run or check that fails on the frozen RTL and
-  passes on faaad8e (run record "RTL repairs after the freeze").
-- The row count tests across stripes, with the bench's wrap run in CI.
-- Coverage and mutants by the sign-off command's checks, in CI. The BIST run aims
-  its selects at the inverse's busy cycles and kills survivor 31; survivor 30 changes
-  no output at 3 to 15 pixel edges per ring cycle by a miter proof, and 93, 97 and
-  107 keep the arguments of earlier records (run record "Mutant survivors of the
-  reset and rate repairs").
+  all twelve sign-off runs, the runs of `make bench-extra` and `make bench-wrap`,
+  and the rate at every legal width at 16 and 32 rows in luma and in chroma at 20
+  starts each.
+- Coverage and mutants by the sign-off command's checks, in CI (run record "Mutant
+  survivors of the reset and rate repairs" for the survivors).
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
-- A full pass of the RTL of 414a197 to the GDS with detailed routing to no
-  violations, the scan shift on the final netlist, and the whole sign-off command
-  on that layout, whose gatesim (BIST on every macro included), placement, grid,
-  macros, power, ir, structure, equiv, rtl, crossings, drc, lvs, routing,
-  exceptions, constrained and sdc checks pass (run record "Whole sign-off run of the
-  layout of 414a197").
-- A clock tree whose gates are sinks of the tree, so that the gate enables no
-  longer fail after the tree (run record "Clock gates as tree sinks").
-- Timing repair inside the global route stage with no overflow (run record "Timing
-  repair at global route").
-- The sign-off command's rtl check passes on the final netlist of the RTL of 414a197
-  (run record "Full run with scan input branches"). 56 of its 149,317 compare
-  points rest on 20,000 random cycles rather than a proof, and it compares with
-  `scan_en` and `test_mode` at 0.
 
 Open, each in `signoff/pending` or the run records:
-- The RTL of 8161345, with the narrow chroma rate repaired, has reached the
-  resizer stage (run 044, -5.4 ps setup, run record "Narrow chroma rate"); its
-  clock tree stage stopped on a step that found no leaf of `clk_pix` and runs again
-  with the mend of 95dcf0e. The RTL of 004c6a0 before that repair is routed with M6 at 0 (run 043 F,
-  run record "Detailed route of run 043"): the flow's own extraction reads setup
-  -65.5 ps at SS and hold -27.8 ps at SS and -24.0 ps at FF, against -2.2 and
-  +7.5 ps in the global route estimate, and the spread of clock arrival at SS
-  (520.9 to 663.6 ps on the worst paths) holds much of both misses. A probe that
-  swapped 99 cells to a faster threshold flavor, which changes no wire, took setup
-  at SS to +5.0 ps, but one swapped hold buffer took hold at FF to -43.0 ps. An
-  ECO stage built on such swaps, with a hold guard, and a post-route hold repair
-  are still to be written. The mended RTL of faaad8e is
-  routed twice: run 040, on whose first route the sign-off command finds setup
-  -51.9 ps at SS, hold -23.2 ps at FF, 210 slew pins at SS and a drop of 2.56% on
-  VDD over the full-rate window against 2.4%, and run 041 with the second repair
-  round of the global route stage, whose first route still fails setup by -56.2 ps
-  at SS and hold by -11.2 ps at FF, with 209 slew pins at SS (run record "Level-3
-  hold, narrow chroma rate and row end straps"). Neither has been through the ECO
-  round, and the clocks check has not reported on either.
-- Weaknesses of the repairs (run record "RTL repairs after the freeze"): room in
-  the S, bins and m2' packs rests on runs, not a proof; a part of a stripe taller
-  than 4,088 rows learns its width again in its first row; in test mode the pixel reset
-  must be held for 28 edges at the pin, and the 30 hold flops are outside the scan
-  chains.
-- The ECO round, whose two runs on the layout of 414a197 left setup at -168.6 ps
-  behind its HB1xp67 wire buffers or, with the dont-use list set first, -315.8 ps
-  after a clock branch moved by 270 ps (run record "ECO round with a whole second
-  route"), has not run on the mended RTL.
-- The rate at 112 samples wide. Over at least 100,000 samples at each of 20
-  starts, luma 112 x 16 takes 4,398.0 to 4,400.2 cycles per 4,350 samples and
-  misses at four starts, and luma 112 x 32 and chroma 112 x 16 and 112 x 32 take up to
-  4,399.5. The loss there, about 13 cycles a stripe in which the inverse holds the
-  shrinkage back at chroma 112 x 16, has not been traced (run record "Narrow chroma
-  rate"). The Makefile lists luma 112 x 16 as a miss.
-- The level-3 hold of the coarse engine has twelve entries, as many as the level-3
-  fetch's credit admits, but no run fills more than two: the paced chroma runs stop
-  at its assertion with one entry and pass with two (same record).
-- The size, 196,638 cells in flat synthesis of the RTL of 004c6a0 against the
-  sign-off limit of 150,000 and the plan's 50,000.
-- Between stripes that follow each other the inverse's tail passes still wait at
-  most 63 cycles for the next stripe to join them, and a later first column costs
-  that stripe about 870 cycles. In the rate and workload runs the column comes 7
-  cycles after the tail pass is due (run record "Tall stripe slot release").
-- The drop with one feed point a bump, the bound beside the 16 um pad model, has
-  not run on the mended RTL; on the layout of 414a197, averaged over the whole
-  workload run, it read 2.80% on VDD.
-- Mutant 13 is reached by no input that we found, and 14 sits in one macro's BIST
-  compare tree. Mutant 30 changes no output at the design's clock ratio, but the
-  same proof fails without a clock rule, so the ring crossing's reset handshake
-  relies on `clk_pix` being much faster than `clk_ring` (run record "Mutant
-  survivors 13 and 30").
+- The layout of the RTL of 77142e7 through routing, the ECO round, the views and
+  the sign-off command.
+- Setup and hold after routing. On the first route of run 041 sign-off reads setup
+  -56.2 ps at SS and hold -11.2 ps at FF. The flow's own extraction of run 043 F
+  (RTL of 004c6a0, run record "Detailed route of run 043") reads setup -65.5 ps at
+  SS and hold -27.8 ps at SS and -24.0 ps at FF, and the spread of clock arrival at
+  SS (520.9 to 663.6 ps on the worst paths) holds much of both misses. A probe there
+  that swapped 99 cells to a faster threshold flavor, which changes no wire, took
+  setup at SS to +5.0 ps and hold at FF to -43.0 ps through one swapped hold buffer.
+  The flow's ECO round routes the whole block again, and its runs on the layout of
+  414a197 lost setup behind a clock branch that moved by 270 ps (run record "ECO
+  round with a whole second route", flow of e2efd3c). An ECO stage of threshold
+  swaps with a hold guard and a hold repair that routes only the changed nets is
+  not yet written.
+- Slew: 209 pins over Liberty's limit at SS on the first route of run 041.
+- The static drop over the full-rate window, 2.56% on VDD on run 040 against 2.4%.
+  The grid of 2d024b9 adds M5 pairs at the macro row ends, where the worst node lay,
+  and no sign-off run has measured it. The bound with one feed point a bump has not
+  run on the RTL of faaad8e or later.
+- The size, 197,794 cells by the size check on the flat synthesis of the RTL of
+  77142e7 against the sign-off limit of 150,000 and the plan's 50,000.
+- Weaknesses of the repairs: room in the S, bins and m2' packs rests on runs, not a
+  proof; a part of a stripe taller than 4,088 rows learns its width again in its
+  first row; in test mode the pixel reset must be held for 28 edges at the pin, and
+  the 30 hold flops are outside the scan chains (run record "RTL repairs after the
+  freeze"). The level-3 hold has twelve entries, as many as the level-3 fetch's
+  credit admits, but no run fills more than two (run record "Narrow chroma rate").
+- Between stripes that follow each other the inverse's tail passes wait at most 63
+  cycles for the next stripe to join them, and a later first column costs that
+  stripe about 870 cycles. In the rate and workload runs the column comes 7 cycles
+  after the tail pass is due (run record "Tall stripe slot release").
+- Five mutants survive the draw on 77142e7. The state of survivor 14 is reached by
+  no input that we found, 15 sits in one macro's BIST compare tree, and 93 and 106
+  (the missing reset of `side_walk_units_read`) change no output by our reading
+  (run record "Mutant survivors of the reset and rate repairs"). Survivor 30 changes
+  no output at the design's clock ratio, but the same proof fails without a clock
+  rule, so the ring crossing's reset handshake relies on `clk_pix` being much faster
+  than `clk_ring` (run record "Mutant survivors 13 and 30").
