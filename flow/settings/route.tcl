@@ -24,8 +24,9 @@ set legal_window 5.0
 
 # DETAILED ROUTE
 set detailed_route_iterations 64
-# Detailed routing is most of the run time; it is pinned like the other stages.
-set detailed_route_threads 10
+# Detailed routing is most of the run time. It runs alone on 15 cores, pinned like
+# the other stages.
+set detailed_route_threads 14
 
 # ECO
 set typical_libraries {}
