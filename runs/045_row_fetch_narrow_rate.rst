@@ -82,3 +82,86 @@ of the reset and rate repairs", none of them in the changed logic.
 chroma is 496 x 16 at 4,378.9 and in luma 64 x 16 at 4,372.9. Luma 192 x 16, the
 next width with two samples in a row's last word, takes at most 4,367.8, and luma
 512 x 16 at most 4,365.4.
+
+Run 045
+-------
+
+Run 045 takes the RTL of 77142e7 through the flow from synthesis, with the flow of
+that commit, which holds the clock tree stage's leaf walk of 95dcf0e. Every stage
+ran at the slow corner with four threads, and detailed routing with 14 threads
+(fc8da37, which changes only that setting). Synthesis took 7 minutes and the stages
+from synthesis to the end of the clock tree stage 77 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Instances
+     - Cell area (um2)
+   * - synthesis
+     -
+     -
+     -
+     - 197,840 cells
+     -
+   * - placement
+     - -229.2
+     - -71.64
+     - -52.5
+     - 293,489
+     - 68,083
+   * - resizer stage
+     - -21.3
+     - -0.02
+     - -52.5
+     - 293,460
+     - 68,076
+   * - clock tree stage
+     - -56.6
+     - -0.88
+     - -36.6
+     - 335,107
+     - 73,184
+
+The floorplan is sized from the synthesized area at 52% utilization, which gives a
+die of 399.546 x 285.120 um and a core of 395.226 x 280.800 um, 1.41 to 1. At
+placement 1,234 of 279,576 cells are SLVT (0.4%), and ``scripts/check_floorplan.py``
+finds no problem with the 12 macros and 1,295 ports. The four-state reset check
+passes on the synthesized netlist.
+
+After the clock tree stage the worst setup path runs from the last hold stage of
+the pixel reset synchronizer, ``u_reset_pix.g_hold.hold_stage[29]_reg``, to the
+output port ``pix_valid``. Two BUFx24 placement buffers carry it across the block
+with 40.7 fF on the second, and the NOR2x2 that gates ``pix_valid`` then sees a
+slew of 113.5 ps. The next two paths, from ``u_store.out_column[2]_reg`` to the
+store's ``delay_granted`` registers, miss by 23.6 and 23.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of ``clk_pix``, SS late
+     - Count
+     - Arrival (ps)
+     - Skew (ps)
+   * - registers
+     - 53,103
+     - 552.3 to 649.2
+     - 96.9
+   * - macros
+     - 12
+     - 573.7 to 595.2
+     - 21.6
+   * - port registers
+     - 1,264
+     - 561.0 to 606.8
+     - 45.8
+   * - clock gates
+     - 3,451
+     - 471.9 to 615.9
+     - 144.1
+
+The largest clock pin slew in the estimate is 59.5 ps. ``clk_ring`` reaches its 243
+registers at 286.9 to 311.2 ps.

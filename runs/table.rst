@@ -660,6 +660,36 @@ the resizer's own view at the end of setup repair.
      -
      -
      - Narrow chroma rate
+   * - 045
+     - 77142e7
+     - placement
+     - -229.2
+     - -71.64
+     - -52.5
+     -
+     -
+     - 68,083
+     - Row fetch at 112 samples wide
+   * - 045
+     - 77142e7
+     - resizer stage
+     - -21.3
+     - -0.02
+     - -52.5
+     -
+     -
+     - 68,076
+     - Row fetch at 112 samples wide
+   * - 045
+     - 77142e7
+     - clock tree stage
+     - -56.6
+     - -0.88
+     - -36.6
+     -
+     -
+     - 73,184
+     - Row fetch at 112 samples wide
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

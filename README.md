@@ -41,11 +41,11 @@ not run yet.
 | Size | about 50,000 cells (sign-off allows 150,000) | 197,794 cells by the size check on the flat synthesis of the RTL of 77142e7, buffers and ties aside, open | `signoff run --only size`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | `GRAIN_BINS` | 16 to 64, nearest 50,000 cells | 16 | First synthesis, 23da30d |
 | Outline | about 1.4:1 at 52% | core 395.226 x 280.800 um (1.41) at 52%, die 399.546 x 285.120 um (113,919 um2) | run 045, Row fetch at 112 samples wide, 77142e7 |
-| Placed setup at SS, 842 ps | worst slack -42 ps or better | pass, +0.1 ps after the resizer stage, -89.7 ps before it; -7.7 ps setup and -65.9 ps hold after the clock tree stage | Full run of the mended RTL, faaad8e |
-| SLVT share | at most 32% of cells | 0.5% at placement (1,311 of 268,461 cells) | `scripts/check_floorplan.py`, CI dry run, 176d78c |
+| Placed setup at SS, 842 ps | worst slack -42 ps or better | pass, -21.3 ps after the resizer stage, -229.2 ps before it; -56.6 ps setup and -36.6 ps hold after the clock tree stage | run 045, Row fetch at 112 samples wide, 77142e7 |
+| SLVT share | at most 32% of cells | 0.4% at placement (1,234 of 279,576 cells) | `scripts/check_floorplan.py`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the mended RTL, chain 0 with 241 `clk_ring` flops and chains 1 to 31 with 1,619 to 1,621; fails on chain 7 alone with chain 7 cut (48355bc) | `make scan-shift SCAN_NETLIST=build/uele_dnr/6_final.v FINAL_FROM=6_2_route`, run 040, Layout of the mended RTL, f311441 |
-| Clock tree at SS | balanced tree | mended RTL: `clk_pix` registers 594.1 to 671.1 ps (77.0 ps), port registers 598.3 to 654.1 ps, largest clock pin slew 60.2 ps in the estimate after the clock net split; setup -7.7 ps and hold -65.9 ps after the stage's repair, the hold miss a scan hop whose clocks arrive 122 ps apart | `scripts/clock_report.tcl`, run 038 A, Full run of the mended RTL and Layout of the mended RTL, faaad8e |
+| Clock tree at SS | balanced tree | `clk_pix` registers 552.3 to 649.2 ps (96.9 ps), port registers 561.0 to 606.8 ps, largest clock pin slew 59.5 ps in the estimate; setup -56.6 ps and hold -36.6 ps after the stage's repair | `scripts/clock_report.tcl`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | pass on the mended RTL, no overflow in the first route, setup -90.7 ps and hold -55.7 ps with its parasitics, before repair; pass on the RTL of 004c6a0 with M6 at 0, setup -114.5 ps (TNS -4.39 ns) and hold -68.5 ps before repair | run 040, Layout of the mended RTL, faaad8e; run 043 F, Global route of run 043, e541527 |
 | Repair at global route | no overflow after repair | mended RTL: no overflow; setup -29.6 ps (TNS -0.36 ns) at `u_engine.u_vertical` and hold -18.7 ps at FF (one endpoint) with global-route parasitics; on the frozen RTL with the enable trees since reverted the stage ended at -375.0 ps behind incremental routes of up to 411 um over the macro rows; RTL of 004c6a0 with 0.1 on M6: no overflow, setup -75.4 ps (TNS -0.52 ns) in `u_engine.u_horizontal` and hold +9.5 ps; with M6 at 0: no overflow, setup -2.2 ps (TNS -6.1 ps) and hold +7.5 ps | run 040, Layout of the mended RTL, faaad8e; Full run of the mended RTL, 47038be; run 043 B, Global route of run 043, 43a97b6; run 043 F, Detailed route of run 043, e541527 |
