@@ -165,3 +165,38 @@ store's ``delay_granted`` registers, miss by 23.6 and 23.4 ps.
 
 The largest clock pin slew in the estimate is 59.5 ps. ``clk_ring`` reaches its 243
 registers at 286.9 to 311.2 ps.
+
+Global route stage
+~~~~~~~~~~~~~~~~~~
+
+The first global route had no overflow and read setup -54.3 ps (TNS -4.43 ns) and
+hold -70.2 ps (TNS -9.94 ns) with its parasitics. Hold repair branched 792 scan
+inputs, held one scan input of ``u_engine.request_records_complement[69]_reg`` at
+-1.5 ps from its 460th to its 1,020th iteration, and ended at +9.3 ps against its margin of
+10 ps (RSZ-0064). The second round of setup and hold repair followed, and the
+incremental route left no overflow. The stage took 66 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+   * - first global route
+     - -54.3
+     - -4.43
+     - -70.2
+     - 0
+   * - end of the stage
+     - -3.8
+     - -0.016
+     - +9.6
+     - 0
+
+The stage ended with 337,082 instances and 73,365 um2 of cells. The worst setup
+paths are the bus inputs ``bus_in_data[25]``, ``[206]`` and ``[197]`` into
+``u_bus_pipe.east_stage`` (-3.8, -3.3 and -2.5 ps). Each carries two HB4xp67 hold
+buffers, since the stage register's clock arrives at 500.9 ps against the 574.7 ps
+to which the port budget refers.

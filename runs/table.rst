@@ -690,6 +690,16 @@ the resizer's own view at the end of setup repair.
      -
      - 73,184
      - Row fetch at 112 samples wide
+   * - 045
+     - 77142e7
+     - global route stage
+     - -3.8
+     - -0.016
+     - +9.6
+     - 0
+     -
+     - 73,365
+     - Row fetch at 112 samples wide
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe
 boundaries", the sign-off command's early checks in "Early constraint checks", and

@@ -47,8 +47,8 @@ not run yet.
 | Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the mended RTL, chain 0 with 241 `clk_ring` flops and chains 1 to 31 with 1,619 to 1,621; fails on chain 7 alone with chain 7 cut (48355bc) | `make scan-shift SCAN_NETLIST=build/uele_dnr/6_final.v FINAL_FROM=6_2_route`, run 040, Layout of the mended RTL, f311441 |
 | Clock tree at SS | balanced tree | `clk_pix` registers 552.3 to 649.2 ps (96.9 ps), port registers 561.0 to 606.8 ps, largest clock pin slew 59.5 ps in the estimate; setup -56.6 ps and hold -36.6 ps after the stage's repair | `scripts/clock_report.tcl`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
-| Global route | no overflow | pass on the mended RTL, no overflow in the first route, setup -90.7 ps and hold -55.7 ps with its parasitics, before repair; pass on the RTL of 004c6a0 with M6 at 0, setup -114.5 ps (TNS -4.39 ns) and hold -68.5 ps before repair | run 040, Layout of the mended RTL, faaad8e; run 043 F, Global route of run 043, e541527 |
-| Repair at global route | no overflow after repair | mended RTL: no overflow; setup -29.6 ps (TNS -0.36 ns) at `u_engine.u_vertical` and hold -18.7 ps at FF (one endpoint) with global-route parasitics; on the frozen RTL with the enable trees since reverted the stage ended at -375.0 ps behind incremental routes of up to 411 um over the macro rows; RTL of 004c6a0 with 0.1 on M6: no overflow, setup -75.4 ps (TNS -0.52 ns) in `u_engine.u_horizontal` and hold +9.5 ps; with M6 at 0: no overflow, setup -2.2 ps (TNS -6.1 ps) and hold +7.5 ps | run 040, Layout of the mended RTL, faaad8e; Full run of the mended RTL, 47038be; run 043 B, Global route of run 043, 43a97b6; run 043 F, Detailed route of run 043, e541527 |
+| Global route | no overflow | pass, no overflow in the first route, setup -54.3 ps (TNS -4.43 ns) and hold -70.2 ps with its parasitics, before repair | run 045, Row fetch at 112 samples wide, 77142e7 |
+| Repair at global route | no overflow after repair | no overflow; setup -3.8 ps (TNS -16.0 ps) at the bus inputs of `u_bus_pipe` and hold +9.6 ps with global-route parasitics, 337,082 instances | run 045, Row fetch at 112 samples wide, 77142e7 |
 | Detailed route | no violation | mended RTL: 0 router violations after 5 iterations, 1 hour 15 minutes at ten threads at a peak of 29.9 GB, GDS of 457 MB; the ECO round has not run on it; RTL of 004c6a0 with M6 at 0: 0 router violations after 22 iterations, 2 hours 4 minutes at ten threads at a peak of 31.2 GB | run 040, Layout of the mended RTL, faaad8e; run 043 F, Detailed route of run 043, e541527 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open; first route of the mended RTL without the ECO round, sign-off: 52 of 63 items; setup -51.9 ps at SS in func and bist (429 of 106,323 endpoints, 9.25 ns in all) from `u_sram_delay_4`'s read data to `u_store.u_current_buffers`, met at TT and FF; hold -9.1 ps at SS (1 endpoint), -2.7 ps at TT (2) and -23.2 ps at FF (29) in every mode | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Slew and capacitance, extracted | Liberty's limits | open; first route of the mended RTL without the ECO round, sign-off: 10 of 19 items; 210 pins over the slew limit at SS, 84 at TT and 88 at FF in every mode, the worst 0.419 ns at `u_engine.cd_push_values[50]_reg/D`; no pin over the capacitance limit | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
@@ -241,8 +241,9 @@ record "Row fetch at 112 samples wide").
 
 The design is not signed off. The RTL of 77142e7 holds every repair of the table
 above and passes every bench and rate target, with no listed miss. Its layout, run
-045, has reached the clock tree stage; global and detailed routing, the ECO round,
-the views and the sign-off command have not run on it (run record "Row fetch at 112
+045, has been through the global route stage with no overflow, at -3.8 ps of setup
+and +9.6 ps of hold in the stage's estimate; detailed routing, the ECO round, the
+views and the sign-off command have not run on it (run record "Row fetch at 112
 samples wide").
 
 The last layout through the sign-off command is of the RTL of faaad8e (runs 040
