@@ -243,7 +243,7 @@ reset-flush-demo: reset-flush
 # Every stage to the GDS and the hand-off views, the project's own checks, then
 # the whole sign-off run.
 # The drop with one feed point a bump follows as the bound beside its figure.
-signoff: final eco views reset-check scan-shift check-floorplan
+signoff: final views reset-check scan-shift check-floorplan
 	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) --only power,ir -D feed=_single --out build/signoff/ir_single || status=$$?; \
 	  exit $$status

@@ -1,7 +1,7 @@
 SCAN_FROM ?= 5_resize
 SCAN_NETLIST ?= $(FLOW_OUT)/5_1_scan.v
 SCAN_BROKEN_CHAIN ?= 7
-FINAL_FROM ?= 6_3_eco
+FINAL_FROM ?= 6_2_route
 
 export FLOW_SCAN_FROM := $(SCAN_FROM)
 export FLOW_FINAL_FROM := $(FINAL_FROM)
@@ -55,7 +55,9 @@ route: $(FLOW_OUT)/6_2_route.odb
 
 # ECO ROUND
 # The round repairs on the extracted routed database, and its own detailed route
-# routes the whole block again, so the final stage reads its database.
+# routes the whole block again. It is not part of the full run, since on the layout
+# of 414a197 it lost setup behind a clock branch that moved; FINAL_FROM=6_3_eco
+# fills and streams its database.
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/repair.tcl $(LATE_CTS_SETTINGS) $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY) $(FLOW_SDC)
 $(call content_stamp,6_3_eco,$(ECO_INPUTS))
 
@@ -75,7 +77,6 @@ $(FLOW_OUT)/reports/6_3_eco_routed.txt: $(FLOW_OUT)/6_3_eco.odb $(FLOW_STAMPS)/6
 eco: $(FLOW_OUT)/reports/6_3_eco_routed.txt
 
 # FILL AND FINAL VIEWS
-# FINAL_FROM=6_2_route fills and streams the first route, without the ECO round.
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(LATE_ROUTE_SETTINGS) $(FLOW_LIBRARY)
 $(call content_stamp,6_final,$(FINAL_INPUTS))
 

@@ -82,16 +82,10 @@ again. These use one build of the bench that also
 checks that no z2 row of the coarse engine
 overwrites a slot group still to be read, and CI runs them all. `.ci/run` runs
 `make -j3`, so that the bench and the mutants run beside the flow. A run of
-`.ci/run` on a clean clone with an empty `HOME` passed in 38 minutes on commit
-cb615ca while sign-off runs shared the machine, in 34 minutes on commit be9016a
-beside an ECO route, in 31 minutes on commit 04b7108
-beside a global route stage, in 32 minutes on commit d3ea756 beside a global
-route stage and a sign-off clocks check, in 51 minutes on commit a163cbb
-beside a global route stage, in 50 minutes on commit 6c7aa10 beside a clock
-tree and global route stage and a sign-off slack check, and in 58 minutes on
-commit 43a97b6 beside the flow from synthesis to the clock tree. The aim of 20 minutes is
-missed. The mutants check
-takes 12 minutes, and synthesis and placement of 191,000 cells take most of the rest.
+`.ci/run` on a clean clone of commit 5815a00 with an empty `HOME` passed in 49
+minutes beside the clock tree stage of run 045. The aim of 20 minutes is missed.
+The mutants check takes 14 minutes, and synthesis and placement of 198,000 cells
+take most of the rest.
 
 The bench's `rate` run holds the block to the specification's line of 4,400 cycles
 per 4,350 samples. It sends the stripes of one case set again and again, with new
@@ -133,16 +127,17 @@ global and detailed routing, fill and GDS, and the hand-off views), runs the pro
 whole sign-off run and the single-feed drop analysis. It runs outside CI. The
 global route stage repairs slew, capacitance, setup and hold with global-route
 parasitics, routes the changed nets again incrementally, and then repairs setup
-and hold once more on those routes (added after run 040, which ran without it). An ECO round on the
-routed database (`make eco`) extracts the layout, splits clock nets whose sinks
-see too slow an edge, repairs at SS, TT and FF, and routes the whole block again
-from the guides, in three sessions, and the final stage fills and streams its
-database (run record "ECO round with a whole second route"). The stages up to
-detailed routing last ran in full on the RTL of 004c6a0 (run 043 F, run records "Global
-route of run 043" and "Detailed route of run 043"), the ECO round on the layout of 414a197
-with the flow of e2efd3c, and the whole sign-off command on that layout before the
-round in a checkout of 0a16c5d (run record "Whole sign-off run of the layout of
-414a197"). Flow stages rerun when the content of their inputs changes, which
+and hold once more on those routes (added after run 040, which ran without it). The
+final stage fills and streams the detailed route. An ECO round on the routed
+database (`make eco`) extracts the layout, splits clock nets whose sinks see too
+slow an edge, repairs at SS, TT and FF, and routes the whole block again from the
+guides, in three sessions. `make final FINAL_FROM=6_3_eco` then streams its
+database. The round is not part of `make signoff`, since on the layout of 414a197, with
+the flow of e2efd3c, it lost setup behind a clock branch that moved by 270 ps (run
+record "ECO round with a whole second route"). Detailed routing last finished on
+the RTL of 004c6a0 (run 043 F, run record "Detailed route of run 043"). The whole
+sign-off command last ran as one run on the layout of 414a197, in a checkout of
+0a16c5d (run record "Whole sign-off run of the layout of 414a197"). Flow stages rerun when the content of their inputs changes, which
 `flow/flow.mk` keeps as checksums under `build/uele_dnr/stamps`.
 
 The project needs the machine's `signoff` command. It is the project's sign-off.
