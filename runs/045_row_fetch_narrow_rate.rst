@@ -200,3 +200,13 @@ paths are the bus inputs ``bus_in_data[25]``, ``[206]`` and ``[197]`` into
 ``u_bus_pipe.east_stage`` (-3.8, -3.3 and -2.5 ps). Each carries two HB4xp67 hold
 buffers, since the stage register's clock arrives at 500.9 ps against the 574.7 ps
 to which the port budget refers.
+
+Detailed route and final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing ended with no violation after 17 iterations, from 88,272
+violations after the first, in 1 hour 19 minutes at 14 threads at a peak of
+31.8 GB (95 minutes for the stage). The wires measure 2,382,905 um, most on M3, M4
+and M6, with 3,263,546 vias. The final stage filled the first route with 1,177,497
+fillers and wrote a GDS of 474 MB in under two minutes. ``runs/layout.png`` is this
+layout's picture, drawn by ``make picture``. The ECO round did not run.

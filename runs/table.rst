@@ -2,7 +2,7 @@ Run table
 =========
 
 Every flow run at the slow corner, four threads, with the record that explains it.
-Runs 009, 012 and 013 reached global routing, run 043 F reached detailed routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A, 036 B, 040 B and 041 B
+Runs 009, 012 and 013 reached global routing, run 043 F reached detailed routing, runs 014, 023, 024 B, 028 B, 031 C, 035 A, 036 B, 040 B, 041 B and 045
 reached the GDS. The setup figures of runs 031 A and 036 A are
 the resizer's own view at the end of setup repair.
 
@@ -699,6 +699,16 @@ the resizer's own view at the end of setup repair.
      - 0
      -
      - 73,365
+     - Row fetch at 112 samples wide
+   * - 045
+     - 77142e7
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
      - Row fetch at 112 samples wide
 
 Bench runs are recorded in "First top-level bench" and "Workload rate at stripe

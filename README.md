@@ -10,10 +10,9 @@ placed flat in ASAP7 with twelve SRAM macros.
 
 ![Routed design](runs/layout.png)
 
-The picture shows the M2 to M7 shapes of the routed GDS of the mended RTL of
-commit faaad8e, first route without the ECO round, with the macro rows north and
-south, drawn by `flow/gds_picture.py` (run 040, run record "Layout of the mended
-RTL").
+The picture shows the M2 to M7 shapes of the routed GDS of the RTL of commit
+77142e7, with the macro rows north and south, drawn by `flow/gds_picture.py` (run
+045, run record "Row fetch at 112 samples wide").
 
 ## Targets and results
 
@@ -49,7 +48,7 @@ not run yet.
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | pass, no overflow in the first route, setup -54.3 ps (TNS -4.43 ns) and hold -70.2 ps with its parasitics, before repair | run 045, Row fetch at 112 samples wide, 77142e7 |
 | Repair at global route | no overflow after repair | no overflow; setup -3.8 ps (TNS -16.0 ps) at the bus inputs of `u_bus_pipe` and hold +9.6 ps with global-route parasitics, 337,082 instances | run 045, Row fetch at 112 samples wide, 77142e7 |
-| Detailed route | no violation | mended RTL: 0 router violations after 5 iterations, 1 hour 15 minutes at ten threads at a peak of 29.9 GB, GDS of 457 MB; the ECO round has not run on it; RTL of 004c6a0 with M6 at 0: 0 router violations after 22 iterations, 2 hours 4 minutes at ten threads at a peak of 31.2 GB | run 040, Layout of the mended RTL, faaad8e; run 043 F, Detailed route of run 043, e541527 |
+| Detailed route | no violation | 0 router violations after 17 iterations, 1 hour 19 minutes at 14 threads at a peak of 31.8 GB, 2,382,905 um of wire, GDS of 474 MB | run 045, Row fetch at 112 samples wide, 77142e7 |
 | Setup and hold, all modes, SS and FF, extracted | no negative slack | open; first route of the mended RTL without the ECO round, sign-off: 52 of 63 items; setup -51.9 ps at SS in func and bist (429 of 106,323 endpoints, 9.25 ns in all) from `u_sram_delay_4`'s read data to `u_store.u_current_buffers`, met at TT and FF; hold -9.1 ps at SS (1 endpoint), -2.7 ps at TT (2) and -23.2 ps at FF (29) in every mode | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Slew and capacitance, extracted | Liberty's limits | open; first route of the mended RTL without the ECO round, sign-off: 10 of 19 items; 210 pins over the slew limit at SS, 84 at TT and 88 at FF in every mode, the worst 0.419 ns at `u_engine.cd_push_values[50]_reg/D`; no pin over the capacitance limit | run 040, Layout of the mended RTL, sign-off in a checkout of f311441 |
 | Static IR drop at peak workload | 2.4% per rail | fail, listed in `signoff/pending`; over the workload's full-rate window from 12,699.5 to 40,316.2 ns, 2.56% (17.9 mV) on VDD and 2.48% (17.4 mV) on VSS with 16 um bump pads, worst at `clkbuf_leaf_87_clk_pix_root`, at a row end beside a macro; the single-feed bound has not run on this layout. The grid of 2d024b9 adds M5 pairs at such row ends: with it rebuilt on a copy of run 040's database, the IR script of that sign-off run gave an estimate of 1.96% on VDD and 1.54% on VSS, which is not a sign-off figure | run 040, Layout of the mended RTL, sign-off in a checkout of f311441; estimate in Level-3 hold, narrow chroma rate and row end straps |
@@ -134,8 +133,9 @@ slow an edge, repairs at SS, TT and FF, and routes the whole block again from th
 guides, in three sessions. `make final FINAL_FROM=6_3_eco` then streams its
 database. The round is not part of `make signoff`, since on the layout of 414a197, with
 the flow of e2efd3c, it lost setup behind a clock branch that moved by 270 ps (run
-record "ECO round with a whole second route"). Detailed routing last finished on
-the RTL of 004c6a0 (run 043 F, run record "Detailed route of run 043"). The whole
+record "ECO round with a whole second route"). Detailed routing and the final stage
+last ran on the RTL of 77142e7 (run 045, run record "Row fetch at 112 samples
+wide"). The whole
 sign-off command last ran as one run on the layout of 414a197, in a checkout of
 0a16c5d (run record "Whole sign-off run of the layout of 414a197"). Flow stages rerun when the content of their inputs changes, which
 `flow/flow.mk` keeps as checksums under `build/uele_dnr/stamps`.
