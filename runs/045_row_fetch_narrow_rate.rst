@@ -210,3 +210,51 @@ violations after the first, in 1 hour 19 minutes at 14 threads at a peak of
 and M6, with 3,263,546 vias. The final stage filled the first route with 1,177,497
 fillers and wrote a GDS of 474 MB in under two minutes. ``runs/layout.png`` is this
 layout's picture, drawn by ``make picture``. The ECO round did not run.
+
+Routed timing, own extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed database in ``func`` with a probe script outside the tree that
+extracts it with the platform's rules, as the flow's ECO report step does, and reads
+the SPEF at SS, TT and FF in one session. These are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS
+     - -51.7
+     - -0.7
+   * - TT
+     - +71.2
+     - -0.4
+   * - FF
+     - +107.3
+     - -4.8
+
+Setup fails at 311 endpoints (TNS -4.08 ns) and hold has -41.7 ps of TNS. The worst
+setup paths are of two kinds.
+
+- ``u_store.current_queue_head_replica[1][0]_reg`` to
+  ``u_sram_delay_2.macro_write_data_complement[124]_reg`` (-51.7 ps). An AOI21x1
+  drives 20.5 fF at the end of the path with a slew of 322 ps, and the capture
+  clock arrives 81 ps before the launch clock.
+- ``u_sram_delay_4``'s read data to ``u_store.u_current_buffers`` (-45.0 ps and
+  below). A BUFx24 drives 54.6 fF into a BUFx12f whose stage takes 237.8 ps across
+  the block, and the capture clock arrives 111 ps before the macro's clock.
+
+The same report finds 353 pins over the slew limit of 320 ps, the worst at 630.8
+ps, many of them on the data inputs of the twelve level-3 hold entries
+``u_engine.level3_complement_magnitudes``, and none over the capacitance limit. The
+worst hold path, ``u_engine.request_unit_records[53]_reg`` to
+``request_records_complement[53]_reg`` at FF, has its clocks 135 ps apart.
+
+Project's own checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift SCAN_NETLIST=build/uele_dnr/6_final.v`` passed on the final
+netlist in 12 minutes. Every chain shifted its pattern to ``scan_out`` with no
+error, chain 0 with 241 ``clk_ring`` flops and chains 1 to 31 with 1,711 to 1,715
+flops.

@@ -43,7 +43,7 @@ not run yet.
 | Placed setup at SS, 842 ps | worst slack -42 ps or better | pass, -21.3 ps after the resizer stage, -229.2 ps before it; -56.6 ps setup and -36.6 ps hold after the clock tree stage | run 045, Row fetch at 112 samples wide, 77142e7 |
 | SLVT share | at most 32% of cells | 0.4% at placement (1,234 of 279,576 cells) | `scripts/check_floorplan.py`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | Four-state reset check | no control output unknown after reset | pass on the synthesized netlist; fails as it must with the ring reset synchronizer cut | CI run, cb615ca |
-| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist of the mended RTL, chain 0 with 241 `clk_ring` flops and chains 1 to 31 with 1,619 to 1,621; fails on chain 7 alone with chain 7 cut (48355bc) | `make scan-shift SCAN_NETLIST=build/uele_dnr/6_final.v FINAL_FROM=6_2_route`, run 040, Layout of the mended RTL, f311441 |
+| Scan shift through all 32 chains | pattern at every `scan_out` | pass on the final routed netlist, chain 0 with 241 `clk_ring` flops and chains 1 to 31 with 1,711 to 1,715; fails on chain 7 alone with chain 7 cut (48355bc) | `make scan-shift SCAN_NETLIST=build/uele_dnr/6_final.v`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | Clock tree at SS | balanced tree | `clk_pix` registers 552.3 to 649.2 ps (96.9 ps), port registers 561.0 to 606.8 ps, largest clock pin slew 59.5 ps in the estimate; setup -56.6 ps and hold -36.6 ps after the stage's repair | `scripts/clock_report.tcl`, run 045, Row fetch at 112 samples wide, 77142e7 |
 | Clock slew, extracted | 60 ps | pass on the ECO round's layout of 414a197, 51.1 ps at TT at `u_store.current_rotate_replica[0]_reg/CLK`, and port skew 35.7 ps at SS against 42.1 ps, the clocks check passing every item but its stale pending row; before the round 142.7 ps at TT, 36 of 48,421 clock pins over; not run on the layout of run 036 | Full run of the frozen RTL with clock net split, e2efd3c; Whole sign-off run of the layout of 414a197, 0a16c5d |
 | Global route | no overflow | pass, no overflow in the first route, setup -54.3 ps (TNS -4.43 ns) and hold -70.2 ps with its parasitics, before repair | run 045, Row fetch at 112 samples wide, 77142e7 |
@@ -236,10 +236,10 @@ record "Row fetch at 112 samples wide").
 
 The design is not signed off. The RTL of 77142e7 holds every repair of the table
 above and passes every bench and rate target, with no listed miss. Its layout, run
-045, has been through the global route stage with no overflow, at -3.8 ps of setup
-and +9.6 ps of hold in the stage's estimate; detailed routing, the ECO round, the
-views and the sign-off command have not run on it (run record "Row fetch at 112
-samples wide").
+045, is routed with no router violation and streamed to the GDS. The flow's own
+extraction of it reads setup -51.7 ps at SS and hold -4.8 ps at FF. The views and
+the whole sign-off command have not run on it (run record "Row fetch at 112 samples
+wide").
 
 The last layout through the sign-off command is of the RTL of faaad8e (runs 040
 and 041, run records "Layout of the mended RTL" and "Level-3 hold, narrow chroma
@@ -260,8 +260,8 @@ Closed:
 - Constraints by mode, the flow from synthesis to the GDS, and CI.
 
 Open, each in `signoff/pending` or the run records:
-- The layout of the RTL of 77142e7 through routing, the ECO round, the views and
-  the sign-off command.
+- The whole sign-off command and the hand-off views on the layout of the RTL of
+  77142e7 (run 045).
 - Setup and hold after routing. On the first route of run 041 sign-off reads setup
   -56.2 ps at SS and hold -11.2 ps at FF. The flow's own extraction of run 043 F
   (RTL of 004c6a0, run record "Detailed route of run 043") reads setup -65.5 ps at
