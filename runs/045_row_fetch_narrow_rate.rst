@@ -258,3 +258,51 @@ Project's own checks
 netlist in 12 minutes. Every chain shifted its pattern to ``scan_out`` with no
 error, chain 0 with 241 ``clk_ring`` flops and chains 1 to 31 with 1,711 to 1,715
 flops.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+We ran parts of the sign-off command on the final database of run 045 in the
+checkout of the run, each part with its own output folder: the logic and layout
+checks at six jobs, ``lvs`` and ``drc`` at two, and ``slack`` and ``electrical``
+at three. The checks ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` and
+``size`` had run on 77142e7 before (see Tests and Run 045).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Items
+   * - structure
+     - pass
+     - 6 of 6
+   * - equiv
+     - pass
+     - 6 of 6
+   * - grid
+     - pass
+     - 7 of 7
+   * - placement
+     - pass
+     - 4 of 4
+   * - macros
+     - pass
+     - 15 of 15
+   * - crossings
+     - pass
+     - 9 of 9
+   * - lvs
+     - pass
+     - 7 of 7
+
+A fourth part with ``clocks``, ``power``, ``ir`` and ``rtl`` left the machine with
+3 GB of free memory 10 minutes in, and we stopped it before it reported. At the
+end of the session ``drc`` had written reports for 208 of its 232 windows, and ``slack``,
+``electrical``, ``routing``, ``parasitics``, ``corners``, ``sdc``,
+``constrained`` and ``exceptions`` had not reported. We stopped those runs, so
+none of these checks has a verdict on this layout, and ``gatesim`` did not run.
+The whole sign-off command took about four and a half hours at four jobs on the
+layout of 414a197 (run record "Whole sign-off run of the layout of 414a197"), and
+the stages of run 045 took 4 hours from synthesis to the GDS, so the two
+do not fit together into one session whose build folders start empty.

@@ -237,9 +237,10 @@ record "Row fetch at 112 samples wide").
 The design is not signed off. The RTL of 77142e7 holds every repair of the table
 above and passes every bench and rate target, with no listed miss. Its layout, run
 045, is routed with no router violation and streamed to the GDS. The flow's own
-extraction of it reads setup -51.7 ps at SS and hold -4.8 ps at FF. The views and
-the whole sign-off command have not run on it (run record "Row fetch at 112 samples
-wide").
+extraction of it reads setup -51.7 ps at SS and hold -4.8 ps at FF. Of the sign-off
+command's layout checks, structure, equiv, grid, placement, macros, crossings and
+lvs pass on it; the other checks and the views have not reported on it (run record
+"Row fetch at 112 samples wide").
 
 The last layout through the sign-off command is of the RTL of faaad8e (runs 040
 and 041, run records "Layout of the mended RTL" and "Level-3 hold, narrow chroma
